@@ -1,0 +1,285 @@
+.. ============================================================================
+.. specification.rst  Pipestone-DVP design specification
+.. ============================================================================
+
+===============================
+Pipestone-DVP specification
+===============================
+
+1 Design
+========
+
+Pipestone-DVP measures the horizontal velocity of a lander during descent
+from pairs of images of the ground. It bins a 1024 x 1024 sensor stream of
+10-bit pixels into a 256 x 256 frame of 8-bit pixels and keeps the last two
+frames. For each of 64 template sites it warps a 16 x 16 window of the
+previous frame through the host's predicted homography, searches the current
+frame for it by normalized cross-correlation over 16 x 16 offsets, fits the
+peak to a sixteenth of a pixel, and accumulates weighted least-squares sums
+of the ground-plane displacement. The sums leave through the report port,
+and the flight computer solves them for velocity. Match records are kept for
+the host, which reads them over SPI and writes the configuration.
+
+The chip is built in IHP SG13G2 with the kit's standard cells, SRAMs and I/O
+cells, at 1.2 V core and 3.3 V I/O. It is one flat level, `pipestone`, which
+holds the pad ring, the core `pipestone_core` and eleven SRAMs. Pins,
+protocols and registers are given in the interface specification.
+
+2 Units
+=======
+
+The core contains the units in the table. Every SRAM, clock gate and
+synchronizer sits behind a wrapper (`sram_*`, `clock_gate`, `sync_2ff`,
+`reset_sync`), and both clock-domain FIFOs are instances of `gray_fifo`.
+
+================= ===================== =============================================== ===========
+Unit              Module                Function                                        Clock
+================= ===================== =============================================== ===========
+Pixel capture     pix_capture           pad registers, pixel FIFO write side            pix_clk
+Front end         front_end             binning, line SRAM, frame writes                core_clk
+Frame store       frame_store,          8 banks, address select, capture and swap       core_clk
+                  frame_channel         registers
+Warp engine       warp_engine           homography, projective divide, bilinear         core_clk
+Template buffer   template_buffer       two-port 256 x 16, two templates                core_clk
+Correlator        correlator,           NCC array, one column per offset                core_clk
+                  corr_column
+Peak fit          peak_fit              peak search, subpixel fit, reject               core_clk
+Fit accumulator   fit_accumulator       ground-plane conversion, weighted sums          core_clk
+Match store       match_store           64 x 64 record SRAM                             core_clk
+Report port       report_port           report FIFO, valid/ready handshake              both
+SPI and registers spi_slave,            host access, configuration, status              spi_sclk,
+                  register_file                                                         core_clk
+Sequencer         sequencer             frame roles, site loop, interrupts              core_clk
+Memory BIST       bist_controller,      March C- on all eleven macros                   core_clk
+                  bist_collar
+================= ===================== =============================================== ===========
+
+The number of correlator columns is the parameter CORR_COLUMNS, from 8 to
+16, reported in the ID register.
+
+3 Memories
+==========
+
+Eleven kit SRAMs are used, all clocked by core_clk on both their functional
+and BIST clock pins. A_DLY and B_DLY are tied to 1 and the bit masks are
+tied high. Every wrapper registers the read data in a capture register at
+the pins, so read data is valid two cycles after the request.
+
+================ ================================= ===== ============================
+Role             Macro                             Count Users
+================ ================================= ===== ============================
+Frame bank       RM_IHPSG13_1P_2048x64_c2_bm_bist  8     front end, warp, correlator
+Line buffer      RM_IHPSG13_1P_256x16_c2_bm_bist   1     front end
+Template buffer  RM_IHPSG13_2P_256x16_c2_bm_bist   1     warp (A), correlator (B)
+Match records    RM_IHPSG13_1P_64x64_c2_bm_bist    1     peak fit, register file
+================ ================================= ===== ============================
+
+4 Frame store
+=============
+
+4.1 Layout
+----------
+
+A store holds one frame as 8192 words of eight pixels. Pixel (row r,
+column c) is in word w = c / 8 of row r, at bits [8i+7:8i] with i = c mod 8.
+The word is in bank k = 2 r[0] + w[0] of the store, at address
+(r >> 1) x 16 + (w >> 1). Any 2 x 2 neighbourhood, and any pair of adjacent
+words of two adjacent rows, is then one read in each of the four banks.
+
+Store 0 and store 1 alternate. The store written last is current and the
+other is previous. The warp engine reads the previous store and the
+correlator the current one, so they never meet on a bank. Each store keeps
+the number of output rows that its frame completed (rows written).
+
+4.2 Read pipeline
+-----------------
+
+A read takes four core cycles from the bank address register to data in the
+consumer's input register.
+
+====== =========================================================== =============
+Edge   Register                                                    Place
+====== =========================================================== =============
+E0     bank address register in the warp engine or correlator      middle band
+E1     SRAM input latch, with the address select mux ahead of it   bank pins
+E2     DOUT capture register, D from A_DOUT through buffers only   channel
+E3     swap register, warp and correlator buses selected by role   channel exit
+E4     consumer input register                                     middle band
+====== =========================================================== =============
+
+The E1 to E2 path is set by the access time of the bank. At the slow corner
+A_DOUT is valid 9.13 ns after the clock, or 9.53 ns with the 5% derate. With
+the 11.574 ns period, 0.347 ns of uncertainty, 0.33 ns of setup for
+sg13g2_sdfrbp_1 and the 0.5 ns of slack that the design keeps, 0.87 ns is left
+for wire, buffers and clock skew. The capture flops therefore stand within
+about 150 um of the pins, capture in every cycle with no enable mux, and hang
+on the same clock branch as their bank.
+
+5 Processing
+============
+
+5.1 Frames and pairs
+--------------------
+
+A frame is captured when capture is enabled, no pair is in process, no
+packet waits for FIFO room and BIST is not running. Otherwise a frame that
+starts is dropped and counted, unless capture is disabled. A captured frame
+is written into the store that is not the newest. At its end the store
+becomes valid with its frame number and rows written, the configuration is
+copied if a commit is pending, and if the other store is valid the pair
+(other store, this store) is processed. After reset, soft reset and BIST,
+both stores are invalid, so the first frame is captured without processing.
+
+5.2 Binning
+-----------
+
+With binning b, input line i and pixel j (10 bits, p) fall into output row
+r = i / b and column c = j / b. The output pixel is the sum of its b x b
+inputs shifted right by 2 + 2 log2(b), which gives 8 bits. The line buffer
+holds the partial column sums between input lines. Output row r is written
+when its last input line ends. Rows written counts the rows completed from
+row 0.
+
+5.3 Warp
+--------
+
+Site s (0 to 63) has its corner at
+
+    cx = x0 + (s mod 8) x step_x,  cy = y0 + (s / 8) x step_y
+
+computed without wrap. A site that is disabled has status disabled. A
+corner outside 8 to 233 on either axis has status range. A site whose search
+rows cy - 8 to cy + 22 are not all below the current store's rows written
+has status rows. These sites are not warped or correlated.
+
+For template pixel (u, v), with u and v from 0 to 15, X = cx + u and
+Y = cy + v, the homography H0 to H8 (signed 32 bits) gives the exact integers
+
+    Nx = H0 X + H1 Y + H2,  Ny = H3 X + H4 Y + H5,  D = H6 X + H7 Y + H8.
+
+If D <= 0 the sample is flagged denominator. Otherwise qx = floor(16 Nx / D)
+and qy = floor(16 Ny / D). Unless 0 <= qx < 4080 and 0 <= qy < 4080 the
+sample is flagged frame. With x0 = qx >> 4, fx = qx mod 16, y0 = qy >> 4 and
+fy = qy mod 16, the sample is flagged rows unless y0 + 1 is below the
+previous store's rows written. The samples are checked in raster order, and
+the first flag found gives the status of the site (denominator, then frame,
+then rows within a sample). An unflagged template pixel is
+
+    T = ((16-fx)(16-fy) P00 + fx (16-fy) P10 + (16-fx) fy P01 + fx fy P11 + 128) >> 8
+
+where Pab is the previous frame's pixel at row y0 + b and column x0 + a. The
+warp engine also forms ST = sum of T and SQT = sum of T x T over the 256
+pixels. Template pixels are stored two to a word, (u, v) with u even in bits
+[7:0] and u + 1 in bits [15:8] of word 128 h + 8 v + u / 2 of the template
+buffer, where h is the half in use.
+
+5.4 Correlation and peak fit
+----------------------------
+
+Offset index k (0 to 255) stands for dy = (k >> 4) - 8 and dx = (k mod 16) - 8.
+For each k, with I the current frame's pixel at row cy + v + dy and column
+cx + u + dx, the correlator forms over the 256 template pixels
+
+    SI = sum I,  SII = sum I x I,  STI = sum T x I
+
+and then
+
+    num  = 256 STI - ST SI
+    denI = 256 SII - SI x SI
+    denT = 256 SQT - ST x ST
+    n    = num >>> 8,  dI = denI >> 8
+    score = 0 if dI = 0 or denT = 0, else sign(n) x floor(n x n / dI)
+
+The score is a signed 25-bit value proportional to the signed square of the
+NCC, since NCC squared equals 256 x score / denT within rounding.
+
+The peak is the largest score, the first in order of k on a tie. A peak
+with (score << 16) < t x (denT >> 8), t from THRESHOLD, is weak. Otherwise
+a peak with dx or dy equal to -8 or 7 is border. Otherwise, with s0 the
+peak and sL, sR, sU, sD the scores at dx - 1, dx + 1, dy - 1 and dy + 1,
+
+    fx = 0 if 2 s0 - sL - sR = 0, else trunc(8 (sR - sL) / (2 s0 - sL - sR))
+    fy likewise from sU and sD
+
+where trunc rounds toward zero, and the site is accepted with
+
+    ex = 16 dx + fx,  ey = 16 dy + fy   (1/16 pixel).
+
+Weak and border sites keep ex = 16 dx and ey = 16 dy and their score.
+
+5.5 Fit sums
+------------
+
+Every accepted site adds to seven 64-bit sums (S0 to S6 of the packet) with
+
+    w = score >> 8,  gx = ex x A,  gy = ey x A,  X = cx + 8,  Y = cy + 8
+
+where A is SCALE. All arithmetic is exact in 64 bits. After the last site
+of the pair the packet is written into the report FIFO, the pair count
+increments, and the pair-done interrupt is raised.
+
+5.6 Throughput
+--------------
+
+The 256 offsets are taken in order of k, CORR_COLUMNS at a time, so a pass
+can span two vertical offsets and then reads two image rows in each cycle.
+A pass streams the 256 template pixels, one per cycle, and the MAC time of
+a site is 256 x ceil(256 / CORR_COLUMNS) cycles: 4,096 at 16, 5,632 at 12
+and 8,192 at 8.
+
+The warp engine takes W <= 4,400 cycles per site and the correlator
+K <= MAC + 200. The warp of site s + 1 overlaps the correlation of site s
+through the two halves of the template buffer, and peak fit and the record
+write overlap the next site. A pair therefore takes W + 64 max(W, K) + T
+cycles with a tail T <= 300, which is 286,300 at 16 columns against the
+budget of 64 x 73,600 / CORR_COLUMNS = 294,400. Every column count from 8 to
+16 meets its budget. The tightest is 15 columns, at 312,412 of 314,027.
+
+6 Clocks and crossings
+======================
+
+================ ====== =========== =========================================
+Clock            Side   Period (ns) Contents
+================ ====== =========== =========================================
+core_clk         N      11.574      every unit and every SRAM
+pix_clk          W      23.148      pixel pad registers, pixel FIFO write
+rpt_clk          E      23.148      report FIFO read, report pad registers
+spi_sclk         S      100.0       SPI shift register and holding registers
+================ ====== =========== =========================================
+
+The clocks are asynchronous to each other and none is divided or
+multiplexed. Crossings use three structures: the pixel FIFO and the report
+FIFO, both with Gray-coded pointers through two-stage synchronizers, and
+toggle handshakes with held data between spi_sclk and core_clk. bist_go
+passes a two-stage synchronizer. Each crossing is bounded to one core_clk
+period (set_max_delay) in the constraints.
+
+7 Modes and test
+================
+
+============ ============================================ ========================================
+Mode         Pins                                         Clocks
+============ ============================================ ========================================
+func         test_mode = 0, scan_en = 0                   all four at their periods
+shift        test_mode = 1, scan_en = 1                   all four pads in phase at 40 ns
+bist         test_mode = 0, scan_en = 0, BIST running     core_clk 11.574 ns, others as in func
+============ ============================================ ========================================
+
+Scan uses the kit's mux-D flip-flop sg13g2_sdfrbp_1, stitched by placement
+into eight chains whose lengths are within 5% of each other. Chain i enters
+on pix_data[i] and leaves on rpt_data[i], which test_mode selects at the
+pad. A chain that changes clock domain does so through a lockup latch. Clock
+gates are sg13g2_slgcp_1 with test_mode on their scan enable. In test mode
+the reset synchronizers are bypassed, so rst_n resets every domain.
+
+The BIST controller runs one March C- on all eleven macros in parallel
+through their BIST ports, with address counts taken from the largest macro
+(2,048) and smaller macros idle above their depth. The run takes
+10 x 2,048 cycles plus entry and exit, about 20,600 cycles. A collar at each
+macro expands the data background, drives A_BIST_*, and compares the
+captured read data. The kit allows no access in the cycle before or after
+A_BIST_EN changes. On entry the controller stops every client, waits for
+the address stage to drain, and holds A_MEN and A_BIST_MEN low for one cycle
+on each side of every A_BIST_EN edge. An assertion in every SRAM wrapper
+checks these quiet cycles. BIST entry clears the pipeline as a soft reset
+does.
