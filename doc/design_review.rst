@@ -1,0 +1,72 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ============================================================================
+
+=====================
+Design review record
+=====================
+
+1 Scope
+=======
+
+The plan and the specification's limits were reviewed before design work by
+working concrete cases through them: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power
+plans, and the design's own hazards. A second reading of the plan added the
+cases R2-1 to R2-5. Every finding below gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+testbench run or sign-off run that covers it. Bench runs are named by their
+plusargs (for example test=spi).
+
+2 Findings
+==========
+
+The table lists every finding with the place where its fix stands.
+
+===== ======== ============================================== ================================================ ===========================
+Item  Severity Failing case                                   Fix or reason for none                           Covered by
+===== ======== ============================================== ================================================ ===========================
+DR-1  high     An SPI write is lost when spi_cs_n rises 20 ns spi_cs_n resets only the bit counter and the     bench test=spi (cs_n at 0,
+               after the last edge, because the holding       shift register; holding registers and the        20 and 40 ns, read back)
+               registers were cleared before the core took    request toggle are cleared by rst_n alone;
+               the data.                                      reads get eight turnaround bits and a toggle
+                                                              answer synchronized on spi_sclk (interface 4).
+DR-2  high     At 14 columns the MAC time was 8,192 cycles    Offsets are taken in order of k, CORR_COLUMNS    goal template_cycles_x_columns;
+               against a budget of 5,257, and every count     at a time, across vertical offsets               model cycle table for 8 to 16
+               from 9 to 15 failed the same way.              (specification 5.6).
+DR-3  medium   Warp at 4,600 cycles with no overlap of the    W at most 4,400, K at most MAC + 200, tail at    bench test=workload
+               first template gave 4,677 cycles a template.   most 300: 286,300 cycles a pair at 16 columns.   (template_cycles)
+DR-4  medium   Windows near the frame edge alias through the  Corners limited to 8..233 (status range); warp  bench test=edges
+               8-bit address; a denominator crossing zero     flags samples outside 0..254 (frame) and
+               divides by zero.                               D <= 0 (denominator).
+DR-5  medium   A packet waiting for rpt_ready is overrun by   A frame is captured only after the previous      bench test=stall
+               the next pair, and the port has no packet      packet is whole in the FIFO; packets start with
+               boundary.                                      the header 0x5AC3 and end with a check word.
+DR-6  medium   BIST entry in mid-frame can touch a macro in   The controller stops every client, drains, and   bench test=bist, with the
+               the cycle next to an A_BIST_EN edge.           holds A_MEN and A_BIST_MEN low around each       wrapper assertions on
+                                                              edge; every SRAM wrapper asserts it.
+DR-7  medium   The bist mode had no port budgets.             The pixel, report and SPI budgets name func and  signoff timing (sdc,
+                                                              bist.                                            constrained) in bist
+DR-8  medium   A 10 pF load on input pads breaks the input    The board load is set on outputs only.           signoff timing (electrical,
+               slew limit.                                                                                     sdc) in every mode
+DR-9  low      The bank read budget used 0.25 ns of setup;    The budget leaves 0.87 ns for wire, buffers and  scripts/check_bank_paths on
+               the mux-D capture flop needs 0.33 ns.          skew; bank and capture flops share a branch.     placed and routed designs
+DR-10 none     The locked ceiling of 64,000 cells allows      Not adopted: the figure is a ceiling. The        cell count record in runs/
+               three times the estimate.                      planned size stays 32,000 and CORR_COLUMNS is
+                                                              chosen to come nearest it.
+R2-1  high     Packets did not say how many frame periods     Every frame start is numbered, dropped ones      bench test=stall (numbers
+               their pair spans, so velocity could be wrong   too; words 2 and 3 of the packet carry both      in the header across drops)
+               by a factor of two.                            frame numbers; FRAME_NUMBERS shows them.
+R2-2  medium   The altimeter scale, sites and thresholds      One commit covers the whole configuration set,   bench test=spi (commit rule)
+               were not frozen with the homography, so one    copied at the end of the captured frame and
+               packet could mix two scales.                   held for the whole pair (interface 5.1).
+R2-3  medium   A short frame left stale rows that were        Each store keeps its rows written; sites whose   bench test=edges (short
+               matched and accepted.                          search rows or warp samples leave them get       second frame, status rows)
+                                                              status rows and stay out of the sums.
+R2-4  medium   A record read during BIST waited past the      Record reads during BIST are answered at once    bench test=bist (reads in
+               turnaround and returned old data later.        with 0xFFFFFFFF; the core never defers an        flight during BIST)
+                                                              answer; STATUS shows BIST running.
+R2-5  medium   A site outside the range kept the previous     Every pair writes a record for every site,       bench test=edges (range and
+               pair's record.                                 with status range, rows or disabled where it     disabled sites)
+                                                              is not processed.
+===== ======== ============================================== ================================================ ===========================
