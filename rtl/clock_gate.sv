@@ -1,0 +1,19 @@
+// ============================================================================
+// clock_gate.sv  Integrated clock gate
+// ============================================================================
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_mode,
+    output logic gclk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GCLK (gclk),
+        .GATE (enable),
+        .CLK  (clk),
+        .SCE  (test_mode)
+    );
+
+endmodule

@@ -1,0 +1,26 @@
+// ============================================================================
+// sync_2ff.sv  Two-stage synchronizer
+// ============================================================================
+
+module sync_2ff #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] meta_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            meta_q <= '0;
+            q      <= '0;
+        end else begin
+            meta_q <= d;
+            q      <= meta_q;
+        end
+    end
+
+endmodule
