@@ -1,0 +1,41 @@
+#!/bin/bash
+# ============================================================================
+# run.sh  Build and run the unit testbenches
+# ============================================================================
+# Usage: tests/unit/run.sh [testbench ...]   (UNIT_BUILD sets the build folder)
+
+cd "$(dirname "$0")/../.." || exit 1
+BUILD=${UNIT_BUILD:-build/unit}
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_1P="-DFUNCTIONAL $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+SRAM_2P="-DFUNCTIONAL $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+CELL_MODELS="$CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v"
+selected=" $* "
+status=0
+
+run() {
+    local top=$1
+    shift
+    if [ "$selected" != "  " ] && [[ "$selected" != *" $top "* ]]; then
+        return
+    fi
+    mkdir -p "$BUILD/$top"
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+            --top-module "$top" -Mdir "$BUILD/$top" "$@" > "$BUILD/$top/build.log" 2>&1; then
+        echo "$top: build failed (see $BUILD/$top/build.log)"
+        status=1
+        return
+    fi
+    "$BUILD/$top/V$top" > "$BUILD/$top/run.log" 2>&1
+    local result
+    result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$BUILD/$top/run.log" | tail -1)
+    echo "$top: ${result:-no result}"
+    if [[ ! "$result" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
+        status=1
+    fi
+}
+
+run gray_fifo_tb tests/unit/gray_fifo_tb.sv rtl/sync_2ff.sv rtl/gray_fifo.sv
+
+exit $status
