@@ -178,8 +178,8 @@ def edges_case():
                      enable=everything & ~(1 << 58))
 
     # Pair 3: rows of a short previous frame, frame limit at zero
-    rows = pm.Config(homography=(16, 0, -165, 0, 16, 86, 0, 0, 16), scale=300,
-                     x0=8, y0=8, step_x=3, step_y=4, threshold=16384)
+    rows = pm.Config(homography=(32, 0, -321, 0, 32, 172, 0, 0, 32), scale=300,
+                     x0=10, y0=8, step_x=3, step_y=4, threshold=16384)
 
     # Pair 4: denominator
     bent = pm.Config(homography=(4096, 0, 8192, 0, 4096, -4096, 0, -128, 41 * 128),
@@ -202,8 +202,9 @@ def edges_case():
                  "is at qx = 4079, and the sites at cx = 233 below it reach 4080 "
                  "(frame). Site 58 is disabled where it would be rows.",
                  "Pair 3 samples a previous frame of 40 rows, so the warp flags rows "
-                 "from cy = 20, and maps column 8 below qx = 0 (frame). At site 56 "
-                 "the first sample is both frame and rows and must give frame.",
+                 "from cy = 20. Column 10 maps to 16 Nx / D = -0.5, which the floor "
+                 "takes to qx = -1 (frame). At site 56 the first sample is both frame "
+                 "and rows and must give frame.",
                  "Pair 4 has D = 128 (41 - Y), which is zero or less from Y = 41 "
                  "(denominator at cy = 41, frame or rows closer to it).",
                  "Pair 5 puts corners at 227 to 234 on y (rows, and range at 234) "

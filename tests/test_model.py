@@ -187,6 +187,10 @@ def test_denominator_and_frame_flags():
     flag = pm.warp_site(previous, 256, (16, 0, -16 * 20 - 1, 0, 16, 0, 0, 0, 16), 20, 20)
     assert flag.status == pm.STATUS_FRAME and flag.flagged == (0, 0)
 
+    # 16 Nx / D = -0.5 is floored to qx = -1, so the sample is outside
+    assert pm.warp_sample((32, 0, -321, 0, 32, 0, 0, 0, 32), 10, 20, 256)[0] == pm.STATUS_FRAME
+    assert pm.warp_sample((32, 0, -320, 0, 32, 0, 0, 0, 32), 10, 20, 256) == (0, (0, 0, 20, 0))
+
 
 def test_rows_flag_and_sample_precedence():
     previous = random_frame(4)
