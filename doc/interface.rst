@@ -85,7 +85,7 @@ Word   Content
 1      pair count, 16 bits, 1 for the first pair after reset
 2      number of the previous frame of the pair
 3      number of the current frame of the pair
-4      accepted sites [15:8], flagged or rejected sites [7:0]
+4      accepted sites [15:8], sites of status 1 to 6 [7:0]
 5-8    S0 = sum of w
 9-12   S1 = sum of w x gx
 13-16  S2 = sum of w x gy
@@ -95,6 +95,8 @@ Word   Content
 29-32  S6 = sum of w x (X x X + Y x Y)
 33     exclusive OR of words 0 to 32
 ====== ================================================================
+
+Disabled sites are counted in neither byte of word 4.
 
 Frame numbers count every frame start since reset, dropped frames included,
 starting from 0 and wrapping at 16 bits. The difference of words 3 and 2 is
@@ -172,7 +174,7 @@ Address  Name             Type  Fields
                                 [2] BIST done
 0x05     FRAME_NUMBERS    R     [15:0] number of the newest stored frame,
                                 [31:16] number of the latest frame start
-0x06     PAIR_COUNT       R     [15:0] pairs completed
+0x06     PAIR_COUNT       R     [15:0] number of the latest pair started
 0x07     DROP_COUNT       R     [15:0] frames dropped, saturating
 0x08     SITE_COUNTS      R     [15:0] sites rejected by peak fit (weak,
                                 border), [31:16] sites flagged (frame,
