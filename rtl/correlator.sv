@@ -50,11 +50,13 @@ module correlator #(
     localparam int PASSES       = (256 + COLUMNS - 1) / COLUMNS;
     localparam int WINDOW       = 31;
     localparam int STAGE        = 38;
-    localparam int POST_STEPS   = 101;
+    localparam int UNITS        = (COLUMNS + 1) / 2;
+    localparam int SCORE_STEPS  = 82;
 
     localparam logic [8:0] COLUMN_STEP = 9'(COLUMNS);
     localparam logic [5:0] LAST_PASS   = 6'(PASSES - 1);
     localparam logic [3:0] LAST_COLUMN = 4'(COLUMNS - 1);
+    localparam logic [3:0] LAST_FIRST  = 4'(UNITS - 1);
 
     localparam logic [2:0] OP_INIT   = 3'd0;
     localparam logic [2:0] OP_MUL_SI = 3'd1;
@@ -285,8 +287,8 @@ module correlator #(
     logic stage_enable;
 
     assign window_enable = (state == RUN);
-    assign stage_fill    = load_valid && slot >= 4'd5 && slot <= 4'd7;
-    assign stage_shift   = load_valid && slot >= 4'd8 && (slot - 4'd8) < {1'b0, load_image_x[2:0]};
+    assign stage_fill    = load_valid && slot >= 4'd4 && slot <= 4'd6;
+    assign stage_shift   = load_valid && slot >= 4'd7 && (slot - 4'd7) < {1'b0, load_image_x[2:0]};
     assign stage_enable  = window_enable && (stage_fill || stage_shift);
 
     clock_gate u_window_gate (
@@ -303,21 +305,15 @@ module correlator #(
         .gclk      (stage_clk)
     );
 
-    // Input registers (E4)
-    logic [3:0][63:0] read_q;
-
-    always_ff @(posedge window_clk) begin
-        read_q <= rd_data;
-    end
-
-    // Staging: a fill shifts the pixels up by one word pair and puts the new
-    // pair at the bottom, then single-pixel shifts align the window start.
+    // Staging: the staging registers are the E4 input registers. A fill
+    // shifts the pixels up by one word pair and puts the new pair at the
+    // bottom, then single-pixel shifts align the window start.
     logic [1:0][127:0]            pair_in;
     logic [1:0][STAGE-1:0][7:0]   stage_q;
     logic [1:0][WINDOW-1:0][7:0]  window_q;
 
-    assign pair_in[0] = load_image_x[3] ? {read_q[0], read_q[1]} : {read_q[1], read_q[0]};
-    assign pair_in[1] = load_image_x[3] ? {read_q[2], read_q[3]} : {read_q[3], read_q[2]};
+    assign pair_in[0] = load_image_x[3] ? {rd_data[0], rd_data[1]} : {rd_data[1], rd_data[0]};
+    assign pair_in[1] = load_image_x[3] ? {rd_data[2], rd_data[3]} : {rd_data[3], rd_data[2]};
 
     always_ff @(posedge stage_clk) begin
         for (int w = 0; w < 2; w++) begin
@@ -358,7 +354,7 @@ module correlator #(
     logic mac_first_q;
     logic mac_last_q;
     logic post_active;
-    logic [6:0] post_step;
+    logic [7:0] post_step;
     logic [2:0] post_op;
 
     logic [7:0] serial_base;
@@ -377,88 +373,145 @@ module correlator #(
         end
     end
 
-    logic [COLUMNS-1:0][23:0] score_magnitude;
-    logic [COLUMNS-1:0]       score_negative;
-    logic [COLUMNS-1:0]       score_zero;
+    logic [COLUMNS-1:0][15:0] pass_i;
+    logic [COLUMNS-1:0][23:0] pass_ii;
+    logic [COLUMNS-1:0][23:0] pass_ti;
 
     for (genvar c = 0; c < COLUMNS; c++) begin : g_column
         corr_column u_column (
-            .clk             (clk),
-            .test_mode       (test_mode),
-            .mac_enable      (window_enable),
-            .pixel_even      (window_q[0][c]),
-            .pixel_odd       (window_q[1][c]),
-            .select_odd      (cur_select[c]),
-            .template_pixel  (template_pixel_q),
-            .mac_first       (mac_first_q),
-            .mac_last        (mac_last_q),
-            .post_enable     (post_active),
-            .post_op         (post_op),
-            .template_sum    (sum_t_q),
-            .score_magnitude (score_magnitude[c]),
-            .score_negative  (score_negative[c]),
-            .score_zero      (score_zero[c])
+            .clk            (clk),
+            .test_mode      (test_mode),
+            .mac_enable     (window_enable),
+            .pixel_even     (window_q[0][c]),
+            .pixel_odd      (window_q[1][c]),
+            .select_odd     (cur_select[c]),
+            .template_pixel (template_pixel_q),
+            .mac_first      (mac_first_q),
+            .mac_last       (mac_last_q),
+            .pass_i         (pass_i[c]),
+            .pass_ii        (pass_ii[c]),
+            .pass_ti        (pass_ti[c])
         );
     end
 
     // ------------------------------------------------------------------------
-    // Score steps, shared by all columns
+    // Scores
     // ------------------------------------------------------------------------
-    always_comb begin
-        if (post_step == 7'd0 || post_step == 7'd26) begin
-            post_op = OP_INIT;
-        end else if (post_step <= 7'd24) begin
-            post_op = OP_MUL_SI;
-        end else if (post_step == 7'd25) begin
-            post_op = OP_DEN_I;
-        end else if (post_step <= 7'd50) begin
-            post_op = OP_MUL_ST;
-        end else if (post_step == 7'd51) begin
-            post_op = OP_NUM;
-        end else if (post_step == 7'd52) begin
-            post_op = OP_ABS;
-        end else if (post_step <= 7'd76) begin
-            post_op = OP_MUL_N;
-        end else begin
-            post_op = OP_DIV;
+    // Unit u scores column u, then column u + UNITS. With an odd column
+    // count the last unit repeats its first column and its second result
+    // is never read.
+    logic       post_second;
+    logic       post_keep;
+    logic [COLUMNS-1:0][22:0] score_magnitude;
+    logic [COLUMNS-1:0]       score_negative;
+    logic [COLUMNS-1:0]       score_zero;
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_score
+        localparam int SECOND = (u + UNITS < COLUMNS) ? u + UNITS : u;
+
+        logic [22:0] second_magnitude;
+        logic        second_negative;
+        logic        second_zero;
+
+        corr_score u_score (
+            .clk              (clk),
+            .test_mode        (test_mode),
+            .post_enable      (post_active),
+            .post_op          (post_op),
+            .post_second      (post_second),
+            .post_keep        (post_keep),
+            .template_sum     (sum_t_q),
+            .first_i          (pass_i[u]),
+            .first_ii         (pass_ii[u]),
+            .first_ti         (pass_ti[u]),
+            .second_i         (pass_i[SECOND]),
+            .second_ii        (pass_ii[SECOND]),
+            .second_ti        (pass_ti[SECOND]),
+            .first_magnitude  (score_magnitude[u]),
+            .first_negative   (score_negative[u]),
+            .first_zero       (score_zero[u]),
+            .second_magnitude (second_magnitude),
+            .second_negative  (second_negative),
+            .second_zero      (second_zero)
+        );
+
+        if (SECOND != u) begin : g_second
+            assign score_magnitude[SECOND] = second_magnitude;
+            assign score_negative[SECOND]  = second_negative;
+            assign score_zero[SECOND]      = second_zero;
         end
     end
 
-    logic       serial_ready;
-    logic [3:0] serial_column;
-    logic [8:0] serial_index;
-    logic       serial_go;
-    logic       serial_final;
-    logic       serial_wrap;
+    // Step sequence, shared by all units. The step code is decoded from the
+    // next step and registered, because it fans out to every unit.
+    logic [7:0] next_step;
+    logic       next_second;
+    logic [6:0] next_local;
+    logic [2:0] next_op;
+    logic       post_last;
+
+    assign next_step   = mac_last_q ? 8'd0 : post_step + 8'd1;
+    assign next_second = (next_step >= 8'(SCORE_STEPS));
+    assign next_local  = next_second ? 7'(next_step - 8'(SCORE_STEPS)) : next_step[6:0];
+    assign post_last   = (post_step == 8'(2 * SCORE_STEPS - 1));
+
+    always_comb begin
+        if (next_local == 7'd0) begin
+            next_op = OP_INIT;
+        end else if (next_local <= 7'd16) begin
+            next_op = OP_MUL_SI;
+        end else if (next_local == 7'd17) begin
+            next_op = OP_DEN_I;
+        end else if (next_local <= 7'd33) begin
+            next_op = OP_MUL_ST;
+        end else if (next_local == 7'd34) begin
+            next_op = OP_NUM;
+        end else if (next_local == 7'd35) begin
+            next_op = OP_ABS;
+        end else if (next_local <= 7'd58) begin
+            next_op = OP_MUL_N;
+        end else begin
+            next_op = OP_DIV;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             post_active <= 1'b0;
             post_step   <= '0;
+            post_op     <= OP_INIT;
+            post_second <= 1'b0;
+            post_keep   <= 1'b0;
         end else if (clear) begin
             post_active <= 1'b0;
             post_step   <= '0;
-        end else if (mac_last_q) begin
-            post_active <= 1'b1;
-            post_step   <= '0;
-        end else if (post_active) begin
-            post_step <= post_step + 7'd1;
-            if (post_step == 7'(POST_STEPS - 1)) begin
-                post_active <= 1'b0;
-            end
+            post_keep   <= 1'b0;
+        end else if (mac_last_q || post_active) begin
+            post_active <= mac_last_q || !post_last;
+            post_step   <= next_step;
+            post_op     <= next_op;
+            post_second <= next_second;
+            post_keep   <= (next_step == 8'(SCORE_STEPS));
         end
     end
 
     // ------------------------------------------------------------------------
     // Score stream
     // ------------------------------------------------------------------------
-    logic [23:0] pick_magnitude;
+    logic        first_ready;
+    logic        second_ready;
+    logic [3:0]  serial_column;
+    logic [8:0]  serial_index;
+    logic        serial_go;
+    logic        serial_final;
+    logic        serial_wrap;
+    logic [22:0] pick_magnitude;
     logic        pick_negative;
     logic        pick_zero;
     logic        den_t_zero;
 
     assign serial_index = {1'b0, serial_base} + {5'd0, serial_column};
-    assign serial_go    = serial_ready && pf_started;
+    assign serial_go    = pf_started && ((serial_column <= LAST_FIRST) ? first_ready : second_ready);
     assign serial_final = (serial_index == 9'd255);
     assign serial_wrap  = serial_final || (serial_column == LAST_COLUMN);
 
@@ -469,32 +522,42 @@ module correlator #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            serial_ready   <= 1'b0;
+            first_ready    <= 1'b0;
+            second_ready   <= 1'b0;
             serial_column  <= '0;
             pf_score_valid <= 1'b0;
             pf_score_index <= '0;
             pf_score       <= '0;
         end else if (clear) begin
-            serial_ready   <= 1'b0;
+            first_ready    <= 1'b0;
+            second_ready   <= 1'b0;
             serial_column  <= '0;
             pf_score_valid <= 1'b0;
         end else begin
             pf_score_valid <= serial_go;
-            if (post_active && post_step == 7'(POST_STEPS - 1)) begin
-                serial_ready <= 1'b1;
+            if (mac_last_q) begin
+                first_ready  <= 1'b0;
+                second_ready <= 1'b0;
+            end
+            if (post_active && post_keep) begin
+                first_ready <= 1'b1;
+            end
+            if (post_active && post_last) begin
+                second_ready <= 1'b1;
             end
             if (serial_go) begin
                 pf_score_index <= serial_index[7:0];
                 if (pick_zero) begin
                     pf_score <= '0;
                 end else if (pick_negative) begin
-                    pf_score <= -$signed({1'b0, pick_magnitude});
+                    pf_score <= -$signed({2'b0, pick_magnitude});
                 end else begin
-                    pf_score <= $signed({1'b0, pick_magnitude});
+                    pf_score <= $signed({2'b0, pick_magnitude});
                 end
                 serial_column <= serial_column + 4'd1;
                 if (serial_wrap) begin
-                    serial_ready  <= 1'b0;
+                    first_ready   <= 1'b0;
+                    second_ready  <= 1'b0;
                     serial_column <= '0;
                 end
             end
