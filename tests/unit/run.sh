@@ -39,7 +39,7 @@ run() {
 run gray_fifo_tb tests/unit/gray_fifo_tb.sv rtl/sync_2ff.sv rtl/gray_fifo.sv
 run frame_store_tb tests/unit/frame_store_tb.sv rtl/frame_store.sv rtl/frame_channel.sv rtl/sram_2048x64.sv \
     rtl/bist_collar.sv rtl/clock_gate.sv $SRAM_1P $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $CELL_MODELS
-run correlator_tb tests/unit/correlator_tb.sv rtl/correlator.sv rtl/corr_column.sv rtl/clock_gate.sv \
+run correlator_tb tests/unit/correlator_tb.sv rtl/correlator.sv rtl/corr_column.sv rtl/corr_score.sv rtl/clock_gate.sv \
     rtl/template_buffer.sv rtl/bist_collar.sv rtl/sram_2p_256x16.sv \
     $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v $SRAM_2P $CELL_MODELS
 
