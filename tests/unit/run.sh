@@ -42,5 +42,10 @@ run frame_store_tb tests/unit/frame_store_tb.sv rtl/frame_store.sv rtl/frame_cha
 run correlator_tb tests/unit/correlator_tb.sv rtl/correlator.sv rtl/corr_column.sv rtl/corr_score.sv rtl/clock_gate.sv \
     rtl/template_buffer.sv rtl/bist_collar.sv rtl/sram_2p_256x16.sv \
     $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v $SRAM_2P $CELL_MODELS
+run spi_register_tb rtl/pipestone_pkg.sv tests/unit/spi_register_tb.sv rtl/sync_2ff.sv rtl/spi_slave.sv \
+    rtl/register_file.sv
+run bist_controller_tb --assert tests/unit/bist_controller_tb.sv rtl/sync_2ff.sv rtl/bist_controller.sv \
+    rtl/bist_collar.sv rtl/sram_2048x64.sv rtl/sram_64x64.sv $SRAM_1P $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+    $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
 exit $status
