@@ -42,10 +42,19 @@ run frame_store_tb tests/unit/frame_store_tb.sv rtl/frame_store.sv rtl/frame_cha
 run correlator_tb tests/unit/correlator_tb.sv rtl/correlator.sv rtl/corr_column.sv rtl/corr_score.sv rtl/clock_gate.sv \
     rtl/template_buffer.sv rtl/bist_collar.sv rtl/sram_2p_256x16.sv \
     $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v $SRAM_2P $CELL_MODELS
+run front_end_tb tests/unit/front_end_tb.sv rtl/pipestone_pkg.sv rtl/front_end.sv rtl/sram_256x16.sv \
+    rtl/bist_collar.sv $SRAM_1P $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 run spi_register_tb rtl/pipestone_pkg.sv tests/unit/spi_register_tb.sv rtl/sync_2ff.sv rtl/spi_slave.sv \
     rtl/register_file.sv
 run bist_controller_tb --assert tests/unit/bist_controller_tb.sv rtl/sync_2ff.sv rtl/bist_controller.sv \
     rtl/bist_collar.sv rtl/sram_2048x64.sv rtl/sram_64x64.sv $SRAM_1P $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
     $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+run peak_fit_tb tests/unit/peak_fit_tb.sv rtl/pipestone_pkg.sv rtl/peak_fit.sv
+run fit_accumulator_tb tests/unit/fit_accumulator_tb.sv rtl/pipestone_pkg.sv rtl/fit_accumulator.sv
+run sequencer_tb tests/unit/sequencer_tb.sv rtl/pipestone_pkg.sv rtl/sequencer.sv
+run report_port_tb tests/unit/report_port_tb.sv rtl/sync_2ff.sv rtl/gray_fifo.sv rtl/scan_out_mux.sv \
+    rtl/report_port.sv $CELL_MODELS
+run match_store_tb tests/unit/match_store_tb.sv rtl/match_store.sv rtl/bist_collar.sv rtl/sram_64x64.sv \
+    $SRAM_1P $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
 exit $status

@@ -1,0 +1,435 @@
+// ============================================================================
+// front_end_tb.sv  Front end: binning, frame writes, capture control
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module front_end_tb;
+
+    int passed = 0;
+    int failed = 0;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        clear = 1'b0;
+    logic        fifo_rd_en;
+    logic [11:0] fifo_rd_data;
+    logic        fifo_empty;
+    logic [1:0]  binning = 2'd0;
+    logic        capture_enable = 1'b1;
+    logic        capture_allow;
+    logic        allow_base = 1'b1;
+    logic        pair_busy = 1'b0;
+    logic        pair_model = 1'b0;
+    int          pair_delay = 0;
+    logic        capture_store = 1'b0;
+    logic        capturing;
+    logic        frame_start;
+    logic        frame_dropped;
+    logic        frame_done;
+    logic [8:0]  rows_written;
+    logic        wr_en;
+    logic        wr_store;
+    logic [1:0]  wr_bank;
+    logic [10:0] wr_addr;
+    logic [63:0] wr_data;
+    logic        bist_clear = 1'b0;
+    logic        bist_en = 1'b0;
+    logic        bist_men = 1'b0;
+    logic        bist_wen = 1'b0;
+    logic        bist_ren = 1'b0;
+    logic [10:0] bist_addr = '0;
+    logic        bist_data = 1'b0;
+    logic        bist_fail;
+
+    always #5.787 clk = ~clk;
+
+    // Sequencer stand-in: a pair starts three cycles after a frame is done
+    assign capture_allow = allow_base & ~pair_busy;
+
+    always_ff @(posedge clk) begin
+        if (pair_model && frame_done) begin
+            pair_delay <= 3;
+        end else if (pair_delay > 1) begin
+            pair_delay <= pair_delay - 1;
+        end else if (pair_delay == 1) begin
+            pair_delay <= 0;
+            pair_busy  <= 1'b1;
+        end
+    end
+
+    front_end u_dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .clear          (clear),
+        .fifo_rd_en     (fifo_rd_en),
+        .fifo_rd_data   (fifo_rd_data),
+        .fifo_empty     (fifo_empty),
+        .binning        (binning),
+        .capture_enable (capture_enable),
+        .capture_allow  (capture_allow),
+        .capture_store  (capture_store),
+        .capturing      (capturing),
+        .frame_start    (frame_start),
+        .frame_dropped  (frame_dropped),
+        .frame_done     (frame_done),
+        .rows_written   (rows_written),
+        .wr_en          (wr_en),
+        .wr_store       (wr_store),
+        .wr_bank        (wr_bank),
+        .wr_addr        (wr_addr),
+        .wr_data        (wr_data),
+        .bist_clear     (bist_clear),
+        .bist_en        (bist_en),
+        .bist_men       (bist_men),
+        .bist_wen       (bist_wen),
+        .bist_ren       (bist_ren),
+        .bist_addr      (bist_addr),
+        .bist_data      (bist_data),
+        .bist_fail      (bist_fail)
+    );
+
+    // ------------------------------------------------------------------------
+    // Pixel FIFO model: word i becomes readable gap[i] cycles after word i-1
+    // ------------------------------------------------------------------------
+    localparam int STREAM = 1 << 17;
+
+    logic [11:0] stream [STREAM];
+    int          gap    [STREAM];
+    int          stream_length = 0;
+    int          available = 0;
+    int          read_pointer = 0;
+    int          wait_cycles = 0;
+
+    always_ff @(posedge clk) begin
+        if (available < stream_length) begin
+            if (wait_cycles + 1 >= gap[available]) begin
+                available   <= available + 1;
+                wait_cycles <= 0;
+            end else begin
+                wait_cycles <= wait_cycles + 1;
+            end
+        end
+        if (fifo_rd_en) begin
+            read_pointer <= read_pointer + 1;
+        end
+    end
+
+    assign fifo_empty   = (read_pointer >= available);
+    assign fifo_rd_data = stream[read_pointer % STREAM];
+
+    // ------------------------------------------------------------------------
+    // Monitors
+    // ------------------------------------------------------------------------
+    int          starts = 0;
+    int          drops = 0;
+    int          dones = 0;
+    int          last_rows = -1;
+    int          writes = 0;
+    int          overflow = 0;
+    logic [63:0] written [2][4][2048];
+    logic        touched [2][4][2048];
+    int          max_depth = 0;
+
+    always_ff @(posedge clk) begin
+        if (frame_start) begin
+            starts <= starts + 1;
+        end
+        if (frame_dropped) begin
+            drops <= drops + 1;
+        end
+        if (frame_done) begin
+            dones     <= dones + 1;
+            last_rows <= int'(rows_written);
+        end
+        if (wr_en) begin
+            writes <= writes + 1;
+            if (touched[wr_store][wr_bank][wr_addr]) begin
+                overflow <= overflow + 1;
+            end
+            touched[wr_store][wr_bank][wr_addr] <= 1'b1;
+            written[wr_store][wr_bank][wr_addr] <= wr_data;
+        end
+        if (available - read_pointer > max_depth) begin
+            max_depth <= available - read_pointer;
+        end
+    end
+
+    task automatic check(input bit condition, input string name);
+        if (condition) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL %s", name);
+        end
+    endtask
+
+    task automatic clear_log();
+        for (int s = 0; s < 2; s++) begin
+            for (int k = 0; k < 4; k++) begin
+                for (int a = 0; a < 2048; a++) begin
+                    touched[s][k][a] = 1'b0;
+                end
+            end
+        end
+        writes   = 0;
+        overflow = 0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frame generation and the binning reference
+    // ------------------------------------------------------------------------
+    logic [9:0] image [1024][1024];
+
+    task automatic push(input logic [1:0] kind, input logic [9:0] pixel, input int delay);
+        stream[stream_length % STREAM] = {kind, pixel};
+        gap[stream_length % STREAM]    = delay;
+        stream_length++;
+    endtask
+
+    // Lines of width pixels; every pixel one to three cycles after the last, blanking between lines
+    task automatic send_frame(input int lines, input int width, input int seed_pixels, input bit burst = 1'b0);
+        for (int i = 0; i < lines; i++) begin
+            for (int j = 0; j < width; j++) begin
+                logic [1:0] kind;
+                int         delay;
+                image[i % 1024][j % 1024] = 10'($urandom());
+                if (seed_pixels == 1) begin
+                    image[i % 1024][j % 1024] = 10'h3FF;
+                end
+                kind  = (j != 0) ? 2'd0 : ((i == 0) ? 2'd2 : 2'd1);
+                delay = (j == 0) ? 6 : $urandom_range(1, 3);
+                if (burst) begin
+                    delay = 1;
+                end
+                push(kind, image[i % 1024][j % 1024], delay);
+            end
+        end
+        push(2'd3, 10'd0, 4);
+    endtask
+
+    function automatic logic [63:0] expected_word(input int b, input int row, input int word);
+        logic [63:0] value;
+        for (int x = 0; x < 8; x++) begin
+            int sum;
+            int column;
+            column = word * 8 + x;
+            sum = 0;
+            for (int di = 0; di < b; di++) begin
+                for (int dj = 0; dj < b; dj++) begin
+                    sum += int'(image[row * b + di][column * b + dj]);
+                end
+            end
+            value[8*x +: 8] = 8'(sum >> ((b == 1) ? 2 : ((b == 2) ? 4 : 6)));
+        end
+        return value;
+    endfunction
+
+    // Every word of rows 0 to rows-1 written once with the reference value, nothing else
+    task automatic check_frame(input int b, input int rows, input logic store, input string name);
+        int errors;
+        int count;
+        errors = 0;
+        count  = 0;
+        for (int s = 0; s < 2; s++) begin
+            for (int k = 0; k < 4; k++) begin
+                for (int a = 0; a < 2048; a++) begin
+                    if (touched[s][k][a]) begin
+                        count++;
+                    end
+                end
+            end
+        end
+        for (int r = 0; r < rows; r++) begin
+            for (int w = 0; w < 32; w++) begin
+                int bank;
+                int addr;
+                bank = 2 * (r % 2) + (w % 2);
+                addr = (r / 2) * 16 + w / 2;
+                if (!touched[store][bank][addr] || written[store][bank][addr] !== expected_word(b, r, w)) begin
+                    errors++;
+                    if (errors < 4) begin
+                        $display("  row %0d word %0d: got %h expected %h", r, w, written[store][bank][addr],
+                                 expected_word(b, r, w));
+                    end
+                end
+            end
+        end
+        check(errors == 0, {name, ": every written word matches the reference"});
+        check(count == rows * 32 && overflow == 0 && writes == rows * 32, {name, ": exactly the completed rows written"});
+    endtask
+
+    task automatic run_until_drained();
+        int limit;
+        limit = 0;
+        while ((read_pointer < stream_length || capturing) && limit < 2000000) begin
+            @(negedge clk);
+            limit++;
+        end
+        repeat (20) @(negedge clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // BIST bus, one operation per cycle
+    // ------------------------------------------------------------------------
+    task automatic bist_op(input logic men, input logic wen, input logic ren, input logic [10:0] addr,
+                           input logic data);
+        @(negedge clk);
+        bist_men  <= men;
+        bist_wen  <= wen;
+        bist_ren  <= ren;
+        bist_addr <= addr;
+        bist_data <= data;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+    int frame_begin;
+
+    initial begin
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+
+        // Binning 1, full frame with extra pixels and lines
+        clear_log();
+        binning       = 2'd0;
+        capture_store = 1'b1;
+        send_frame(258, 257, 0);
+        run_until_drained();
+        check(starts == 1 && drops == 0 && dones == 1, "binning 1: one start, no drop, one done");
+        check(last_rows == 256, "binning 1: 256 rows written");
+        check_frame(1, 256, 1'b1, "binning 1");
+
+        // Binning 2, four rows, extra pixels in each line
+        clear_log();
+        binning       = 2'd1;
+        capture_store = 1'b0;
+        send_frame(8, 515, 0);
+        run_until_drained();
+        check(starts == 2 && dones == 2 && last_rows == 4, "binning 2: done with 4 rows");
+        check_frame(2, 4, 1'b0, "binning 2");
+
+        // Binning 4, short frame ending inside the third bin
+        clear_log();
+        binning       = 2'd2;
+        capture_store = 1'b1;
+        send_frame(9, 1024, 0);
+        while (!capturing) begin
+            @(negedge clk);
+        end
+        binning = 2'd0;
+        run_until_drained();
+        check(starts == 3 && dones == 3 && last_rows == 2, "binning 4 short frame: done with 2 rows");
+        check_frame(4, 2, 1'b1, "binning 4 short frame");
+
+        // Binning 4 (code 3), full-scale pixels
+        clear_log();
+        binning = 2'd3;
+        send_frame(8, 1024, 1);
+        run_until_drained();
+        check(dones == 4 && last_rows == 2, "binning code 3: done with 2 rows");
+        check_frame(4, 2, 1'b1, "binning code 3 at full scale");
+
+        // Capture not allowed: dropped, nothing written
+        clear_log();
+        allow_base = 1'b0;
+        binning       = 2'd0;
+        send_frame(4, 256, 0);
+        run_until_drained();
+        check(starts == 5 && drops == 1 && dones == 4 && writes == 0, "capture not allowed: start, drop, no writes");
+
+        // Capture disabled: no drop either
+        capture_enable = 1'b0;
+        send_frame(2, 256, 0);
+        run_until_drained();
+        check(starts == 6 && drops == 1 && dones == 4 && writes == 0, "capture disabled: start only");
+        capture_enable = 1'b1;
+        allow_base     = 1'b1;
+
+        // Clear in the middle of a frame aborts it; the next frame is whole
+        binning = 2'd1;
+        frame_begin = stream_length;
+        send_frame(8, 512, 0);
+        while (read_pointer < (frame_begin + stream_length) / 2) begin
+            @(negedge clk);
+        end
+        check(capturing == 1'b1, "capturing during the frame");
+        clear <= 1'b1;
+        repeat (4) @(negedge clk);
+        clear <= 1'b0;
+        run_until_drained();
+        check(starts == 7 && dones == 4 && !capturing, "clear: frame aborted without done");
+        clear_log();
+        send_frame(6, 512, 0);
+        run_until_drained();
+        check(starts == 8 && dones == 5 && last_rows == 3, "frame after clear: done with 3 rows");
+        check_frame(2, 3, 1'b1, "frame after clear");
+        check(max_depth < 8, "FIFO depth stays below eight words");
+
+        // One word per cycle, which the pixel clock never delivers, still bins correctly
+        clear_log();
+        binning = 2'd1;
+        send_frame(6, 512, 0, 1'b1);
+        run_until_drained();
+        check(dones == 6 && last_rows == 3, "binning 2 at one word per cycle: done with 3 rows");
+        check_frame(2, 3, 1'b1, "binning 2 at one word per cycle");
+        clear_log();
+        binning       = 2'd2;
+        capture_store = 1'b0;
+        send_frame(8, 1024, 0, 1'b1);
+        run_until_drained();
+        check(dones == 7 && last_rows == 2, "binning 4 at one word per cycle: done with 2 rows");
+        check_frame(4, 2, 1'b0, "binning 4 at one word per cycle");
+
+        // A frame that follows a captured frame at once is judged after the pair has started
+        clear_log();
+        pair_model = 1'b1;
+        binning    = 2'd0;
+        send_frame(2, 256, 0, 1'b1);
+        send_frame(2, 256, 0, 1'b1);
+        run_until_drained();
+        check(starts == 12 && dones == 8 && drops == 2 && pair_busy, "back-to-back frames: second dropped by the pair");
+        check(writes == 64, "back-to-back frames: only the first written");
+        pair_model = 1'b0;
+        pair_busy  = 1'b0;
+
+        // Line buffer BIST: ones written and read back, then a wrong background
+        @(negedge clk);
+        bist_clear <= 1'b1;
+        @(negedge clk);
+        bist_clear <= 1'b0;
+        bist_op(1'b0, 1'b0, 1'b0, 11'd0, 1'b0);
+        @(negedge clk);
+        bist_en <= 1'b1;
+        bist_op(1'b0, 1'b0, 1'b0, 11'd0, 1'b0);
+        for (int a = 254; a < 258; a++) begin
+            bist_op(1'b1, 1'b1, 1'b0, 11'(a), 1'b1);
+        end
+        for (int a = 254; a < 258; a++) begin
+            bist_op(1'b1, 1'b0, 1'b1, 11'(a), 1'b1);
+        end
+        bist_op(1'b0, 1'b0, 1'b0, 11'd0, 1'b0);
+        repeat (4) @(negedge clk);
+        check(bist_fail == 1'b0, "line buffer BIST reads pass, addresses beyond 255 skipped");
+        bist_op(1'b1, 1'b0, 1'b1, 11'd255, 1'b0);
+        bist_op(1'b0, 1'b0, 1'b0, 11'd0, 1'b0);
+        repeat (4) @(negedge clk);
+        check(bist_fail == 1'b1, "line buffer BIST read with the wrong background fails");
+        @(negedge clk);
+        bist_en <= 1'b0;
+        repeat (2) @(negedge clk);
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #40ms;
+        $display("FAIL watchdog");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
