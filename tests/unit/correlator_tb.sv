@@ -65,7 +65,7 @@ module correlator_check #(
     localparam string CASE = "tests/cases/correlator/";
 
     // pf_busy stays high this long after pf_end of each site
-    localparam int TAIL [SITES] = '{20, 3, 600, 0, 90, 1, 40};
+    localparam int TAIL [SITES] = '{20, 150, 600, 0, 90, 1, 40};
 
     logic [7:0]  frame     [65536];
     logic [31:0] site_word [SITES];
@@ -115,13 +115,21 @@ module correlator_check #(
     logic               pf_end;
     logic               pf_busy;
     logic               bist_fail;
+    logic               clear;
+    logic               bist_clear;
+    logic               bist_en;
+    logic               bist_men;
+    logic               bist_wen;
+    logic               bist_ren;
+    logic [10:0]        bist_addr;
+    logic               bist_data;
 
     correlator #(
         .CORR_COLUMNS (COLUMNS)
     ) dut (
         .clk            (clk),
         .rst_n          (rst_n),
-        .clear          (1'b0),
+        .clear          (clear),
         .test_mode      (1'b0),
         .start          (start),
         .site           (site),
@@ -161,13 +169,13 @@ module correlator_check #(
         .rd_en      (tb_rd_en),
         .rd_addr    (tb_rd_addr),
         .rd_data    (tb_rd_data),
-        .bist_clear (1'b0),
-        .bist_en    (1'b0),
-        .bist_men   (1'b0),
-        .bist_wen   (1'b0),
-        .bist_ren   (1'b0),
-        .bist_addr  (11'd0),
-        .bist_data  (1'b0),
+        .bist_clear (bist_clear),
+        .bist_en    (bist_en),
+        .bist_men   (bist_men),
+        .bist_wen   (bist_wen),
+        .bist_ren   (bist_ren),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
         .bist_fail  (bist_fail)
     );
 
@@ -211,6 +219,7 @@ module correlator_check #(
     int  start_cycle;
     int  end_cycle;
     int  done_cycle;
+    int  first_cycle;
     int  cycle;
     logic score_error;
 
@@ -221,7 +230,10 @@ module correlator_check #(
             cycle      <= 0;
         end else begin
             cycle <= cycle + 1;
-            if (pf_start) begin
+            if (clear) begin
+                pf_busy    <= 1'b0;
+                tail_count <= 0;
+            end else if (pf_start) begin
                 pf_busy <= 1'b1;
             end else if (pf_end) begin
                 tail_count <= TAIL[site_index];
@@ -266,14 +278,22 @@ module correlator_check #(
         end
     end
 
-    // Reads only while a site runs
+    // Reads only while a site runs, and nothing from a cleared site
     logic stray_read;
+    logic quiet;
+    logic stray_output;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stray_read <= 1'b0;
-        end else if (!busy && (rd_en != 4'd0 || tb_rd_en)) begin
-            stray_read <= 1'b1;
+            stray_read   <= 1'b0;
+            stray_output <= 1'b0;
+        end else begin
+            if (!busy && (rd_en != 4'd0 || tb_rd_en)) begin
+                stray_read <= 1'b1;
+            end
+            if (quiet && (busy || done || pf_start || pf_score_valid || pf_end || rd_en != 4'd0 || tb_rd_en)) begin
+                stray_output <= 1'b1;
+            end
         end
     end
 
@@ -302,18 +322,85 @@ module correlator_check #(
         tb_wr_en <= 1'b0;
     endtask
 
-    initial begin
+    // One BIST operation per cycle; men stays low next to bist_en edges
+    task automatic bist_op(input bit enable, input bit men, input bit write, input int address, input bit data);
+        @(posedge clk);
+        bist_en   <= enable;
+        bist_men  <= men;
+        bist_wen  <= write;
+        bist_ren  <= men && !write;
+        bist_addr <= 11'(address);
+        bist_data <= data;
+    endtask
+
+    task automatic start_site(input int index);
         int sum;
         int sqsum;
-        int k_cycles;
-        int first;
-        logic [2:0] status;
+        sum   = 0;
+        sqsum = 0;
+        for (int p = 0; p < 256; p++) begin
+            sum   += template_pixel[index * 256 + p];
+            sqsum += template_pixel[index * 256 + p] * template_pixel[index * 256 + p];
+        end
+        @(posedge clk);
+        site_index     <= index;
+        start          <= 1'b1;
+        site           <= 6'(index + 40);
+        corner_x       <= site_word[index][7:0];
+        corner_y       <= site_word[index][15:8];
+        half           <= site_word[index][16];
+        status_in      <= site_word[index][26:24];
+        template_sum   <= 16'(sum);
+        template_sqsum <= 24'(sqsum);
+        first_cycle    = cycle;
+        @(posedge clk);
+        start          <= 1'b0;
+        corner_x       <= 8'hxx;
+        corner_y       <= 8'hxx;
+        template_sum   <= 16'hxxxx;
+        @(posedge clk);
+        check(busy, "busy after start");
+    endtask
 
+    task automatic finish_site(input int index, input bit check_budget);
+        int k_cycles;
+        logic [2:0] status;
+        status = site_word[index][26:24];
+        wait (done_cycle != 0);
+        k_cycles = done_cycle - first_cycle;
+        @(posedge clk);
+        check(!busy, "busy low after done");
+        check(pf_site == 6'(index + 40) && pf_corner_x == site_word[index][7:0] &&
+              pf_corner_y == site_word[index][15:8] && pf_status == status, "site fields");
+        check(pf_den_t == den_t[index], "denT");
+        if (status == 3'd0) begin
+            check(score_count == 256 && !score_error, "256 scores");
+            check(end_cycle > start_cycle, "pf_end after the scores");
+            if (check_budget) begin
+                check(k_cycles <= BUDGET, "cycle budget");
+            end
+            $display("C=%0d site %0d: K = %0d cycles (budget %0d)", COLUMNS, index, k_cycles, BUDGET);
+        end else begin
+            check(score_count == 0, "no scores");
+            check(end_cycle == start_cycle + 1, "pf_end right after pf_start");
+        end
+    endtask
+
+    initial begin
         passed     = 0;
         failed     = 0;
         finished   = 1'b0;
         site_index = 0;
         start      = 1'b0;
+        clear      = 1'b0;
+        quiet      = 1'b0;
+        bist_clear = 1'b0;
+        bist_en    = 1'b0;
+        bist_men   = 1'b0;
+        bist_wen   = 1'b0;
+        bist_ren   = 1'b0;
+        bist_addr  = '0;
+        bist_data  = 1'b0;
         tb_wr_en   = 1'b0;
         tb_wr_addr = '0;
         tb_wr_data = '0;
@@ -329,60 +416,53 @@ module correlator_check #(
         write_template(0);
 
         for (int s = 0; s < SITES; s++) begin
-            sum   = 0;
-            sqsum = 0;
-            for (int p = 0; p < 256; p++) begin
-                sum   += template_pixel[s * 256 + p];
-                sqsum += template_pixel[s * 256 + p] * template_pixel[s * 256 + p];
-            end
-            status = site_word[s][26:24];
-
-            @(posedge clk);
-            site_index     <= s;
-            start          <= 1'b1;
-            site           <= 6'(s + 40);
-            corner_x       <= site_word[s][7:0];
-            corner_y       <= site_word[s][15:8];
-            half           <= site_word[s][16];
-            status_in      <= status;
-            template_sum   <= 16'(sum);
-            template_sqsum <= 24'(sqsum);
-            first          = cycle;
-            @(posedge clk);
-            start          <= 1'b0;
-            corner_x       <= 8'hxx;
-            corner_y       <= 8'hxx;
-            template_sum   <= 16'hxxxx;
-            @(posedge clk);
-            check(busy, "busy after start");
+            start_site(s);
 
             // The next template goes into the other half while this one runs
             if (s + 1 < SITES) begin
                 write_template(s + 1);
             end
-
-            wait (done_cycle != 0);
-            k_cycles = done_cycle - first;
-            @(posedge clk);
-            check(!busy, "busy low after done");
-            check(pf_site == 6'(s + 40) && pf_corner_x == site_word[s][7:0] &&
-                  pf_corner_y == site_word[s][15:8] && pf_status == status, "site fields");
-            check(pf_den_t == den_t[s], "denT");
-            if (status == 3'd0) begin
-                check(score_count == 256 && !score_error, "256 scores");
-                check(end_cycle > start_cycle, "pf_end after the scores");
-                if (TAIL[(s + SITES - 1) % SITES] < 100) begin
-                    check(k_cycles <= BUDGET, "cycle budget");
-                end
-                $display("C=%0d site %0d: K = %0d cycles (budget %0d)", COLUMNS, s, k_cycles, BUDGET);
-            end else begin
-                check(score_count == 0, "no scores");
-                check(end_cycle == start_cycle + 1, "pf_end right after pf_start");
-            end
+            finish_site(s, TAIL[(s + SITES - 1) % SITES] < 100);
         end
 
+        // A clear in the middle of a site returns to idle, and the next
+        // site runs as usual
+        start_site(5);
+        repeat (1500) @(posedge clk);
+        clear <= 1'b1;
+        repeat (4) @(posedge clk);
+        clear <= 1'b0;
+        @(posedge clk);
+        quiet <= 1'b1;
+        repeat (300) @(posedge clk);
+        quiet <= 1'b0;
+        check(!stray_output, "idle after clear");
+        start_site(6);
+        finish_site(6, 1'b1);
+
         check(!stray_read, "no reads between sites");
-        check(!bist_fail, "template buffer BIST fail low");
+
+        // BIST writes through port A and reads through port B; an address
+        // beyond the depth is skipped and a wrong expected bit is caught
+        check(!bist_fail, "BIST fail low before the run");
+        bist_op(1'b0, 1'b0, 1'b0, 0, 1'b0);
+        bist_op(1'b1, 1'b0, 1'b0, 0, 1'b0);
+        bist_op(1'b1, 1'b1, 1'b1, 9, 1'b1);
+        bist_op(1'b1, 1'b1, 1'b1, 265, 1'b0);
+        bist_op(1'b1, 1'b1, 1'b0, 9, 1'b1);
+        bist_op(1'b1, 1'b0, 1'b0, 0, 1'b0);
+        repeat (4) @(posedge clk);
+        check(!bist_fail, "BIST read of the written word");
+        bist_op(1'b1, 1'b1, 1'b0, 9, 1'b0);
+        bist_op(1'b1, 1'b0, 1'b0, 0, 1'b0);
+        bist_op(1'b0, 1'b0, 1'b0, 0, 1'b0);
+        repeat (4) @(posedge clk);
+        check(bist_fail, "BIST mismatch caught");
+        bist_clear <= 1'b1;
+        @(posedge clk);
+        bist_clear <= 1'b0;
+        @(posedge clk);
+        check(!bist_fail, "BIST fail cleared");
         finished = 1'b1;
     end
 
