@@ -36,19 +36,18 @@ module pix_capture
     // ------------------------------------------------------------------------
     // Pad registers
     // ------------------------------------------------------------------------
+    // The pad registers sample in reset as well. frame_valid_d reads high in reset, so a frame
+    // must be seen low at the edge that releases the reset to be taken.
     always_ff @(posedge pix_clk) begin
-        data_q <= pix_data;
+        data_q        <= pix_data;
+        line_valid_q  <= pix_line_valid;
+        frame_valid_q <= pix_frame_valid;
     end
 
-    // Frame valid reads high in reset, so that a frame already running at the release is never seen to start
     always_ff @(posedge pix_clk or negedge pix_rst_n) begin
         if (!pix_rst_n) begin
-            line_valid_q  <= 1'b0;
-            frame_valid_q <= 1'b1;
             frame_valid_d <= 1'b1;
         end else begin
-            line_valid_q  <= pix_line_valid;
-            frame_valid_q <= pix_frame_valid;
             frame_valid_d <= frame_valid_q;
         end
     end

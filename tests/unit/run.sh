@@ -42,6 +42,7 @@ run frame_store_tb tests/unit/frame_store_tb.sv rtl/frame_store.sv rtl/frame_cha
 run correlator_tb tests/unit/correlator_tb.sv rtl/correlator.sv rtl/corr_column.sv rtl/corr_score.sv rtl/clock_gate.sv \
     rtl/template_buffer.sv rtl/bist_collar.sv rtl/sram_2p_256x16.sv \
     $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v $SRAM_2P $CELL_MODELS
+run pix_capture_tb tests/unit/pix_capture_tb.sv rtl/pipestone_pkg.sv rtl/reset_sync.sv rtl/pix_capture.sv
 run front_end_tb tests/unit/front_end_tb.sv rtl/pipestone_pkg.sv rtl/front_end.sv rtl/sram_256x16.sv \
     rtl/bist_collar.sv $SRAM_1P $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 run spi_register_tb rtl/pipestone_pkg.sv tests/unit/spi_register_tb.sv rtl/sync_2ff.sv rtl/spi_slave.sv \

@@ -1,0 +1,186 @@
+// ============================================================================
+// pix_capture_tb.sv  Pixel capture: FIFO words and reset release
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module pix_capture_tb;
+
+    int passed = 0;
+    int failed = 0;
+
+    logic        pix_clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        pix_rst_n;
+    logic [9:0]  pix_data = '0;
+    logic        pix_line_valid = 1'b0;
+    logic        pix_frame_valid = 1'b0;
+    logic        fifo_wr_en;
+    logic [11:0] fifo_wr_data;
+    logic        fifo_full = 1'b0;
+
+    always #11.574 pix_clk = ~pix_clk;
+
+    reset_sync u_reset (
+        .clk        (pix_clk),
+        .rst_n      (rst_n),
+        .test_mode  (1'b0),
+        .rst_sync_n (pix_rst_n)
+    );
+
+    pix_capture u_dut (
+        .pix_clk         (pix_clk),
+        .pix_rst_n       (pix_rst_n),
+        .pix_data        (pix_data),
+        .pix_line_valid  (pix_line_valid),
+        .pix_frame_valid (pix_frame_valid),
+        .fifo_wr_en      (fifo_wr_en),
+        .fifo_wr_data    (fifo_wr_data),
+        .fifo_full       (fifo_full)
+    );
+
+    // ------------------------------------------------------------------------
+    // Word log
+    // ------------------------------------------------------------------------
+    logic [11:0] got [$];
+    logic [11:0] expected [$];
+
+    always_ff @(posedge pix_clk) begin
+        if (fifo_wr_en) begin
+            got.push_back(fifo_wr_data);
+        end
+    end
+
+    task automatic check(input bit condition, input string name);
+        if (condition) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL %s", name);
+        end
+    endtask
+
+    task automatic compare(input string name);
+        bit same;
+        repeat (3) @(negedge pix_clk);
+        same = (got.size() == expected.size());
+        for (int i = 0; same && i < got.size(); i++) begin
+            same = (got[i] === expected[i]);
+        end
+        if (!same) begin
+            $display("  got %0d words, expected %0d", got.size(), expected.size());
+            for (int i = 0; i < got.size() && i < 12; i++) begin
+                $display("  %0d: got %h expected %h", i, got[i], (i < expected.size()) ? expected[i] : 12'hxxx);
+            end
+        end
+        check(same, name);
+        got.delete();
+        expected.delete();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Pixel port driver, one pix_clk cycle per call
+    // ------------------------------------------------------------------------
+    task automatic drive(input logic frame_valid, input logic line_valid, input logic [9:0] data);
+        @(negedge pix_clk);
+        pix_frame_valid = frame_valid;
+        pix_line_valid  = line_valid;
+        pix_data        = data;
+    endtask
+
+    // A frame of lines with blanking; expected words follow the interface rules
+    task automatic frame(input int lines, input int width, input bit line_valid_early, input bit capture);
+        int value;
+        drive(~line_valid_early, line_valid_early, 10'h155);
+        for (int i = 0; i < lines; i++) begin
+            for (int j = 0; j < width; j++) begin
+                logic [1:0] kind;
+                value = $urandom_range(0, 1023);
+                drive(1'b1, 1'b1, 10'(value));
+                kind = (j != 0) ? 2'd0 : ((i == 0) ? 2'd2 : 2'd1);
+                if (capture) begin
+                    expected.push_back({kind, 10'(value)});
+                end
+            end
+            drive(1'b1, 1'b0, 10'h2AA);
+            drive(1'b1, 1'b0, 10'h0F0);
+        end
+        drive(1'b0, 1'b0, 10'h000);
+        if (capture) begin
+            expected.push_back({2'd3, 10'h000});
+        end
+        drive(1'b0, 1'b1, 10'h3FF);
+        drive(1'b0, 1'b0, 10'h000);
+        repeat (4) drive(1'b0, 1'b0, 10'h000);
+    endtask
+
+    // Reset whose release meets frame valid at a chosen edge: rise_edge = 0 raises frame valid
+    // between the first and second pix_clk edges after rst_n rises, 1 between the second and third.
+    task automatic reset_with_frame(input int rise_edge);
+        drive(1'b0, 1'b0, 10'h000);
+        rst_n = 1'b0;
+        repeat (3) drive(1'b0, 1'b0, 10'h000);
+        rst_n = 1'b1;
+        repeat (rise_edge) drive(1'b0, 1'b0, 10'h000);
+        drive(1'b1, 1'b1, 10'h111);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+    initial begin
+        // Frame already running when reset ends: ignored to its end, the next one taken
+        repeat (2) drive(1'b1, 1'b1, 10'h001);
+        rst_n = 1'b1;
+        repeat (6) drive(1'b1, 1'b1, 10'h002);
+        drive(1'b1, 1'b0, 10'h003);
+        repeat (3) drive(1'b1, 1'b1, 10'h004);
+        repeat (3) drive(1'b0, 1'b0, 10'h005);
+        compare("frame running at reset release gives no words");
+        frame(3, 5, 1'b0, 1'b1);
+        compare("frame after the ignored one: starts, pixels, end");
+
+        // Line valid ahead of frame valid, and ignored pixels outside the frame
+        frame(2, 4, 1'b1, 1'b1);
+        compare("line valid high before frame valid: first pixel is the frame start");
+        repeat (3) drive(1'b0, 1'b1, 10'h0AA);
+        compare("line valid without frame valid gives no words");
+
+        // Frame valid without pixels
+        repeat (4) drive(1'b1, 1'b0, 10'h000);
+        repeat (2) drive(1'b0, 1'b0, 10'h000);
+        compare("frame without pixels gives no words");
+
+        // A full FIFO drops words
+        fifo_full = 1'b1;
+        frame(1, 3, 1'b0, 1'b0);
+        fifo_full = 1'b0;
+        compare("no writes while the FIFO is full");
+
+        // Frame valid rising before the second edge after reset: ignored
+        reset_with_frame(0);
+        repeat (3) drive(1'b1, 1'b1, 10'h222);
+        repeat (3) drive(1'b0, 1'b0, 10'h000);
+        compare("frame starting before the second edge after reset is ignored");
+
+        // Frame valid rising after the second edge after reset: taken
+        reset_with_frame(1);
+        expected.push_back({2'd2, 10'h111});
+        drive(1'b1, 1'b1, 10'h222);
+        expected.push_back({2'd0, 10'h222});
+        repeat (3) drive(1'b0, 1'b0, 10'h000);
+        expected.push_back({2'd3, 10'h000});
+        compare("frame starting after the second edge after reset is taken");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #1ms;
+        $display("FAIL watchdog");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
