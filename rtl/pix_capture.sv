@@ -111,7 +111,7 @@ module pix_capture
         word_data_q <= data_q;
     end
 
-    // The FIFO cannot fill at the specified clock ratio; a word that meets a full FIFO is dropped.
+    // A word that meets a full FIFO is dropped. This cannot happen at the specified clock ratio.
     assign fifo_wr_en   = word_valid_q & ~fifo_full;
     assign fifo_wr_data = {word_kind_q, word_data_q};
 
