@@ -45,6 +45,9 @@ run correlator_tb tests/unit/correlator_tb.sv rtl/correlator.sv rtl/corr_column.
 run pix_capture_tb tests/unit/pix_capture_tb.sv rtl/pipestone_pkg.sv rtl/reset_sync.sv rtl/pix_capture.sv
 run front_end_tb tests/unit/front_end_tb.sv rtl/pipestone_pkg.sv rtl/front_end.sv rtl/sram_256x16.sv \
     rtl/bist_collar.sv $SRAM_1P $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+run pixel_path_tb tests/unit/pixel_path_tb.sv rtl/pipestone_pkg.sv rtl/reset_sync.sv rtl/sync_2ff.sv \
+    rtl/pix_capture.sv rtl/gray_fifo.sv rtl/front_end.sv rtl/sram_256x16.sv rtl/bist_collar.sv $SRAM_1P \
+    $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 run spi_register_tb rtl/pipestone_pkg.sv tests/unit/spi_register_tb.sv rtl/sync_2ff.sv rtl/spi_slave.sv \
     rtl/register_file.sv
 run bist_controller_tb --assert tests/unit/bist_controller_tb.sv rtl/sync_2ff.sv rtl/bist_controller.sv \
