@@ -308,7 +308,7 @@ module fit_accumulator
                             accepted_q <= accepted_q + 8'd1;
                             state_q    <= LOAD;
                             op_q       <= '0;
-                        end else begin
+                        end else if (fit_status != STATUS_DISABLED) begin
                             others_q <= others_q + 8'd1;
                         end
                     end

@@ -305,7 +305,7 @@ module peak_fit
                         pf_busy       <= 1'b0;
                         site_done     <= 1'b1;
                         site_rejected <= (status_q == STATUS_WEAK) | (status_q == STATUS_BORDER);
-                        site_flagged  <= status_q[2] | (status_q == STATUS_FRAME);
+                        site_flagged  <= (status_q[2] | (status_q == STATUS_FRAME)) & (status_q != STATUS_DISABLED);
                     end
                 end
 

@@ -71,6 +71,9 @@ module fit_accumulator_tb;
         longint gy;
         longint x;
         longint y;
+        if (status == 7) begin
+            return;
+        end
         if (status != 0) begin
             others++;
             return;

@@ -211,7 +211,7 @@ module peak_fit_tb;
         end
         check({name, " site_done"}, longint'(done_seen), 1);
         check({name, " site_rejected"}, longint'(rejected_seen), longint'(r.status == 1 || r.status == 2));
-        check({name, " site_flagged"}, longint'(flagged_seen), longint'(r.status >= 3));
+        check({name, " site_flagged"}, longint'(flagged_seen), longint'(r.status >= 3 && r.status <= 6));
         check({name, " idle"}, longint'(pf_busy), 0);
     endtask
 
