@@ -61,9 +61,9 @@ module corr_score (
     // ------------------------------------------------------------------------
     // With |num| <= sqrt(denT denI) < 2^30, |n| < 2^22, dI < 2^22 and the
     // score is below 2^23, so 24-bit arithmetic is exact. product_q holds the
-    // multiplier in bits [22:0]. A 16-step product x ends at bits [38:7], a
-    // 23-step product at [45:0]. The divide keeps the remainder in [45:23]
-    // and shifts the quotient into [22:0].
+    // multiplier in bits [22:0]. A 16-step product x ends at bits [38:7] and
+    // the 22-step n * n at [45:1], so it is divided by 2 dI. The divide keeps
+    // the remainder in [45:23] and shifts the quotient into [22:0].
     logic [45:0] product_q;
     logic [21:0] root_q;
     logic [21:0] den_i_q;
@@ -111,7 +111,7 @@ module corr_score (
             end
             OP_DIV: begin
                 add_a     = {product_q[45:23], product_q[22]};
-                add_b     = ~{2'd0, den_i_q};
+                add_b     = ~{1'b0, den_i_q, 1'b0};
                 add_carry = 1'b1;
             end
             default: begin

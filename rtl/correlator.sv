@@ -51,7 +51,7 @@ module correlator #(
     localparam int WINDOW       = 31;
     localparam int STAGE        = 38;
     localparam int UNITS        = (COLUMNS + 1) / 2;
-    localparam int SCORE_STEPS  = 82;
+    localparam int SCORE_STEPS  = 81;
 
     localparam logic [8:0] COLUMN_STEP = 9'(COLUMNS);
     localparam logic [5:0] LAST_PASS   = 6'(PASSES - 1);
@@ -110,7 +110,7 @@ module correlator #(
     end
 
     // ------------------------------------------------------------------------
-    // Template variance ST * ST, shift-add
+    // ST * ST for denT, shift-add
     // ------------------------------------------------------------------------
     logic [31:0] sq_t_q;
     logic [4:0]  sq_t_count;
@@ -187,13 +187,17 @@ module correlator #(
             next_row       <= '0;
             next_base      <= '0;
         end else if (clear || state != RUN) begin
-            slot       <= 4'd15;
-            cur_valid  <= 1'b0;
-            load_valid <= 1'b0;
-            next_valid <= (start && state == IDLE && status_in == 3'd0);
-            next_pass  <= '0;
-            next_row   <= '0;
-            next_base  <= '0;
+            slot           <= '0;
+            cur_valid      <= 1'b0;
+            load_valid     <= (start && state == IDLE && status_in == 3'd0 && !clear);
+            load_row       <= '0;
+            load_base      <= '0;
+            load_image_row <= corner_y - 8'd8;
+            load_image_x   <= corner_x - 8'd8;
+            next_valid     <= 1'b1;
+            next_pass      <= '0;
+            next_row       <= 4'd1;
+            next_base      <= '0;
         end else begin
             slot <= slot + 4'd1;
             if (slot_end) begin
@@ -468,7 +472,7 @@ module correlator #(
             next_op = OP_NUM;
         end else if (next_local == 7'd35) begin
             next_op = OP_ABS;
-        end else if (next_local <= 7'd58) begin
+        end else if (next_local <= 7'd57) begin
             next_op = OP_MUL_N;
         end else begin
             next_op = OP_DIV;

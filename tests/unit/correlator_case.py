@@ -26,6 +26,7 @@ SITES = (
     (150, 30,  0, 0, "flat"),
     (97,  141, 1, 0, "inverse"),
     (201, 9,   0, 0, "copy"),
+    (208, 108, 1, 0, "checker"),
 )
 
 
@@ -53,6 +54,9 @@ def make_frame(rng):
 
     # Flat block, so that some windows of site 3 have dI = 0
     frame[165:190, 40:70] = 93
+
+    # Checkerboard of 0 and 255 for the largest |n| and scores of site 7
+    frame[100:131, 200:231] = 255 * ((y[100:131, 200:231] + x[100:131, 200:231]) % 2)
     return frame
 
 
@@ -62,6 +66,8 @@ def make_template(kind, frame, cx, cy, rng):
         return np.clip(patch + rng.integers(-3, 4, size=(16, 16)), 0, 255)
     if kind == "contrast":
         return frame[cy + 7:cy + 23, cx - 8:cx + 8].copy()
+    if kind == "checker":
+        return frame[cy:cy + 16, cx:cx + 16].copy()
     if kind == "flat":
         return np.full((16, 16), 77, dtype=np.int64)
     if kind == "inverse":

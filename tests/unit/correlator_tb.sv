@@ -59,13 +59,13 @@ module correlator_check #(
     output int   failed
 );
 
-    localparam int SITES  = 7;
+    localparam int SITES  = 8;
     localparam int PASSES = (256 + COLUMNS - 1) / COLUMNS;
     localparam int BUDGET = 256 * PASSES + 200;
     localparam string CASE = "tests/cases/correlator/";
 
     // pf_busy stays high this long after pf_end of each site
-    localparam int TAIL [SITES] = '{20, 150, 600, 0, 90, 1, 40};
+    localparam int TAIL [SITES] = '{20, 150, 600, 0, 90, 1, 40, 10};
 
     logic [7:0]  frame     [65536];
     logic [31:0] site_word [SITES];
@@ -427,7 +427,7 @@ module correlator_check #(
 
         // A clear in the middle of a site returns to idle, and the next
         // site runs as usual
-        start_site(5);
+        start_site(7);
         repeat (1500) @(posedge clk);
         clear <= 1'b1;
         repeat (4) @(posedge clk);
