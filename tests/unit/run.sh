@@ -60,5 +60,7 @@ run report_port_tb tests/unit/report_port_tb.sv rtl/sync_2ff.sv rtl/gray_fifo.sv
     rtl/report_port.sv $CELL_MODELS
 run match_store_tb tests/unit/match_store_tb.sv rtl/match_store.sv rtl/bist_collar.sv rtl/sram_64x64.sv \
     $SRAM_1P $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+run warp_engine_tb tests/unit/warp_engine_tb.sv rtl/pipestone_pkg.sv rtl/warp_accumulator.sv rtl/warp_divider.sv \
+    rtl/warp_engine.sv
 
 exit $status
