@@ -292,7 +292,8 @@ module warp_engine
     logic        overflow_x;
     logic        overflow_y;
 
-    assign divide_load = running && (phase == PHASE_LOAD);
+    // Outside a run the dividers keep loading, which holds them quiet
+    assign divide_load = !running || (phase == PHASE_LOAD);
 
     warp_divider u_divide_x (
         .clk       (clk),
