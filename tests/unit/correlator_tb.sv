@@ -249,14 +249,17 @@ module correlator_check #(
         end
     end
 
-    // Score stream
+    // Score stream, judged once the reset has acted
     always @(posedge clk) begin
-        if (pf_start) begin
+        if (!rst_n) begin
+            score_count = 0;
+            score_error = 1'b0;
+        end else if (pf_start) begin
             score_count = 0;
             score_error = 1'b0;
             start_cycle = cycle;
         end
-        if (pf_score_valid) begin
+        if (pf_score_valid && rst_n) begin
             if (pf_score_index != 8'(score_count) ||
                     pf_score != $signed(score[site_index * 256 + score_count])) begin
                 if (!score_error) begin
