@@ -50,6 +50,7 @@ module correlator #(
     localparam int PASSES       = (256 + COLUMNS - 1) / COLUMNS;
     localparam int WINDOW       = 31;
     localparam int STAGE        = 38;
+    localparam int ROWS         = (16 % COLUMNS == 0) ? 1 : 2;
     localparam int UNITS        = (COLUMNS + 1) / 2;
     localparam int SCORE_STEPS  = 81;
 
@@ -166,7 +167,7 @@ module correlator #(
     // Columns past 16 - a take the row below, held in the other window
     always_comb begin
         for (int c = 0; c < COLUMNS; c++) begin
-            load_select[c] = (5'(c) + {1'b0, load_base[3:0]} >= 5'd16) ^ load_image_row[0];
+            load_select[c] = (ROWS == 2) && ((5'(c) + {1'b0, load_base[3:0]} >= 5'd16) ^ load_image_row[0]);
         end
     end
 
@@ -252,7 +253,9 @@ module correlator #(
             rd_en   <= '0;
             rd_addr <= '0;
         end else begin
-            rd_en      <= {4{read_slot && state == RUN && !clear}};
+            for (int k = 0; k < 4; k++) begin
+                rd_en[k] <= read_slot && state == RUN && !clear && (ROWS == 2 || k[1] == load_image_row[0]);
+            end
             rd_addr[0] <= {even_row_half, even_word_index - even_bank_shift};
             rd_addr[1] <= {even_row_half, odd_word_index - even_bank_shift};
             rd_addr[2] <= {odd_row_half, even_word_index - odd_bank_shift};
@@ -312,15 +315,25 @@ module correlator #(
     // Staging: the staging registers are the E4 input registers. A fill
     // shifts the pixels up by one word pair and puts the new pair at the
     // bottom, then single-pixel shifts align the window start.
-    logic [1:0][127:0]            pair_in;
-    logic [1:0][STAGE-1:0][7:0]   stage_q;
-    logic [1:0][WINDOW-1:0][7:0]  window_q;
+    logic [ROWS-1:0][127:0]            pair_in;
+    logic [ROWS-1:0][STAGE-1:0][7:0]   stage_q;
+    logic [ROWS-1:0][WINDOW-1:0][7:0]  window_q;
 
-    assign pair_in[0] = load_image_x[3] ? {rd_data[0], rd_data[1]} : {rd_data[1], rd_data[0]};
-    assign pair_in[1] = load_image_x[3] ? {rd_data[2], rd_data[3]} : {rd_data[3], rd_data[2]};
+    // With 8 or 16 columns a pass never reaches the row below, so one window
+    // holds row A from the banks of its parity. Otherwise window 0 holds
+    // whichever of rows A and B is even and window 1 the odd one.
+    if (ROWS == 1) begin : g_one_row
+        logic [1:0][63:0] row_words;
+
+        assign row_words  = load_image_row[0] ? {rd_data[3], rd_data[2]} : {rd_data[1], rd_data[0]};
+        assign pair_in[0] = load_image_x[3] ? {row_words[0], row_words[1]} : row_words;
+    end else begin : g_two_rows
+        assign pair_in[0] = load_image_x[3] ? {rd_data[0], rd_data[1]} : {rd_data[1], rd_data[0]};
+        assign pair_in[1] = load_image_x[3] ? {rd_data[2], rd_data[3]} : {rd_data[3], rd_data[2]};
+    end
 
     always_ff @(posedge stage_clk) begin
-        for (int w = 0; w < 2; w++) begin
+        for (int w = 0; w < ROWS; w++) begin
             for (int p = 0; p < STAGE; p++) begin
                 if (stage_fill) begin
                     stage_q[w][p] <= (p < 16) ? pair_in[w][8*(p%16) +: 8] : stage_q[w][(p+STAGE-16)%STAGE];
@@ -333,7 +346,7 @@ module correlator #(
 
     // Active windows: column c taps position c while the window shifts down
     always_ff @(posedge window_clk) begin
-        for (int w = 0; w < 2; w++) begin
+        for (int w = 0; w < ROWS; w++) begin
             for (int p = 0; p < WINDOW; p++) begin
                 if (load_valid && slot_end) begin
                     window_q[w][p] <= stage_q[w][p];
@@ -387,7 +400,7 @@ module correlator #(
             .test_mode      (test_mode),
             .mac_enable     (window_enable),
             .pixel_even     (window_q[0][c]),
-            .pixel_odd      (window_q[1][c]),
+            .pixel_odd      (window_q[ROWS-1][c]),
             .select_odd     (cur_select[c]),
             .template_pixel (template_pixel_q),
             .mac_first      (mac_first_q),
