@@ -6,7 +6,7 @@
 
 module correlator_tb;
 
-    localparam int SETS = 4;
+    localparam int SETS = 6;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -19,7 +19,9 @@ module correlator_tb;
     correlator_check #(.COLUMNS(16)) u_check_16 (.clk, .rst_n, .finished(finished[0]), .passed(passed[0]), .failed(failed[0]));
     correlator_check #(.COLUMNS(12)) u_check_12 (.clk, .rst_n, .finished(finished[1]), .passed(passed[1]), .failed(failed[1]));
     correlator_check #(.COLUMNS(15)) u_check_15 (.clk, .rst_n, .finished(finished[2]), .passed(passed[2]), .failed(failed[2]));
-    correlator_check #(.COLUMNS(8))  u_check_8  (.clk, .rst_n, .finished(finished[3]), .passed(passed[3]), .failed(failed[3]));
+    correlator_check #(.COLUMNS(13)) u_check_13 (.clk, .rst_n, .finished(finished[3]), .passed(passed[3]), .failed(failed[3]));
+    correlator_check #(.COLUMNS(10)) u_check_10 (.clk, .rst_n, .finished(finished[4]), .passed(passed[4]), .failed(failed[4]));
+    correlator_check #(.COLUMNS(8))  u_check_8  (.clk, .rst_n, .finished(finished[5]), .passed(passed[5]), .failed(failed[5]));
 
     initial begin
         int total_passed;
