@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pipestone_core #(
-    parameter int CORR_COLUMNS = 16
+    parameter int CORR_COLUMNS = 8
 ) (
     input  logic        core_clk,
     input  logic        rst_n,
