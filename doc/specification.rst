@@ -283,3 +283,72 @@ the address stage to drain, and holds A_MEN and A_BIST_MEN low for one cycle
 on each side of every A_BIST_EN edge. An assertion in every SRAM wrapper
 checks these quiet cycles. BIST entry clears the pipeline as a soft reset
 does.
+
+8 Floorplan
+===========
+
+8.1 Sizes
+---------
+
+The core is square and starts at 53% utilization. The eleven macros cover
+4.069 mm2 and the standard cells 0.70 mm2 after synthesis at eight
+correlator columns (runs/synth_sizing.rst), so the core needs
+(4.069 + 0.70) / 0.53 = 9.0 mm2, about 3.0 mm on a side. The pad ring, bond
+pads and seal ring add about 0.3 mm on every side, which gives a die of
+about 3.6 mm. The pad pitch needed for 72 pads on that perimeter is far
+wider than the kit's pad width, so the die is set by the core, not by the
+pads.
+
+8.2 Placement of the memories
+-----------------------------
+
+The eight frame banks stand in two columns of four, about 250 um inside the
+west and east core edges. Each horizontal channel holds bank k of both
+stores face to face: the store 1 bank above it is placed R0 with its pins
+down, the store 0 bank below it MX with its pins up. Channel 1 stands above
+channel 0 in the west column, and channel 3 above channel 2 in the east
+column. Every channel holds its banks' address select, capture and swap
+registers and BIST collars, so the store swap stays local and each channel
+sends 64 bits to the warp engine and 64 to the correlator.
+
+The middle band between the columns, about 900 um wide, holds the warp
+engine, the template buffer and the correlator in the north half, and peak
+fit, the fit accumulator, the front end with its line buffer, the BIST
+controller, the SPI registers and the match records in the south half. The
+strips between the bank columns and the core edges hold the pixel and
+report domain logic next to their pads. All SRAM pins lie on the bottom edge
+on Metal2, so the macros are placed R0 or MX only.
+
+9 Power grid
+============
+
+Standard cells take Metal1 rails. Metal5 straps cross the SRAMs' Metal4
+supply pins (VDD, VDDARRAY and VSS), and TopMetal1 and TopMetal2 straps run
+over the whole core into a core ring, which the sixteen core supply pads
+feed. Signals route on Metal2 to Metal5, and over the banks only Metal5 is
+open. The static IR drop must stay within 3% of 1.2 V on every core rail.
+
+10 Clock structure
+==================
+
+core_clk enters at the centre of the north side, and the farthest bank clock
+pin is about 3.5 mm of wire away. Its tree is a designed trunk down the
+middle band on wide Metal4 and Metal5 with strong buffers, branching to the
+four channels and to the logic. Each bank clock pin hangs on the same leaf
+branch as its capture flops. pix_clk, rpt_clk and spi_sclk have small local
+trees next to their pads. In func and bist modes every tree has an
+insertion delay of at most 3.5 ns from its pad to every flip-flop and SRAM
+clock pin at the slow corner, because the report port's clock-to-out
+contains the rpt_clk tree and the receiver times both chips to one figure.
+
+11 Verification
+===============
+
+The reference model (model/pipestone_model.py) implements sections 4 and 5
+exactly and writes the input frames, configuration, expected records and
+expected packets of each case into tests/cases. The chip-level testbench
+drives the pads only, checks every report word and record against the
+cases, and prints the figures template_cycles, columns and bist_cycles.
+Every unit has a unit testbench under tests/unit. The project's own checks
+cover the frame-bank read paths, clock insertion, scan chain lengths and a
+scan flush, and hold the placed design to the floorplan.
