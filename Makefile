@@ -100,8 +100,12 @@ cts route eco fill gds: place
 # ----------------------------------------------------------------------------
 
 check: place
-	python3 scripts/check_floorplan.py --odb $(BUILD_DIR)/place/$(TOP).odb
-	$(OPENROAD) -log $(BUILD_DIR)/place/bank_paths.log scripts/check_bank_paths.tcl
+	python3 scripts/check_floorplan.py --odb $(BUILD_DIR)/place/$(TOP).odb \
+	    > $(BUILD_DIR)/place/floorplan_check.rpt; status=$$?; \
+	    cat $(BUILD_DIR)/place/floorplan_check.rpt; exit $$status
+	BANK_LAYOUT=$(BUILD_DIR)/place/$(TOP).odb BANK_REPORT=$(BUILD_DIR)/place/bank_paths.rpt \
+	    BANK_SDC="$(SDC_FILES)" $(OPENROAD) -log $(BUILD_DIR)/place/bank_paths.log \
+	    scripts/check_bank_paths.tcl
 
 test:
 	python3 -m unittest discover -s tests -p 'test_*.py' -v

@@ -1,0 +1,143 @@
+# ============================================================================
+# check_bank_paths.tcl  Frame-bank read paths: slack and cells to capture
+# ============================================================================
+
+# Environment: BANK_LAYOUT (.odb) or BANK_NETLIST and BANK_TOP, BANK_SDC
+# (list), BANK_REPORT, and the flow's FLOW_DIR for views and settings.
+
+source $::env(FLOW_DIR)/settings.tcl
+
+set required_slack 0.5
+set report_file    $::env(BANK_REPORT)
+
+define_corners slow
+foreach lib [corner_libs slow] {
+    read_liberty -corner slow $lib
+}
+
+if {[info exists ::env(BANK_LAYOUT)]} {
+    read_db $::env(BANK_LAYOUT)
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef [concat $pad_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $::env(BANK_NETLIST)
+    link_design $::env(BANK_TOP)
+}
+foreach sdc $::env(BANK_SDC) {
+    read_sdc $sdc
+}
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Cells between each A_DOUT pin and its capture flop
+# ----------------------------------------------------------------------------
+
+proc cell_kind {inst} {
+    set cell [get_lib_cells -of_objects $inst]
+    if {[get_property $cell is_buffer]} { return buffer }
+    if {[get_property $cell is_inverter]} { return inverter }
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_register_clock]} { return register }
+    }
+    return logic
+}
+
+# Walks forward from a driver pin through buffers and inverters. Returns the
+# capture pins reached, each with its inverter count, and any other cell met.
+proc trace_capture {pin inverters} {
+    set captures {}
+    set others {}
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return [list {} [list "[get_full_name $pin] unconnected"]]
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set inst [get_cells -of_objects $load]
+        switch [cell_kind $inst] {
+            buffer - inverter {
+                set step [expr {[cell_kind $inst] eq "inverter"}]
+                set output [get_pins -of_objects $inst -filter "direction==output"]
+                lassign [trace_capture $output [expr {$inverters + $step}]] more other
+                set captures [concat $captures $more]
+                set others   [concat $others $other]
+            }
+            register {
+                lappend captures [list [get_full_name $load] $inverters]
+            }
+            default {
+                lappend others "[get_full_name $inst] ([get_property [get_lib_cells -of_objects $inst] name])"
+            }
+        }
+    }
+    return [list $captures $others]
+}
+
+set banks [get_cells -quiet -filter "ref_name == $frame_bank_master" *]
+set faults 0
+set worst  1e9
+set report [open $report_file w]
+puts $report [format "%-58s %8s %6s %s" bank worst_ns pins faults]
+
+if {[llength $banks] != 8} {
+    puts $report "found [llength $banks] frame banks, expected 8"
+    incr faults
+}
+
+foreach bank $banks {
+    set bank_name   [get_full_name $bank]
+    set bank_worst  1e9
+    set bank_faults {}
+    set pins [get_pins -of_objects $bank -filter "direction==output"]
+    foreach pin $pins {
+        if {![string match */A_DOUT* [get_full_name $pin]]} {
+            continue
+        }
+        lassign [trace_capture $pin 0] captures others
+        if {[llength $others] > 0} {
+            lappend bank_faults "[get_full_name $pin] passes [join $others {, }]"
+        }
+        if {[llength $captures] != 1} {
+            lappend bank_faults "[get_full_name $pin] reaches [llength $captures] registers"
+        }
+        foreach capture $captures {
+            lassign $capture capture_pin inverters
+            if {$inverters % 2} {
+                lappend bank_faults "[get_full_name $pin] reaches $capture_pin through $inverters inverters"
+            }
+        }
+        set path [find_timing_paths -from $pin -path_delay max -group_path_count 1]
+        if {[llength $path] == 0} {
+            lappend bank_faults "[get_full_name $pin] has no timed path"
+            continue
+        }
+        set slack [get_property [lindex $path 0] slack]
+        set bank_worst [expr {min($bank_worst, $slack)}]
+        if {$slack < $required_slack} {
+            lappend bank_faults [format "%s slack %.3f ns" [get_full_name $pin] $slack]
+        }
+    }
+    set worst [expr {min($worst, $bank_worst)}]
+    incr faults [llength $bank_faults]
+    puts $report [format "%-58s %8.3f %6d %d" $bank_name $bank_worst [llength $pins] [llength $bank_faults]]
+    foreach fault $bank_faults {
+        puts $report "    $fault"
+    }
+}
+
+puts $report [format "worst A_DOUT slack %.3f ns, required %.1f ns" $worst $required_slack]
+if {$faults > 0} {
+    puts $report "BANK PATH CHECK FAIL: $faults faults"
+} else {
+    puts $report "BANK PATH CHECK PASS"
+}
+close $report
+puts [exec cat $report_file]
+if {$faults > 0} {
+    exit 1
+}

@@ -1,0 +1,7 @@
+# ============================================================================
+# bank_path_bad.sdc  Clock too short for the bank's access time
+# ============================================================================
+
+create_clock -name core_clk -period 10.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3472 [get_clocks core_clk]
+set_input_delay 0 -clock core_clk [get_ports {rst_n sel}]

@@ -1,0 +1,65 @@
+# ============================================================================
+# test_checks.py  The project's own checks fail on bad inputs
+# ============================================================================
+
+import os
+import subprocess
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+class FloorplanCheck(unittest.TestCase):
+
+    def test_bad_floorplan_fails(self):
+        result = subprocess.run(
+            ["python3", os.path.join(ROOT, "scripts", "check_floorplan.py"),
+             "--odb", os.path.join(CASES, "floorplan_bad.def")],
+            capture_output=True, text=True, cwd=ROOT, timeout=600)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FLOORPLAN CHECK FAIL", result.stdout)
+        failed = {line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAIL")}
+        for rule in ("macro_orientation", "keep_out", "pad_sides", "track_pitches",
+                     "utilization", "frame_banks"):
+            self.assertIn(rule, failed, result.stdout)
+
+    def test_unreadable_layout_fails(self):
+        result = subprocess.run(
+            ["python3", os.path.join(ROOT, "scripts", "check_floorplan.py"),
+             "--odb", os.path.join(CASES, "no_such_layout.odb")],
+            capture_output=True, text=True, cwd=ROOT, timeout=600)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("check could not run", result.stdout)
+
+
+class BankPathCheck(unittest.TestCase):
+
+    def test_bad_read_paths_fail(self):
+        with tempfile.TemporaryDirectory() as folder:
+            report = os.path.join(folder, "bank_paths.rpt")
+            environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"),
+                               BANK_NETLIST=os.path.join(CASES, "bank_path_bad.v"),
+                               BANK_TOP="bank_path_case",
+                               BANK_SDC=os.path.join(CASES, "bank_path_bad.sdc"),
+                               BANK_REPORT=report)
+            result = subprocess.run(
+                ["openroad", "-exit", "-no_init", "-no_splash",
+                 os.path.join(ROOT, "scripts", "check_bank_paths.tcl")],
+                capture_output=True, text=True, cwd=ROOT, env=environment, timeout=600)
+            self.assertEqual(result.returncode, 1, result.stdout[-2000:])
+            with open(report) as handle:
+                text = handle.read()
+        bank = "u_core.u_frame_store.u_channel_0.u_bank_s0.u_macro"
+        self.assertIn(f"{bank}/A_DOUT[0] passes u_gate", text)
+        self.assertIn(f"{bank}/A_DOUT[2] reaches u_capture_2/D through 1 inverters", text)
+        self.assertIn(f"{bank}/A_DOUT[4] reaches 0 registers", text)
+        self.assertRegex(text, rf"{bank}/A_DOUT\[1\] slack -?[0-9.]+ ns")
+        self.assertNotIn(f"{bank}/A_DOUT[1] passes", text)
+        self.assertNotIn(f"{bank}/A_DOUT[3] reaches u_capture_3/D through", text)
+        self.assertIn("BANK PATH CHECK FAIL", text)
+
+
+if __name__ == "__main__":
+    unittest.main()
