@@ -19,7 +19,7 @@ export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
 STAGES       := synth floorplan scan pdn place trunk cts route eco fill gds
-.PHONY: all clean check test $(STAGES) synth-units
+.PHONY: all clean check test image $(STAGES) synth-units
 
 all: place
 
@@ -94,6 +94,12 @@ trunk:       $(BUILD_DIR)/trunk/done
 # Clock tree, routing, ECO, fill and views follow the placed checkpoint
 cts route eco fill gds: place
 	@echo "$@: stage not implemented yet"; exit 1
+
+# Placed layout for runs/, reduced to 64 colours to keep it small
+image: place
+	IMAGE_LAYOUT=$(BUILD_DIR)/place/$(TOP).odb IMAGE_FILE=$(BUILD_DIR)/place/$(TOP).png IMAGE_WIDTH=800 \
+	    $(OPENROAD) -log $(BUILD_DIR)/place/image.log $(FLOW_DIR)/image.tcl
+	convert $(BUILD_DIR)/place/$(TOP).png -colors 64 runs/placed.png
 
 # ----------------------------------------------------------------------------
 # Checks

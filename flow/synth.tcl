@@ -42,6 +42,10 @@ if {$units_only} {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top_module
 
+# Assertions of the SRAM wrappers are for simulation only
+chformal -remove
+delete t:\$check t:\$print
+
 # Macros and pads stay even where a stub leaves their outputs unread
 setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_IOPad*
 
@@ -72,7 +76,6 @@ opt_clean -purge
 
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
-splitnets -ports
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 
