@@ -92,8 +92,12 @@ place:       $(BUILD_DIR)/place/done
 trunk:       $(BUILD_DIR)/trunk/done
 
 # Clock tree, routing, ECO, fill and views follow the placed checkpoint
+ifneq ($(wildcard $(FLOW_DIR)/backend.mk),)
+include $(FLOW_DIR)/backend.mk
+else
 cts route eco fill gds: place
 	@echo "$@: stage not implemented yet"; exit 1
+endif
 
 # Placed layout for runs/, reduced to 64 colours to keep it small
 image: place
