@@ -1,0 +1,137 @@
+# ============================================================================
+# check_clocks.tcl  Clock insertion delay at every register and SRAM
+# ============================================================================
+
+# Run as: openroad -exit -no_init scripts/check_clocks.tcl, from the project
+# root. Each mode and corner is read in a session of its own, so that no
+# latency mixes two corners.
+
+source flow/settings.tcl
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set odb_file    [setting CLOCK_CHECK_ODB build/flow/final/pipestone.odb]
+set spef_dir    [setting CLOCK_CHECK_SPEF ""]
+set limit       [setting CLOCK_CHECK_LIMIT $insertion_limit]
+set modes       [setting CLOCK_CHECK_MODES {func bist}]
+set report_dir  [setting CLOCK_CHECK_REPORTS build/backend/clocks]
+set sdc_file    [setting CLOCK_CHECK_SDC ""]
+
+# ----------------------------------------------------------------------------
+# One mode at one corner
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(CLOCK_CHECK_MODE)]} {
+    set mode   $::env(CLOCK_CHECK_MODE)
+    set corner $::env(CLOCK_CHECK_CORNER)
+
+    read_db $odb_file
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
+    set ::clock_tree_built 1
+    if {$sdc_file ne ""} {
+        read_sdc $sdc_file
+    } else {
+        read_sdc constraints/$mode.sdc
+    }
+    # One SPEF for every corner, or a folder of CORNER.spef
+    set spef $spef_dir
+    if {[file isdirectory $spef_dir]} {
+        set spef $spef_dir/$corner.spef
+    }
+    if {$spef ne "" && [file isfile $spef]} {
+        read_spef $spef
+    } else {
+        source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layer Metal5
+        estimate_parasitics -placement
+    }
+    report_worst_slack -max
+
+    # Register clock pins, and the clock pins of every macro
+    set pins [all_registers -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+            if {![string match *CLK [$mterm getName]]} continue
+            set pin [get_pins -quiet [$inst getName]/[$mterm getName]]
+            if {$pin ne "" && [get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+
+    set out [open $report_dir/$mode.$corner.rpt w]
+    set missing 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set clocks  [get_property $pin clocks]
+        if {$arrival eq "" || [llength $clocks] != 1 || abs($arrival) > 1e6} {
+            puts $out "unclocked [get_full_name $pin]"
+            incr missing
+            continue
+        }
+        set clock [get_name [lindex $clocks 0]]
+        puts $out [format "%-9s %8.3f %s" $clock $arrival [get_full_name $pin]]
+    }
+    close $out
+    puts "check_clocks: $mode $corner [llength $pins] pins, $missing unclocked"
+    exit [expr {$missing > 0 ? 2 : 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Every mode and corner
+# ----------------------------------------------------------------------------
+
+file mkdir $report_dir
+if {![file exists $odb_file]} {
+    puts "check_clocks: FAIL, $odb_file is missing"
+    exit 1
+}
+
+set failed 0
+puts [format "%-6s %-6s %-9s %7s %10s  %s" mode corner clock pins "latest ns" "latest pin"]
+foreach mode $modes {
+    foreach corner $corner_names {
+        set ::env(CLOCK_CHECK_MODE)   $mode
+        set ::env(CLOCK_CHECK_CORNER) $corner
+        set log $report_dir/$mode.$corner.log
+        if {[catch {exec openroad -exit -no_init -threads 1 [info script] >& $log} result]} {
+            puts "check_clocks: FAIL, $mode $corner session stopped, see $log"
+            set failed 1
+            continue
+        }
+        array unset latest
+        array unset count
+        set input [open $report_dir/$mode.$corner.rpt]
+        while {[gets $input line] >= 0} {
+            lassign $line clock arrival pin
+            incr count($clock)
+            if {![info exists latest($clock)] || $arrival > [lindex $latest($clock) 0]} {
+                set latest($clock) [list $arrival $pin]
+            }
+        }
+        close $input
+        foreach clock [lsort [array names latest]] {
+            lassign $latest($clock) arrival pin
+            set flag ""
+            if {$arrival > $limit} {
+                set flag "  over $limit"
+                set failed 1
+            }
+            puts [format "%-6s %-6s %-9s %7d %10.3f  %s%s" $mode $corner $clock $count($clock) $arrival $pin $flag]
+        }
+    }
+}
+unset ::env(CLOCK_CHECK_MODE)
+
+puts "check_clocks: limit $limit ns, [expr {$failed ? "FAIL" : "PASS"}]"
+exit $failed
