@@ -82,7 +82,7 @@ significant word first.
 Word   Content
 ====== ================================================================
 0      header pattern 0x5AC3
-1      pair count, 16 bits, 1 for the first pair after reset
+1      pair count, 16 bits, 1 for the first pair started after rst_n
 2      number of the previous frame of the pair
 3      number of the current frame of the pair
 4      accepted sites [15:8], sites of status 1 to 6 [7:0]
@@ -96,7 +96,10 @@ Word   Content
 33     exclusive OR of words 0 to 32
 ====== ================================================================
 
-Disabled sites are counted in neither byte of word 4.
+Disabled sites are counted in neither byte of word 4. Every pair that is
+started takes the next pair count, and a pair stopped by a soft reset or by
+BIST keeps its number, so the count of the next packet skips it. The pair
+count is cleared by rst_n only.
 
 Frame numbers count every frame start since reset, dropped frames included,
 starting from 0 and wrapping at 16 bits. The difference of words 3 and 2 is
