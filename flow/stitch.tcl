@@ -75,9 +75,11 @@ proc center {inst} {
 # Scan flops and synchronizer pairs
 # ----------------------------------------------------------------------------
 
+# Placement may have sized some flops up, so every drive strength counts
+set scan_flop_pattern [regsub {_[0-9]+$} $scan_flop_cell {_*}]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_flop_cell} {
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
         lappend flops $inst
         set domain($inst) [clock_domain [[$inst findITerm CLK] getNet]]
     }
@@ -104,7 +106,7 @@ foreach inst $flops {
     }
     set load [lindex $loads 0]
     set next [$load getInst]
-    if {[[$next getMaster] getName] ne $scan_flop_cell || [[$load getMTerm] getName] ne "D"} {
+    if {![string match $scan_flop_pattern [[$next getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
         error "stitch: synchronizer stage [$inst getName] does not drive a flop's D"
     }
     dict set second_stage $inst $next
@@ -133,13 +135,14 @@ set scan_enable_net [pad_core_net u_pad_scan_en]
 # Each chain leaves through the test-mode mux ahead of its report data pad
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] getName] ne "sg13g2_mux2_1"} continue
     if {[regexp {u_report_port.*g_scan\\?\[([0-9]+)\\?\].*scan_out_mux} $name -> index]} {
-        set exit_mux($index) $inst
+        lappend exit_mux($index) $inst
     }
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    if {![info exists exit_mux($chain)]} {
-        error "stitch: no scan_out_mux for chain $chain"
+    if {![info exists exit_mux($chain)] || [llength $exit_mux($chain)] != 1} {
+        error "stitch: no single scan_out_mux for chain $chain"
     }
     set entry_net($chain) [pad_core_net u_pad_pix_data_$chain]
     lassign [center [$block findInst u_pad_pix_data_$chain]] entry_x entry_y($chain)
@@ -318,10 +321,14 @@ foreach net [$block getNets] {
     }
 }
 
+# The mode constraints hold scan_en at 0, and the resizer leaves a constant
+# net alone, so the case is lifted while the scan enable tree is built
 global_connect
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 foreach net $held {
     $net setDoNotTouch 0
 }

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-SCAN_FLOP = "sg13g2_sdfrbp_1"
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp_\d+$")
 LOCKUP = "sg13g2_dllrq_1"
 CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 PASS_CELLS = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
@@ -197,7 +197,7 @@ def scan_successors(netlist, net, exits):
         seen.add(current)
         for instance, pin in netlist.loads.get(current, []):
             cell = netlist.cells[instance]
-            if cell == SCAN_FLOP and pin == "SCD":
+            if SCAN_FLOP.match(cell) and pin == "SCD":
                 found.append((instance, "flop"))
             elif cell == LOCKUP and pin == "D":
                 found.append((instance, "lockup"))
@@ -209,7 +209,7 @@ def scan_successors(netlist, net, exits):
 
 
 def trace(netlist):
-    flops = sorted(name for name, cell in netlist.cells.items() if cell == SCAN_FLOP)
+    flops = sorted(name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell))
     exits = {}
     for name in netlist.cells:
         match = re.search(r"u_report_port.*g_scan\[(\d+)\].*scan_out_mux", name)

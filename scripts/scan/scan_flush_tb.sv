@@ -26,7 +26,8 @@ module scan_flush_tb;
     int seed;
     bit pattern [CHAINS][$];
 
-    // Every clock pad in phase, as the tester drives them in shift
+    // Every clock pad in phase, as the tester drives them in shift. spi_cs_n
+    // is held low, because its high level clears the SPI shift register.
     scan_flush_dut dut (
         .core_clk        (clock),
         .rst_n           (rst_n),
@@ -40,7 +41,7 @@ module scan_flush_tb;
         .rpt_valid       (rpt_valid),
         .rpt_ready       (1'b0),
         .spi_sclk        (clock),
-        .spi_cs_n        (1'b1),
+        .spi_cs_n        (1'b0),
         .spi_mosi        (1'b0),
         .spi_miso        (spi_miso),
         .scan_en         (1'b1),
