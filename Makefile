@@ -19,7 +19,7 @@ export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
 STAGES       := synth floorplan scan pdn place trunk cts route eco fill gds
-.PHONY: all clean check test image $(STAGES) synth-units
+.PHONY: all clean check check-trunk test image $(STAGES) synth-units
 
 all: place
 
@@ -101,7 +101,7 @@ endif
 
 # Placed layout for runs/, reduced to 64 colours to keep it small
 image: place
-	IMAGE_LAYOUT=$(BUILD_DIR)/place/$(TOP).odb IMAGE_FILE=$(BUILD_DIR)/place/$(TOP).png IMAGE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen IMAGE_LAYOUT=$(BUILD_DIR)/place/$(TOP).odb IMAGE_FILE=$(BUILD_DIR)/place/$(TOP).png IMAGE_WIDTH=800 \
 	    $(OPENROAD) -log $(BUILD_DIR)/place/image.log $(FLOW_DIR)/image.tcl
 	convert $(BUILD_DIR)/place/$(TOP).png -colors 64 runs/placed.png
 
@@ -115,6 +115,12 @@ check: place
 	    cat $(BUILD_DIR)/place/floorplan_check.rpt; exit $$status
 	BANK_LAYOUT=$(BUILD_DIR)/place/$(TOP).odb BANK_REPORT=$(BUILD_DIR)/place/bank_paths.rpt \
 	    BANK_SDC="$(SDC_FILES)" $(OPENROAD) -log $(BUILD_DIR)/place/bank_paths.log \
+	    scripts/check_bank_paths.tcl
+
+# Frame-bank read paths again with the trunk estimate's clock tree
+check-trunk: trunk
+	BANK_LAYOUT=$(BUILD_DIR)/trunk/$(TOP).odb BANK_REPORT=$(BUILD_DIR)/trunk/bank_paths.rpt \
+	    BANK_SDC="$(SDC_FILES)" BANK_PROPAGATED=1 $(OPENROAD) -log $(BUILD_DIR)/trunk/bank_paths.log \
 	    scripts/check_bank_paths.tcl
 
 test:

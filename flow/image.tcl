@@ -3,4 +3,9 @@
 # ============================================================================
 
 read_db $::env(IMAGE_LAYOUT)
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+
+# Cells are below a pixel at this scale, so the placement density map shows them
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Layers/* false} \
+    -display_option {{Heat Maps/Placement Density} true} \
+    $::env(IMAGE_FILE)

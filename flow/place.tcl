@@ -26,8 +26,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 global_placement -timing_driven -density $place_density \
     -pad_left 1 -pad_right 1
 
+# The mode pins are constant in the functional SDC, which hides their nets
+# from repair_design, so their fanout is buffered with the case lifted
 estimate_parasitics -placement
+set mode_pins [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_pins
 repair_design
+set_case_analysis 0 $mode_pins
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 

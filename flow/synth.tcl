@@ -175,14 +175,17 @@ if {$units_only} {
 
 set totals [module_totals $stats $top_module]
 set report [open $out_dir/cells.rpt w]
-puts $report "CORR_COLUMNS     $corr_columns"
-puts $report "logic_cells      [expr {[dict get $totals logic] + [dict get $totals flop]}]"
-puts $report "flops            [dict get $totals flop]"
-puts $report "buffers          [dict get $totals buffer]"
-puts $report "ties             [dict get $totals tie]"
-puts $report "macros           [dict get $totals macro]"
-puts $report "pads             [dict get $totals pad]"
-puts $report [format "cell_area_um2    %.1f" [dict get $totals area]]
+set logic [dict get $totals logic]
+set flops [dict get $totals flop]
+puts $report "CORR_COLUMNS       $corr_columns"
+puts $report "cells              [expr {$logic + $flops}]   (gates and flops, no buffers, ties, pads or macros)"
+puts $report "gates              $logic"
+puts $report "flops              $flops"
+puts $report "buffers            [dict get $totals buffer]"
+puts $report "ties               [dict get $totals tie]"
+puts $report "macros             [dict get $totals macro]"
+puts $report "pads               [dict get $totals pad]"
+puts $report [format "cell_area_um2      %.1f" [dict get $totals area]]
 close $report
 tee -q -o $out_dir/stat.rpt stat -liberty $slow_cells
 

@@ -184,9 +184,9 @@ set leaf_names {}
 foreach net $leaf_nets {
     lappend leaf_names [$net getName]
 }
-clock_tree_synthesis -clk_nets $leaf_names -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets [join $leaf_names " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60
+    -sink_clustering_max_diameter 60 -dont_use_dummy_load
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -195,14 +195,14 @@ report_checks -path_delay max -corner slow > /dev/null
 
 set report [open $stage_dir/trunk.rpt w]
 puts $report "trunk buffers   $buffer_count x $trunk_buffer, every $trunk_step um"
-puts $report [format "%-56s %10s %10s" pin slow_ns fast_ns]
+puts $report [format "%-60s %8s" pin slow_ns]
 set worst 0.0
 foreach bank [frame_banks] {
     foreach pin {A_CLK A_BIST_CLK} {
         set name [$bank getName]/$pin
         set slow [get_property [get_pins $name] arrival_max_rise]
         set worst [expr {max($worst, $slow)}]
-        puts $report [format "%-56s %10.3f" $name $slow]
+        puts $report [format "%-60s %8.3f" $name $slow]
     }
 }
 puts $report [format "worst frame-bank clock pin   %.3f ns (limit %.1f)" $worst $insertion_limit]

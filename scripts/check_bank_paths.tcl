@@ -4,6 +4,7 @@
 
 # Environment: BANK_LAYOUT (.odb) or BANK_NETLIST and BANK_TOP, BANK_SDC
 # (list), BANK_REPORT, and the flow's FLOW_DIR for views and settings.
+# BANK_PROPAGATED=1 times a layout with its clock tree.
 
 source $::env(FLOW_DIR)/settings.tcl
 
@@ -27,6 +28,9 @@ if {[info exists ::env(BANK_LAYOUT)]} {
     }
     read_verilog $::env(BANK_NETLIST)
     link_design $::env(BANK_TOP)
+}
+if {[info exists ::env(BANK_PROPAGATED)] && $::env(BANK_PROPAGATED) eq "1"} {
+    set ::clock_tree_built 1
 }
 foreach sdc $::env(BANK_SDC) {
     read_sdc $sdc

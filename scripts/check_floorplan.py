@@ -326,11 +326,13 @@ def check(layout, settings, report, require_chains):
     report.check("track_pitches", not pitch_faults, f"off the cell grid: {pitch_faults}")
 
     # Scan
-    flop = settings["flop_cell"]
-    scan_flop = settings["scan_flop_cell"]
-    plain = [c["name"] for c in cells if c["master"] == flop]
-    scan = [c for c in cells if c["master"] == scan_flop]
-    report.check("scan_flops", not plain and scan, f"{len(scan)} {scan_flop}, {len(plain)} {flop}")
+    # Sizing may take a scan flop to a stronger drive of the same function
+    scan_family = settings["scan_flop_cell"].rsplit("_", 1)[0] + "_"
+    plain_family = settings["flop_cell"].split("_")[0] + "_df"
+    scan = [c for c in cells if c["master"].startswith(scan_family)]
+    plain = [c["name"] for c in cells if c["master"].startswith(plain_family)]
+    report.check("scan_flops", not plain and scan,
+                 f"{len(scan)} {scan_family}*, {len(plain)} other flip-flops {plain[:2]}")
     by_q = {c["q"]: c for c in scan if c["q"]}
     stitched = [c for c in scan if c["scan_in"] in by_q]
     if not stitched and not require_chains:

@@ -1,0 +1,29 @@
+.. ============================================================================
+.. runs.rst  Table of flow runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner for setup and the fast corner for hold, with ideal
+clocks before the clock tree. Area is the placed cell and macro area, or
+the synthesized cell area for a synthesis run. Figures that no stage has
+produced yet are marked with a dash.
+
+=================== ============== ========= ========= ========= ========== ===== ===============
+Run                 Stage reached  WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (mm2)
+=================== ============== ========= ========= ========= ========== ===== ===============
+place-stub (1)      place, failed  \-        \-        \-        \-         \-    \-
+place-stub (2)      place          -22.602   -1594.9   -0.475    \-         \-    4.402
+synth-columns 8     synth          \-        \-        \-        \-         \-    0.698 (cells)
+synth-columns 12    synth          \-        \-        \-        \-         \-    0.834 (cells)
+synth-columns 16    synth          \-        \-        \-        \-         \-    0.885 (cells)
+place-full          place, trunk   +0.009    0.000     -0.745    0.098 gpl  \-    4.983
+=================== ============== ========= ========= ========= ========== ===== ===============
+
+The place-stub runs used a development core whose paths do not exist in the
+chip, so only their failure and runtime count (``place_stub.rst``). The
+overflow of place-full is the global placer's density overflow, since no
+global route has been run.
