@@ -114,6 +114,18 @@ Chains were not stitched yet, which the check reports as a note.
 ``scripts/check_bank_paths.tcl`` passed with no fault on any of the 512
 A_DOUT pins.
 
+The sign-off command's early run on the placed database
+(``signoff run signoff/pipestone.toml --early build/flow/place/pipestone.odb``)
+read all three modes with ideal clocks::
+
+    PASS  exceptions   3 of 3 items passed, 118 s
+    PASS  constrained  26 of 26 items passed, 118 s
+          note: 15924 scan pins have no driver yet, which only an early run allows
+    PASS  sdc          35 of 35 items passed, 118 s
+    SIGNOFF PARTIAL pipestone (not signed off): 4 passed; not applicable: placement
+
+The scan pins are driven once the chains are stitched after placement.
+
 Open
 ----
 
