@@ -175,6 +175,53 @@ foreach unit $units {
     incr taken [llength [lindex $unit 3]]
 }
 
+# Each chain starts on a flop of its entry pad's own clock, because in func
+# mode the path from the pad to the first SCD pin is timed against pix_clk.
+# A band without one swaps a unit with the nearest band that has two.
+set entry_domain pix_clk
+
+proc entry_units {band} {
+    global band_units entry_domain
+    return [lsearch -all -index 2 $band_units($band) $entry_domain]
+}
+
+for {set band 0} {$band < $chain_count} {incr band} {
+    if {[llength [entry_units $band]] > 0} continue
+    set donor ""
+    for {set distance 1} {$distance < $chain_count && $donor eq ""} {incr distance} {
+        foreach candidate [list [expr {$band - $distance}] [expr {$band + $distance}]] {
+            if {$candidate >= 0 && $candidate < $chain_count && [llength [entry_units $candidate]] > 1} {
+                set donor $candidate
+                break
+            }
+        }
+    }
+    if {$donor eq ""} {
+        error "stitch: too few $entry_domain flops to start every chain"
+    }
+    set near_end [expr {$donor < $band ? "end" : 0}]
+    set given_index [lindex [entry_units $donor] $near_end]
+    set given [lindex $band_units($donor) $given_index]
+    set size [llength [lindex $given 3]]
+    set returned_index ""
+    set indices [lsearch -all -not -index 2 $band_units($band) $entry_domain]
+    if {$donor > $band} {
+        set indices [lreverse $indices]
+    }
+    foreach index $indices {
+        if {[llength [lindex $band_units($band) $index 3]] == $size} {
+            set returned_index $index
+            break
+        }
+    }
+    if {$returned_index eq ""} {
+        error "stitch: band $band has no unit to return to band $donor"
+    }
+    set returned [lindex $band_units($band) $returned_index]
+    set band_units($donor) [lreplace $band_units($donor) $given_index $given_index $returned]
+    set band_units($band)  [lreplace $band_units($band) $returned_index $returned_index $given]
+}
+
 # ----------------------------------------------------------------------------
 # Order within a band
 # ----------------------------------------------------------------------------
@@ -202,7 +249,10 @@ for {set band 0} {$band < $chain_count} {incr band} {
         lappend domains [list $unit_domain [expr {$group_x($unit_domain) / [llength $group($unit_domain)]}]]
     }
     set sequence {}
-    foreach entry [lsort -real -index 1 $domains] {
+    set domains [lsort -real -index 1 $domains]
+    set first [lsearch -index 0 $domains $entry_domain]
+    set domains [linsert [lreplace $domains $first $first] 0 [lindex $domains $first]]
+    foreach entry $domains {
         set keyed {}
         foreach unit $group([lindex $entry 0]) {
             lassign $unit x y

@@ -20,12 +20,11 @@ printed::
     stitch: 7962 scan flops
     stitch: 24 synchronizer pairs kept together
     chain  flops    lockups domains  last
-    0      995      1       spi_sclk,core_clk u_core.u_fit_accumulator.sum_q\[6\]\[22\]_reg
-    1      996      1       core_clk,rpt_clk u_core.u_report_port.g_scan\[0\].u_scan_out_mux.data_in_reg
-    2      995      2       pix_clk,core_clk,rpt_clk u_core.u_report_port.g_scan\[4\].u_scan_out_mux.data_in_reg
+    0      995      2       pix_clk,spi_sclk,core_clk u_core.u_fit_accumulator.sum_q\[6\]\[22\]_reg
+    1      996      2       pix_clk,core_clk,rpt_clk u_core.u_report_port.g_scan\[0\].u_scan_out_mux.data_in_reg
     ...
-    stitch: 6 lockup latches
-    [INFO RSZ-0038] Inserted 1439 buffers in 56 nets.
+    7      995      1       pix_clk,core_clk u_core.u_frame_store.u_channel_3.dout_q_s1\[63\]_reg
+    stitch: 12 lockup latches
 
 Three faults were found and fixed on the way.
 
@@ -39,6 +38,14 @@ Three faults were found and fixed on the way.
 * The scan enable reached 7,889 SCE pins unbuffered, because the resizer
   leaves a net alone that case analysis holds constant. The case on scan_en
   is lifted while the tree is built (1,439 buffers).
+
+* After the clock tree, func-mode setup failed by up to 1.05 ns on the
+  chain entries (``pix_data[0]`` to ``u_spi_slave.count[4]_reg/SCD``): the
+  pad is timed against pix_clk with 10.4 ns of input delay, and a first flop
+  in another domain keeps only the 11.574 ns crossing bound. Every chain now
+  starts on a pix_clk flop. A band without one swaps a unit with the
+  nearest band that has two, so the lengths stay at 995 and 996, and the
+  lockup latches rose from 6 to 12.
 
 Checks
 ======
