@@ -77,9 +77,10 @@ path runs from ``u_core.u_correlator.post_op[7]_reg`` to
    -10.848   data arrival time
      0.009   slack (MET)
 
-The hold misses are the SRAM data inputs (``u_match_store`` A_DIN needs
-0.43 ns at the fast corner) and reset removal paths, which hold repair after
-the clock tree must take.
+The hold misses are the data inputs of the match-record SRAM, whose Liberty
+asks up to 1.03 ns of hold (``u_core.u_match_store.u_sram.u_macro/A_DIN[55]``
+at -0.745 ns), which hold repair after the clock tree must take. Every
+other clock group meets hold with ideal clocks.
 
 Clock trunk estimate
 --------------------
