@@ -62,7 +62,7 @@ Figure                        Value        Note
 ============================= ============ ==========================================
 Setup WNS, slow corner        +0.009 ns    correlator score multiplier
 Setup TNS                     0.000 ns
-Hold WNS, fast corner         -0.745 ns    ideal clocks, before hold repair
+Hold WNS, slow and fast      -0.745 ns    ideal clocks, before hold repair
 Worst A_DOUT slack (ideal)    +1.417 ns    512 pins, only buffers to capture
 Worst A_DOUT slack (trunk)    +1.115 ns    channel 1, clocks through the trunk
 Farthest bank clock pin       2.121 ns     channel 2, trunk estimate, slow corner
@@ -78,9 +78,10 @@ path runs from ``u_core.u_correlator.post_op[7]_reg`` to
      0.009   slack (MET)
 
 The hold misses are the data inputs of the match-record SRAM, whose Liberty
-asks up to 1.03 ns of hold (``u_core.u_match_store.u_sram.u_macro/A_DIN[55]``
-at -0.745 ns), which hold repair after the clock tree must take. Every
-other clock group meets hold with ideal clocks.
+asks 1.03 ns of hold at the slow corner and 0.43 ns at the fast one
+(``u_core.u_match_store.u_sram.u_macro/A_DIN[55]`` at -0.745 and
+-0.31 ns), which hold repair after the clock tree must take. Every other
+clock group meets hold with ideal clocks.
 
 Clock trunk estimate
 --------------------

@@ -6,9 +6,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is
-at the slow corner for setup and the fast corner for hold, with ideal
-clocks before the clock tree. Area is the placed cell and macro area, or
+Each run that decided something has a record beside this table. Setup is
+timed at the slow corner, and hold at the worse of the slow and fast
+corners, with ideal clocks before the clock tree. Area is the placed cell and macro area, or
 the synthesized cell area for a synthesis run. Figures that no stage has
 produced yet are marked with a dash.
 
