@@ -62,7 +62,7 @@ Figure                        Value        Note
 ============================= ============ ==========================================
 Setup WNS, slow corner        +0.009 ns    correlator score multiplier
 Setup TNS                     0.000 ns
-Hold WNS, slow and fast      -0.745 ns    ideal clocks, before hold repair
+Hold WNS, slow and fast       -0.745 ns    ideal clocks, before hold repair
 Worst A_DOUT slack (ideal)    +1.417 ns    512 pins, only buffers to capture
 Worst A_DOUT slack (trunk)    +1.115 ns    channel 1, clocks through the trunk
 Farthest bank clock pin       2.121 ns     channel 2, trunk estimate, slow corner
