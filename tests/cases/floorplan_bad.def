@@ -1,3 +1,7 @@
+# ============================================================================
+# floorplan_bad.def  Floorplan that breaks orientation, keep-out and pad rules
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
