@@ -292,7 +292,7 @@ does.
 
 The core is square and starts at 53% utilization. The eleven macros cover
 4.069 mm2 and the standard cells 0.70 mm2 after synthesis at eight
-correlator columns (runs/synth_sizing.rst), so the core needs
+correlator columns (runs/synth_columns.rst), so the core needs
 (4.069 + 0.70) / 0.53 = 9.0 mm2, about 3.0 mm on a side. The pad ring, bond
 pads and seal ring add about 0.3 mm on every side, which gives a die of
 about 3.6 mm. The pad pitch needed for 72 pads on that perimeter is far
