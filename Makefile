@@ -124,7 +124,9 @@ check-trunk: trunk
 	    scripts/check_bank_paths.tcl
 
 test:
-	python3 -m unittest discover -s tests -p 'test_*.py' -v
+	python3 -m pytest -q -p no:cacheprovider tests
+
+include ci.mk
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn \
