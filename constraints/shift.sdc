@@ -38,11 +38,27 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
-# Tester timing, against the core_clk pad
+# Tester timing, each port against the clock pad of its own domain
 # ----------------------------------------------------------------------------
-set tester_inputs [get_ports {rst_n pix_data[*] pix_line_valid pix_frame_valid rpt_ready spi_mosi spi_cs_n bist_go}]
+set pixel_inputs [get_ports {pix_data[*] pix_line_valid pix_frame_valid}]
+set_input_delay  -clock pix_clk  -max 12.0 $pixel_inputs
+set_input_delay  -clock pix_clk  -min 0.0  $pixel_inputs
 
-set_input_delay  -clock core_clk -max 12.0 $tester_inputs
-set_input_delay  -clock core_clk -min 0.0  $tester_inputs
-set_output_delay -clock core_clk -max 12.0 [all_outputs]
-set_output_delay -clock core_clk -min 0.0  [all_outputs]
+set report_outputs [get_ports {rpt_data[*] rpt_valid}]
+set_output_delay -clock rpt_clk  -max 12.0 $report_outputs
+set_output_delay -clock rpt_clk  -min 0.0  $report_outputs
+set_input_delay  -clock rpt_clk  -max 12.0 [get_ports rpt_ready]
+set_input_delay  -clock rpt_clk  -min 0.0  [get_ports rpt_ready]
+
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock spi_sclk -max 12.0 $spi_inputs
+set_input_delay  -clock spi_sclk -min 0.0  $spi_inputs
+set_output_delay -clock spi_sclk -max 12.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
+
+set core_inputs [get_ports {rst_n bist_go}]
+set_input_delay  -clock core_clk -max 12.0 $core_inputs
+set_input_delay  -clock core_clk -min 0.0  $core_inputs
+set core_outputs [get_ports {irq bist_done bist_fail}]
+set_output_delay -clock core_clk -max 12.0 $core_outputs
+set_output_delay -clock core_clk -min 0.0  $core_outputs

@@ -70,3 +70,64 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*", "u_core.spi_req_*", "u_core.u_register_file.record_window_reg", "spi_miso_core_reg"]
+reason = "the SPI domain takes rst_n directly; spi_sclk must be low with spi_cs_n high when rst_n rises, so no edge meets the release"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so rst_n is every domain's reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "chip reset, released through a synchronizer in each of core_clk, pix_clk and rpt_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_go"]
+reason = "asynchronous BIST start pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.spi_req_toggle_reg", "u_core.spi_ack_toggle_reg"]
+reason = "request and answer toggles of the SPI handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pix_fifo.rd_gray_q[*]_reg", "u_core.u_pix_fifo.rd_bin_q[3]_reg", "u_core.u_pix_fifo.u_wr_gray_sync.d[*]_reg"]
+reason = "Gray pointers of the pixel FIFO; the top bit of the binary read count is merged with the equal Gray bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_report_port.u_fifo.rd_gray_q[*]_reg", "u_core.u_report_port.u_fifo.rd_bin_q[4]_reg", "u_core.u_report_port.u_fifo.u_wr_gray_sync.d[*]_reg"]
+reason = "Gray pointers of the report FIFO; the top bit of the binary read count is merged with the equal Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pix_fifo.mem_q[*][*]_reg"]
+reason = "pixel FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_report_port.u_fifo.mem_q[*][*]_reg"]
+reason = "report FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.spi_req_addr[*]_reg", "u_core.spi_req_wdata[*]_reg", "u_core.spi_req_write_reg", "u_core.u_register_file.record_window_reg"]
+reason = "SPI request held from edge 8 or 40 until the next transfer, taken after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.spi_ack_rdata[*]_reg"]
+reason = "read answer held by the core, loaded at edge 16 only when the synchronized answer toggle matches"
