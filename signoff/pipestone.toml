@@ -42,6 +42,13 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ----------------------------------------------------------------------------
+# Output pads
+# ----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_pad_rpt_data_*/pad", "u_pad_rpt_valid/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
+reason = "the 10 pF board load on an output pad's outside pin gives a slew beyond the pad's own limit; the pin is held to the range of the pad's tables"
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
