@@ -215,8 +215,9 @@ Every accepted site adds to seven 64-bit sums (S0 to S6 of the packet) with
     w = score >> 8,  gx = ex x A,  gy = ey x A,  X = cx + 8,  Y = cy + 8
 
 where A is SCALE. All arithmetic is exact in 64 bits. After the last site
-of the pair the packet is written into the report FIFO, the pair count
-increments, and the pair-done interrupt is raised.
+of the pair the packet is written into the report FIFO and the pair-done
+interrupt is raised. The pair count increments when a pair starts, so a
+pair stopped by a soft reset or BIST keeps its number.
 
 5.6 Throughput
 --------------
