@@ -350,7 +350,6 @@ module pipestone_tb;
     real         ready_delay_ns = 4.0;
 
     function automatic logic [15:0] check_word_of(input logic [15:0] words [$]);
-        /*verilator no_inline_task*/
         logic [15:0] sum;
         sum = 16'd0;
         for (int i = 0; i < PACKET_WORDS - 1; i++)
@@ -736,7 +735,6 @@ module pipestone_tb;
     int          flagged_total  = 0;
 
     function automatic longint floor_divide(input longint numerator, input longint denominator);
-        /*verilator no_inline_task*/
         longint quotient;
         quotient = numerator / denominator;
         if ((numerator % denominator) != 0 && numerator < 0)
@@ -748,7 +746,6 @@ module pipestone_tb;
     // and correlates in full
     function automatic int site_status(input config_t cfg, input int site, input int prev_rows,
                                        input int cur_rows);
-        /*verilator no_inline_task*/
         int     cx;
         int     cy;
         logic   enabled;
@@ -792,7 +789,6 @@ module pipestone_tb;
     endfunction
 
     function automatic logic [63:0] flagged_record(input int status, input int pair, input int site);
-        /*verilator no_inline_task*/
         return {3'(status), 8'(pair), 9'd0, 9'd0, 25'd0, 6'(site), 4'd0};
     endfunction
 

@@ -51,7 +51,9 @@ build_bench() {
 
     # shellcheck disable=SC2086
     verilator --binary --timing -j 4 --build-jobs 4 --threads 1 \
-        -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+        --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         --timescale 1ns/1ps -DFUNCTIONAL \
         --top-module "$bench_top" -Mdir "$build/obj" \
         "${models[@]}" $rtl_files $bench_files \
