@@ -209,12 +209,10 @@ module pipestone_tb;
     // ========================================================================
 
     realtime reset_rise_time = 0.0;
-    int      reset_count     = 0;
 
     // spi_sclk must be low with spi_cs_n high when rst_n rises
     task automatic chip_reset(input real low_ns);
         rst_n = 1'b0;
-        reset_count++;
         #(low_ns);
         if (spi_sclk !== 1'b0 || spi_cs_n !== 1'b1)
             fail("bench error: SPI not idle at reset release");
@@ -468,8 +466,6 @@ module pipestone_tb;
     real     spi_gap_ns        = 100.0;
     int      spi_edge          = 0;
     realtime spi_edge8_time    = 0.0;
-    realtime spi_edge16_time   = 0.0;
-    realtime spi_end_time      = 0.0;
     realtime spi_last_edge8    = 0.0;
     bit      spi_abort         = 1'b0;
 
@@ -528,8 +524,6 @@ module pipestone_tb;
                 spi_edge = e;
                 if (e == 8)
                     spi_edge8_time = $realtime;
-                if (e == 16)
-                    spi_edge16_time = $realtime;
                 if (e == request.count) begin
                     if (rise_ns < SPI_HALF_NS) begin
                         #(rise_ns);
@@ -559,7 +553,6 @@ module pipestone_tb;
                 spi_cs_n = 1'b1;
             end
             spi_mosi = 1'b0;
-            spi_end_time = $realtime;
             #(spi_gap_ns);
             spi_served++;
             if (request.compare)
@@ -638,21 +631,6 @@ module pipestone_tb;
         reg_read(ADDR_RECORD + 7'(site), low);
         reg_read(ADDR_RECORD_HIGH, high);
         record = {high, low};
-    endtask
-
-    // Polls STATUS until (STATUS & mask) == value
-    task automatic wait_status(input logic [31:0] mask, input logic [31:0] value,
-                               input real timeout_us, input string what);
-        logic [31:0] status;
-        realtime     limit;
-        limit = $realtime + timeout_us * 1000.0;
-        read_status(status);
-        while ((status & mask) != value && $realtime < limit) begin
-            wait_us(2.0);
-            read_status(status);
-        end
-        if ((status & mask) != value)
-            fail($sformatf("%s: STATUS 0x%0h, waited for 0x%0h under mask 0x%0h", what, status, value, mask));
     endtask
 
     // ========================================================================
@@ -938,21 +916,6 @@ module pipestone_tb;
         wait_packet(timeout_us, what, ok);
         if (ok)
             compare_packet(what);
-    endtask
-
-    task automatic check_records(input string what);
-        logic [63:0] record;
-        for (int s = 0; s < SITES; s++) begin
-            read_record(s, record);
-            if (record_known[s]) begin
-                check_value($sformatf("%s record %0d", what, s), record, expected_record[s]);
-            end else begin
-                check_true($sformatf("%s record %0d status %0d is not a flag", what, s, record[63:61]),
-                           record[63:61] <= 3'd2);
-                check_value($sformatf("%s record %0d pair and site", what, s),
-                            {record[60:53], record[9:0]}, {expected_record[s][60:53], expected_record[s][9:0]});
-            end
-        end
     endtask
 
     function automatic void check_no_stray_words(input string what);
@@ -1459,10 +1422,7 @@ module pipestone_tb;
     task automatic test_spi();
         logic [31:0] value;
         logic [31:0] pattern;
-        logic [6:0]  address;
         config_t     cfg;
-        config_t     cfg_a;
-        config_t     cfg_b;
         real         delays [3];
 
         ready_percent = 90;
@@ -1805,7 +1765,6 @@ module pipestone_tb;
         int          cut;
         int          threshold;
         logic [31:0] value;
-        bit          seen_ignored;
         bit          seen_captured;
 
         start_chip(400.0);
@@ -1904,7 +1863,6 @@ module pipestone_tb;
         // Release swept over the clock phases, and a frame start swept over the
         // first pix_clk edges after release
         threshold = 0;
-        seen_ignored = 1'b0;
         seen_captured = 1'b0;
         for (int i = 0; i < 6; i++) begin
             @(posedge pix_clk);
@@ -1973,7 +1931,6 @@ module pipestone_tb;
         config_t     cfg;
         logic [31:0] status;
         logic [31:0] value;
-        logic [31:0] counts;
         int          words;
         int          completed;
         bit          in_pair;
