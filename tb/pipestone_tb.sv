@@ -1299,6 +1299,7 @@ module pipestone_tb;
         record_read_t reads [$];
         record_read_t entry;
         int           inside_count;
+        int           words;
 
         ready_percent = 85;
         start_chip(400.0);
@@ -1413,6 +1414,33 @@ module pipestone_tb;
         check_records_and_count("pair after BIST");
         check_site_counts("pair after BIST");
         check_no_stray_words("bist");
+
+        // bist_go while a pair is processed: site 0 is warped and correlated
+        // in full to keep the pair busy
+        cfg = grid_config(8, 8, 16, 40, 64'hFFFF_FFFF_FFFF_FF01);
+        cfg.h[0] = 32'd1;
+        cfg.h[4] = 32'd1;
+        cfg.h[8] = 32'd1;
+        write_config(cfg);
+        commit();
+        reg_write(ADDR_COMMAND, COMMAND_SOFT);
+        send_short_frame(32);
+        send_short_frame(32);
+        reg_check_masked(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "pair in process before bist_go");
+        words = words_received;
+        count_before = bist_dones;
+        pulse_bist_go();
+        wait_bist_done(count_before, "BIST during a pair");
+        check_bist_passed("BIST during a pair");
+        reg_check_masked(ADDR_STATUS, 32'h0000_011B, 32'h0, "pair stopped and stores invalid after BIST");
+        reg_check(ADDR_PAIR_COUNT, 32'd2, "pair stopped by BIST is not completed");
+        wait_us(20.0);
+        check_value("no packet words from a pair stopped by BIST", 64'(words_received - words), 64'd0);
+        send_short_frame(3);
+        send_short_frame(3);
+        expect_flagged_pair(cfg, 3, 3, 3, frames_started - 2, frames_started - 1);
+        expect_packet(300.0, "pair after BIST during a pair");
+        check_no_stray_words("BIST during a pair");
     endtask
 
     // ========================================================================
@@ -1929,6 +1957,8 @@ module pipestone_tb;
 
     task automatic test_soft_reset();
         config_t     cfg;
+        logic [31:0] site_counts;
+        logic [31:0] drop_count;
         logic [31:0] status;
         logic [31:0] value;
         int          words;
@@ -1987,8 +2017,11 @@ module pipestone_tb;
         expect_flagged_pair(cfg, 3, 2, completed + 1, frames_started - 2, frames_started - 1);
         wait_us(5.0);
         reg_check_masked(ADDR_STATUS, 32'h0000_0100, 32'h0000_0100, "packet waiting before soft reset");
+        reg_read(ADDR_SITE_COUNTS, site_counts);
+        reg_read(ADDR_DROP_COUNT, drop_count);
         reg_write(ADDR_COMMAND, COMMAND_SOFT);
-        wait_us(1.0);
+        reg_check(ADDR_SITE_COUNTS, site_counts, "SITE_COUNTS kept by soft reset");
+        reg_check(ADDR_DROP_COUNT, drop_count, "DROP_COUNT kept by soft reset");
         ready_hold_low = 1'b0;
         ready_percent = 70;
         wait_us(5.0);
