@@ -1,0 +1,74 @@
+# ============================================================================
+# route.tcl  Global route, antenna repair and detailed route
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_checkpoint cts
+set ::clock_tree_built 1
+read_constraints
+read_layer_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Metal2 carries the SRAM pins and the cells' pin access, so it keeps the
+# most room; the upper layers run nearly full.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The router stops here with GRT-0116 if any overflow is left, so a
+# congested design never reaches detailed routing.
+global_route -guide_file $stage_dir/route.guide -congestion_iterations 100 \
+    -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Each pad port has two pins on TopMetal2, the bond pad and the strip where
+# it meets the pad cell. The detailed router takes one pin a port
+# (DRT-0302), so the second pin's shapes move into the first.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] < 2} continue
+    set kept [lindex $bpins 0]
+    foreach bpin [lrange $bpins 1 end] {
+        foreach box [$bpin getBoxes] {
+            odb::dbBox_create $kept [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+}
+
+detailed_route -output_drc $stage_dir/route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+
+# Diodes against the antenna faults that the final wiring still shows; each
+# round reroutes only the changed nets
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $stage_dir/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+    incr antenna_rounds
+}
+check_antennas -report_file $stage_dir/antenna.rpt
+
+save_checkpoint
