@@ -1299,7 +1299,6 @@ module pipestone_tb;
         record_read_t reads [$];
         record_read_t entry;
         int           inside_count;
-        int           words;
 
         ready_percent = 85;
         start_chip(400.0);
@@ -1415,32 +1414,6 @@ module pipestone_tb;
         check_site_counts("pair after BIST");
         check_no_stray_words("bist");
 
-        // bist_go while a pair is processed: site 0 is warped and correlated
-        // in full to keep the pair busy
-        cfg = grid_config(8, 8, 16, 40, 64'hFFFF_FFFF_FFFF_FF01);
-        cfg.h[0] = 32'd1;
-        cfg.h[4] = 32'd1;
-        cfg.h[8] = 32'd1;
-        write_config(cfg);
-        commit();
-        reg_write(ADDR_COMMAND, COMMAND_SOFT);
-        send_short_frame(32);
-        send_short_frame(32);
-        reg_check_masked(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "pair in process before bist_go");
-        words = words_received;
-        count_before = bist_dones;
-        pulse_bist_go();
-        wait_bist_done(count_before, "BIST during a pair");
-        check_bist_passed("BIST during a pair");
-        reg_check_masked(ADDR_STATUS, 32'h0000_011B, 32'h0, "pair stopped and stores invalid after BIST");
-        reg_check(ADDR_PAIR_COUNT, 32'd2, "pair stopped by BIST is not completed");
-        wait_us(20.0);
-        check_value("no packet words from a pair stopped by BIST", 64'(words_received - words), 64'd0);
-        send_short_frame(3);
-        send_short_frame(3);
-        expect_flagged_pair(cfg, 3, 3, 3, frames_started - 2, frames_started - 1);
-        expect_packet(300.0, "pair after BIST during a pair");
-        check_no_stray_words("BIST during a pair");
     endtask
 
     // ========================================================================
@@ -1963,6 +1936,7 @@ module pipestone_tb;
         logic [31:0] value;
         int          words;
         int          completed;
+        int          count_before;
         bit          in_pair;
 
         start_chip(200.0);
@@ -2078,6 +2052,37 @@ module pipestone_tb;
         join
         frames_started = 0;
         pair_after_reset("pair after every reset together");
+
+        // bist_go while a pair is processed: site 0 is warped and correlated
+        // in full to keep the pair busy
+        receiver_clear();
+        ready_percent = 85;
+        cfg = grid_config(8, 8, 16, 40, 64'hFFFF_FFFF_FFFF_FF01);
+        cfg.h[0] = 32'd1;
+        cfg.h[4] = 32'd1;
+        cfg.h[8] = 32'd1;
+        write_config(cfg);
+        commit();
+        reg_write(ADDR_COMMAND, COMMAND_SOFT);
+        reg_read(ADDR_PAIR_COUNT, value);
+        completed = int'(value);
+        send_short_frame(32);
+        send_short_frame(32);
+        reg_check_masked(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "pair in process before bist_go");
+        words = words_received;
+        count_before = bist_dones;
+        pulse_bist_go();
+        wait_bist_done(count_before, "BIST during a pair");
+        check_bist_passed("BIST during a pair");
+        reg_check_masked(ADDR_STATUS, 32'h0000_011B, 32'h0, "pair stopped and stores invalid after BIST");
+        reg_check(ADDR_PAIR_COUNT, 32'(completed), "pair stopped by BIST is not completed");
+        wait_us(20.0);
+        check_value("no packet words from a pair stopped by BIST", 64'(words_received - words), 64'd0);
+        send_short_frame(3);
+        send_short_frame(3);
+        expect_flagged_pair(cfg, 3, 3, completed + 1, frames_started - 2, frames_started - 1);
+        expect_packet(300.0, "pair after BIST during a pair");
+        check_no_stray_words("BIST during a pair");
     endtask
 
     // ========================================================================
