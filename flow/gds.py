@@ -1,0 +1,232 @@
+# ============================================================================
+# gds.py  GDS stream with pins, seal ring and fill
+# ============================================================================
+
+# Run as: klayout -n sg13g2 -zz -r flow/gds.py -rd def=DEF -rd top=TOP
+#         -rd output=GDS -rd work=DIR
+# with KLAYOUT_PATH at the kit's libs.tech/klayout and PDK=ihp-sg13g2.
+
+import os
+import re
+import subprocess
+import sys
+
+import pya
+
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+kit_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+scripts_dir = os.path.join(kit_dir, "libs.tech", "klayout", "tech", "scripts")
+
+def_file = globals()["def"]
+top_name = globals()["top"]
+work_dir = globals()["work"]
+output_file = globals()["output"]
+os.makedirs(work_dir, exist_ok=True)
+
+# Metal layers: drawing and pin datatypes
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+          "TopMetal1": 126, "TopMetal2": 134}
+DRAWING = 0
+PIN = 2
+
+# SRAM filler cells that the kit ships empty
+ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr"
+                           r"|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+
+
+def run(command):
+    print("gds: " + " ".join(command))
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(result.stdout[-4000:])
+    if result.returncode != 0:
+        print("gds: FAIL, %s exited %d" % (command[0], result.returncode))
+        sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Views of the macros that the DEF places
+# ----------------------------------------------------------------------------
+
+with open(def_file) as handle:
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(RM_IHPSG13_\w+)", handle.read(), flags=re.M))
+
+lef_files = [os.path.join(platform_dir, "lef", name) for name in
+             ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+gds_files = [os.path.join(kit_dir, "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+             os.path.join(kit_dir, "libs.ref", "sg13g2_io", "gds", "sg13g2_io.gds"),
+             os.path.join(platform_dir, "gds", "bondpad_70x70.gds")]
+for master in sorted(masters):
+    lef_files.append(os.path.join(kit_dir, "libs.ref", "sg13g2_sram", "lef", master + ".lef"))
+    gds_files.append(os.path.join(kit_dir, "libs.ref", "sg13g2_sram", "gds", master + ".gds"))
+
+# ----------------------------------------------------------------------------
+# DEF and cell layouts
+# ----------------------------------------------------------------------------
+
+# The LEF files are named with full paths: the technology file's relative
+# ones would be looked up beside the DEF, and a missing LEF only warns.
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "sg13g2.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.map_file = os.path.join(platform_dir, "sg13g2.map")
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(top_name).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds_files:
+    layout.read(path)
+
+stream = pya.Layout()
+stream.dbu = layout.dbu
+top = stream.create_cell(top_name)
+top.copy_tree(layout.cell(top_name))
+
+errors = 0
+for cell in stream.each_cell():
+    if cell.is_empty() and not ALLOWED_EMPTY.match(cell.name):
+        print("gds: cell %s has no layout" % cell.name)
+        errors += 1
+    if cell.name != top_name and cell.parent_cells() == 0:
+        print("gds: orphan cell %s" % cell.name)
+        errors += 1
+if errors:
+    print("gds: FAIL, %d cells without layout" % errors)
+    sys.exit(1)
+
+# ----------------------------------------------------------------------------
+# Pins on the drawing layer
+# ----------------------------------------------------------------------------
+
+# Every pin shape of the top cell must also be drawn metal, or the decks
+# see an open. Only the top cell's own shapes are compared: the macros'
+# would take hours to merge.
+for name, number in METALS.items():
+    pin_layer = stream.find_layer(number, PIN)
+    if pin_layer is None:
+        continue
+    drawing_layer = stream.layer(number, DRAWING)
+    pins = pya.Region(top.shapes(pin_layer))
+    drawn = pya.Region(top.shapes(drawing_layer))
+    missing = pins - drawn
+    if not missing.is_empty():
+        print("gds: %s, %d pin shapes copied to drawing" % (name, missing.count()))
+        top.shapes(drawing_layer).insert(missing)
+
+die = top.bbox()
+die_width = die.width() * stream.dbu
+die_height = die.height() * stream.dbu
+print("gds: die %.3f x %.3f um" % (die_width, die_height))
+streamed = os.path.join(work_dir, "streamed.gds")
+save = pya.SaveLayoutOptions()
+save.write_context_info = False
+stream.write(streamed, save)
+
+# ----------------------------------------------------------------------------
+# Seal ring, by the kit's generator
+# ----------------------------------------------------------------------------
+
+sealed = os.path.join(work_dir, "sealed.gds")
+run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts_dir, "sealring.py"),
+     "-rd", "width=%.3f" % die_width, "-rd", "height=%.3f" % die_height,
+     "-rd", "input=%s" % streamed, "-rd", "output=%s" % sealed])
+
+layout = pya.Layout()
+layout.read(sealed)
+top = layout.cell(top_name)
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer_region(number, datatype=DRAWING, skip=()):
+    iterator = top.begin_shapes_rec(layout.layer(number, datatype))
+    if skip:
+        iterator.unselect_cells([cell.cell_index() for cell in skip])
+    region = pya.Region(iterator)
+    region.merged_semantics = True
+    return region
+
+
+# Fill stays inside the seal ring
+seal = layer_region(39)
+inside = seal.holes() if not seal.is_empty() else pya.Region(top.bbox())
+inside.size(-um(5.0))
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The SRAMs' own layout is left unflattened: each counts as a solid
+# keep-out on every layer, which the macros' blockages make true for
+# Metal1 to Metal4 anyway.
+macros = [cell for cell in layout.each_cell() if cell.name.startswith("RM_IHPSG13_")]
+macro_area = pya.Region()
+instance_area = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sealring"):
+        continue
+    box = pya.Region(instance.bbox())
+    instance_area += box
+    if instance.cell.name.startswith("RM_IHPSG13_"):
+        macro_area += box
+instance_area.merge()
+macro_area.merge()
+trans = layer_region(26)
+
+
+# Fills the region left by the keep-out, and returns what no shape fitted
+def fill(name, number, width, height, space, region):
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, um(width), um(height)))
+    footprint = pya.Box(-um(space / 2), -um(space / 2), um(width + space / 2), um(height + space / 2))
+    parts = pya.Region()
+    untouched = pya.Region()
+    top.fill_region(region, cell.cell_index(), footprint, None, parts, pya.Vector(), untouched)
+    remaining = parts + untouched
+    count = 0
+    for instance in top.each_inst():
+        if instance.cell_index == cell.cell_index():
+            count += instance.na * instance.nb if instance.is_regular_array() else 1
+    print("gds: %-16s %8d shapes of %.1f x %.1f um" % (name, count, width, height))
+    return remaining
+
+
+# Each fill shape keeps half its spacing as a margin, on top of the keep-out
+# distance to drawn shapes. Metal1 to Metal5: 3.5 um squares, 0.42 um from
+# metal and 1.0 um from TRANS. TopMetal: 5 x 10 um, 3 um from metal.
+for name, number, space in (("Metal1", 8, 1.5), ("Metal2", 10, 1.5), ("Metal3", 30, 2.0),
+                            ("Metal4", 50, 2.0), ("Metal5", 67, 2.0)):
+    keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
+    keep_out.size(um(0.42))
+    keep_out += trans.sized(um(1.0)) + macro_area.sized(um(0.42))
+    remaining = fill(name + "_FILL", number, 3.5, 3.5, space, inside - keep_out)
+    fill(name + "_FILL_SMALL", number, 1.0, 1.0, space, remaining)
+
+for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
+    keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
+    keep_out.size(um(3.0))
+    keep_out += macro_area.sized(um(3.0))
+    fill(name + "_FILL", number, 5.0, 10.0, 3.0, inside - keep_out)
+
+# Activ only where no cell, pad or macro stands. An instance's outline
+# holds all its shapes, so 0.5 um around it and the fill's own margin of
+# 0.6 um give the 1.1 um of the rules to GatPoly, Cont and NWell. GatPoly
+# needs no fill: the cells give it 17% against the 15% minimum.
+activ_keep_out = instance_area.sized(um(0.5)) + trans.sized(um(1.0))
+remaining = fill("Activ_FILL", 1, 5.0, 5.0, 1.2, inside - activ_keep_out)
+fill("Activ_FILL_SMALL", 1, 2.0, 2.0, 1.2, remaining)
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+layout.write(output_file, save)
+print("gds: wrote %s" % output_file)
+print("gds: done")

@@ -1,0 +1,46 @@
+.. ============================================================================
+.. gds_fill_density.rst  GDS stream, seal ring and fill densities
+.. ============================================================================
+
+=========================================
+Run gds-fill-density: fill for the kit
+=========================================
+
+``flow/gds.py`` streams the final DEF with KLayout, the LEFs named by full
+path and the cells' GDS taken from the kit (the bond pad from the platform).
+It copies any pin shape that lacks drawn metal onto the drawing layer, adds
+the kit's seal ring with its own ``sealring.py``, and then fills every layer
+in its own script.
+
+The kit's ``filler.py`` with ``-rd no_activ`` was tried first on a 3.6 mm
+development die and had not finished after 16 minutes at 17.7 GB, so it was
+stopped. Its Metal and Activ rules were taken over into ``gds.py``, which
+fills with ``Cell.fill_region`` and treats each SRAM as one solid keep-out
+instead of flattening it. A first Activ fill shared 20 um tiles with GatPoly
+fill and reached only 32.85% Activ, under the 35% minimum. GatPoly needs no
+fill (16.9% from the cells against 15%), so Activ now takes the whole free
+area with 5 um squares, and 2 um squares in what is left.
+
+The densities below were read from the GDS of the placed full chip with
+fillers (3.764 mm die, no signal wiring yet), with each SRAM master
+flattened once and counted for each of its instances.
+
+========== ========= ====================== ===============
+Layer      Density   Outside the SRAMs      Global limits
+========== ========= ====================== ===============
+Activ      38.29%    28.72%                 35 to 55%
+GatPoly    16.93%    10.98%                 at least 15%
+Metal1     37.55%    26.70%                 35 to 60%
+Metal2     42.02%    30.81%                 35 to 60%
+Metal3     44.74%    32.58%                 35 to 60%
+Metal4     47.45%    33.56%                 35 to 60%
+Metal5     36.77%    36.77%                 35 to 60%
+TopMetal1  38.84%    38.84%                 25 to 70%
+TopMetal2  36.57%    36.57%                 25 to 70%
+========== ========= ====================== ===============
+
+The stream, seal ring and fill took 6 minutes. The kit's density deck
+(``run_drc.py --density_only``) was also started on the development GDS,
+and stayed in rule AFil.g2 (800 um windows) for 35 minutes, so it was
+stopped. The windowed rules (AFil.g2 and g3, and the local metal rules)
+remain unchecked, as do the routed chip's densities.
