@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/detail_route.tcl
 
 load_checkpoint cts
 set ::clock_tree_built 1
@@ -57,8 +58,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
-detailed_route -output_drc $stage_dir/route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+detail_route $stage_dir/route_drc.rpt
 
 # Diodes against the antenna faults that the final wiring still shows; each
 # round reroutes only the changed nets
@@ -66,7 +66,7 @@ set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     global_connect
-    detailed_route -output_drc $stage_dir/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+    detail_route $stage_dir/antenna_drc.rpt
     incr antenna_rounds
 }
 check_antennas -report_file $stage_dir/antenna.rpt

@@ -1,0 +1,95 @@
+# ============================================================================
+# backend.mk  Scan stitching, clock tree, routing, fill, GDS and views
+# ============================================================================
+
+KLAYOUT      := klayout -n sg13g2 -zz
+KLAYOUT_ENV  := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+VIEW_CORNERS := slow fast typ
+
+BACKEND_STAGES := stitch cts route eco fill final gds views
+.PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks clean-backend
+
+# ----------------------------------------------------------------------------
+# Input keys
+# ----------------------------------------------------------------------------
+
+ifeq ($(filter clean clean-backend,$(MAKECMDGOALS)),)
+STITCH_KEY := $(call key,stitch,$(FLOW_DIR)/stitch.tcl $(COMMON) $(SDC_FILES),$(PLACE_KEY))
+CTS_KEY    := $(call key,cts,$(FLOW_DIR)/cts.tcl $(COMMON) $(SDC_FILES),$(STITCH_KEY))
+ROUTE_KEY  := $(call key,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(CTS_KEY))
+ECO_KEY    := $(call key,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(ROUTE_KEY))
+FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(ECO_KEY))
+FINAL_KEY  := $(call key,final,$(FLOW_DIR)/final.tcl $(COMMON),$(FILL_KEY))
+GDS_KEY    := $(call key,gds,$(FLOW_DIR)/gds.py,$(FINAL_KEY))
+VIEWS_KEY  := $(call key,views,$(FLOW_DIR)/views.tcl $(COMMON),$(FINAL_KEY))
+endif
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/stitch/done: $(BUILD_DIR)/stitch/inputs.sha256 $(BUILD_DIR)/place/done
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/stitch.log $(FLOW_DIR)/stitch.tcl
+	cp $< $@
+
+$(BUILD_DIR)/cts/done: $(BUILD_DIR)/cts/inputs.sha256 $(BUILD_DIR)/stitch/done
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log $(FLOW_DIR)/cts.tcl
+	cp $< $@
+
+$(BUILD_DIR)/route/done: $(BUILD_DIR)/route/inputs.sha256 $(BUILD_DIR)/cts/done
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl
+	cp $< $@
+
+$(BUILD_DIR)/eco/done: $(BUILD_DIR)/eco/inputs.sha256 $(BUILD_DIR)/route/done
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl
+	cp $< $@
+
+$(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/eco/done
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/fill.log $(FLOW_DIR)/fill.tcl
+	cp $< $@
+
+$(BUILD_DIR)/final/done: $(BUILD_DIR)/final/inputs.sha256 $(BUILD_DIR)/fill/done
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log $(FLOW_DIR)/final.tcl
+	cp $< $@
+
+$(BUILD_DIR)/gds/done: $(BUILD_DIR)/gds/inputs.sha256 $(BUILD_DIR)/final/done
+	$(KLAYOUT_ENV) THREADS=$(THREADS) $(KLAYOUT) -r $(FLOW_DIR)/gds.py \
+	    -rd def=$(BUILD_DIR)/final/$(TOP).def -rd top=$(TOP) \
+	    -rd output=$(BUILD_DIR)/final/$(TOP).gds -rd work=$(@D) 2>&1 | tee $(@D)/gds.log
+	test -s $(BUILD_DIR)/final/$(TOP).gds && grep -q '^gds: done' $(@D)/gds.log
+	cp $< $@
+
+$(BUILD_DIR)/views/done: $(BUILD_DIR)/views/inputs.sha256 $(BUILD_DIR)/final/done
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/views.log $(FLOW_DIR)/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	    STAGE_DIR=$(@D) VIEW_CORNER=$$corner $(OPENROAD) -log $(@D)/liberty_$$corner.log \
+	        $(FLOW_DIR)/views.tcl || exit 1; \
+	done
+	cp $< $@
+
+stitch: $(BUILD_DIR)/stitch/done
+cts:    $(BUILD_DIR)/cts/done
+route:  $(BUILD_DIR)/route/done
+eco:    $(BUILD_DIR)/eco/done
+fill:   $(BUILD_DIR)/fill/done
+final:  $(BUILD_DIR)/final/done
+gds:    $(BUILD_DIR)/gds/done
+views:  $(BUILD_DIR)/views/done
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-scan: final
+	python3 scripts/check_scan.py $(BUILD_DIR)/final/$(TOP).v
+
+scan-flush: final
+	python3 scripts/scan_flush.py $(BUILD_DIR)/final/$(TOP).v --work build/backend/flush \
+	    --threads $(THREADS)
+
+check-clocks: final
+	CLOCK_CHECK_ODB=$(BUILD_DIR)/final/$(TOP).odb CLOCK_CHECK_SPEF=$(BUILD_DIR)/final/$(TOP).spef \
+	    openroad -exit -no_init -threads 1 scripts/check_clocks.tcl
+
+clean-backend:
+	rm -rf $(addprefix $(BUILD_DIR)/,$(BACKEND_STAGES)) build/backend
