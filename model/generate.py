@@ -63,6 +63,19 @@ class ChangedTexture:
         return (1.0 - weight) * self.base.evaluate(x, y) + weight * self.other.evaluate(x, y)
 
 
+@dataclass
+class SaturatedSquare:
+    """A texture with a square of ground far above the sensor's full scale."""
+    base:   object
+    centre: tuple
+    half:   float
+
+    def evaluate(self, x, y):
+        distance = np.maximum(np.abs(x - self.centre[0]), np.abs(y - self.centre[1]))
+        weight = np.clip((self.half + 1.0 - distance) / 2.0, 0.0, 1.0)
+        return (1.0 - weight) * self.base.evaluate(x, y) + weight * 3.0
+
+
 def sensor_frame(texture, mapping, lines, line_length, binning, generator, noise=2.0):
     """10-bit sensor pixels of the texture seen through mapping (output coordinates)."""
     rows, columns = np.mgrid[0:lines, 0:line_length].astype(np.float64)
@@ -140,10 +153,17 @@ def workload_case():
     residual = similarity(angle, scale, shift_x, shift_y)
     truth = multiply(predicted, residual)
 
-    first = sensor_frame(texture, identity, 256, 256, 1, generator)
-    second = sensor_frame(changed, projective(truth), 256, 256, 1, generator)
     config = pm.Config(homography=integer_homography(predicted, 65536), scale=1200,
                        x0=9, y0=9, step_x=32, step_y=32, threshold=26214)
+
+    # Saturated ground beside site 27, so that the image blocks at dx from -8
+    # to -2 and dy from -8 to -3 in its search window are flat (dI = 0)
+    cx, cy = pm.site_corner(config, 27)
+    centre = projective(truth)(np.array([cx + 2.5]), np.array([cy + 1.5]))
+    bright = (float(centre[0][0]), float(centre[1][0]))
+    first = sensor_frame(SaturatedSquare(texture, bright, 11.0), identity, 256, 256, 1, generator)
+    second = sensor_frame(SaturatedSquare(changed, bright, 11.0), projective(truth), 256, 256, 1,
+                          generator)
     return Case("workload", "Full frames with a predicted homography", 1,
                 [first, second], [config],
                 ["Two full 256 x 256 frames at binning 1. The second frame is the "
@@ -153,7 +173,11 @@ def workload_case():
                  "towards the edges of the grid.",
                  "Ground that changes between the frames at site 35 gives a weak site, "
                  "and the largest residuals along the top row give border sites. "
-                 "THRESHOLD is 26214, an NCC squared of 0.4."])
+                 "THRESHOLD is 26214, an NCC squared of 0.4.",
+                 "A square of ground above full scale beside site 27 saturates in both "
+                 "frames, so the image blocks at dx from -8 to -2 and dy from -8 to -3 "
+                 "in its search window are flat (dI = 0), and their scores must be 0. "
+                 "At 8 columns they fall on correlator columns 0 to 6."])
 
 
 def edges_case():
