@@ -245,7 +245,8 @@ The write goes first and the read follows in the next cycle, so a read
 returns either the old or the new record whole, never a mix. While BIST
 runs, a record read returns 0xFFFFFFFF at once and sets RECORD_HIGH to
 0xFFFFFFFF. Because bits [3:0] of a real record are 0, this value is never
-a record.
+a record. The memories hold 0 after a passing BIST run, so every record reads
+0 until the next pair.
 
 6 Ordering where requests meet
 ==============================

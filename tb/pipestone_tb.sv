@@ -1286,6 +1286,8 @@ module pipestone_tb;
         realtime     edge8;
     } record_read_t;
 
+    int zero_sites [3] = '{0, 37, 63};
+
     task automatic test_bist();
         longint       cycles;
         longint       cycles_mid;
@@ -1395,6 +1397,16 @@ module pipestone_tb;
         reg_check(ADDR_DROP_COUNT, 32'(drops + 1), "frame started during BIST is dropped");
         reg_check_masked(ADDR_STATUS, 32'h0000_0018, 32'h0, "stores invalid after BIST");
         reg_check(ADDR_PAIR_COUNT, 32'd1, "pair count after BIST");
+
+        // March C- ends with every word 0, so the records of the pair before
+        // BIST, none of which is 0, now read 0
+        foreach (zero_sites[i]) begin
+            logic [63:0] record;
+            check_true($sformatf("record %0d of the pair before BIST is not 0", zero_sites[i]),
+                       expected_record[zero_sites[i]] != 64'd0);
+            read_record(zero_sites[i], record);
+            check_value($sformatf("record %0d after BIST", zero_sites[i]), record, 64'd0);
+        end
 
         // Capture restarts at the next frame start, and a pair follows
         fork
