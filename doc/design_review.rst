@@ -13,7 +13,7 @@ The plan and the specification's limits were reviewed before design work by
 working concrete cases through them: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan added the
-cases R2-1 to R2-5. Every finding below gives the failing case, its
+cases R2-1 to R2-5, and R3-1 was found while the bench was extended. Every finding below gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 testbench run or sign-off run that covers it. Bench runs are named by their
 plusargs (for example test=spi).
@@ -69,4 +69,10 @@ R2-4  medium   A record read during BIST waited past the      Record reads durin
 R2-5  medium   A site outside the range kept the previous     Every pair writes a record for every site,       bench test=edges (range and
                pair's record.                                 with status range, rows or disabled where it     disabled sites)
                                                               is not processed.
+R3-1  medium   rst_n asserted while BIST runs drops           Open. The quiet cycles are kept only for an      none yet; found by reasoning
+               A_BIST_EN on every macro in the middle of an   A_BIST_EN edge that the controller makes; a      while extending the bist
+               access, which the kit forbids, and the quiet-  reset in mid-run is the host's choice and the    run, listed as a known
+               cycle assertion in every SRAM wrapper fires.   interface allows it. The memories' contents     weakness
+                                                              are undefined after such a reset, which no
+                                                              function relies on, but the kit rule is broken.
 ===== ======== ============================================== ================================================ ===========================
