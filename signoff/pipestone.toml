@@ -138,3 +138,11 @@ reason = "SPI request held from edge 8 or 40 until the next transfer, taken afte
 scheme = "qualified"
 from   = ["u_core.spi_ack_rdata[*]_reg"]
 reason = "read answer held by the core, loaded at edge 16 only when the synchronized answer toggle matches"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, added by flow/stitch.tcl"
