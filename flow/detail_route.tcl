@@ -2,9 +2,9 @@
 # detail_route.tcl  Detailed routing that clears unreadable wires
 # ============================================================================
 
-# The router can leave wires on a few SRAM pin nets that it refuses to read
-# back (DRT-1010, a non-orthogonal wire) in a later run. Those nets lose
-# their wires and the run is repeated.
+# The router can leave wires on SRAM pin nets that it refuses to read back
+# in a later run (DRT-1010, a non-orthogonal wire). Those nets lose their
+# wires and the run is repeated.
 proc detail_route {report} {
     set block [ord::get_db_block]
     for {set attempt 0} {$attempt < 4} {incr attempt} {
@@ -21,6 +21,19 @@ proc detail_route {report} {
         }
         if {$cleared == 0} {
             error $message
+        }
+
+        # The router names only the faults of its first windows: every net on
+        # an SRAM pin is cleared with them
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
         }
         puts "detail_route: wires of $cleared nets cleared after DRT-1010"
     }

@@ -43,6 +43,18 @@ each pad port has a second pin for the strip between its bond pad and the
 pad cell, which the router refuses (DRT-0302). The stage now moves that
 strip into the bond pad's pin before routing.
 
-The 27 nets left over the antenna ratio are repaired by rounds of
-``repair_antennas`` and detailed routing after the first pass, which the
-stage and the ECO stage now both run.
+The stage now follows the first pass with rounds of ``repair_antennas``
+and detailed routing. In the run of ``make route`` (eight threads, 45
+minutes in all) the violating nets went from 20 to 1 to none in two rounds,
+and the router ended each round without violations.
+
+A later detailed route on a routed database stopped in its first iteration
+on wires of SRAM pin nets that the router itself had written::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2537.76, 2764.09)
+        end=(2539.68, 2749.32), layer Metal2 on net net18510
+
+The same nets passed when routed from nothing, and a full global route
+ahead of the detailed route did not help. ``flow/detail_route.tcl`` now
+captures the router's messages, removes the wires of every net named in a
+DRT-1010 message, and routes again (up to four attempts).
