@@ -60,12 +60,12 @@ sets the thread count of every tool run (4 by default).
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog of the chip, one module a file |
-| tb/ | chip testbench and its open rows (tb/pending) |
+| tb/ | chip testbench |
 | model/ | bit-exact Python reference model and case generator |
 | tests/ | unit benches, model and check tests, generated cases |
 | constraints/ | SDC of the modes func, shift and bist |
 | flow/ | Yosys and OpenROAD stage scripts |
 | scripts/ | the project's own checks (floorplan, bank paths, clocks, scan) |
-| signoff/ | sign-off configuration, the specification's limits and open rows |
+| signoff/ | sign-off configuration, the specification's limits and the open items (signoff/pending) |
 | doc/ | specification, interface, design review |
 | runs/ | run records, the run table and pictures |
