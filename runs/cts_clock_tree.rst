@@ -59,5 +59,12 @@ stage were fixed on the way: a Tcl list of escaped net names stopped the
 tree builder (CTS-0056), and trunk buffers set FIRM before the final
 legalization were left off the site grid (DPL-0006).
 
-Not yet measured: insertion with extracted parasitics of the routed tree,
-and hold in shift mode, which the stage does not repair.
+On the routed chip before the ECO (OpenRCX, the platform's single
+process corner read for every corner), the check gave 2.970 ns for
+core_clk at the slow corner (u_correlator.g_column[0].u_column.template_pixel[0]),
+1.234 ns for pix_clk, 0.923 ns for rpt_clk and 0.910 ns for spi_sclk, the
+same in bist mode, and passed. The scan checks passed on that routed
+netlist too (spread 0.10%, flush of 1,060 cycles).
+
+Not yet measured: insertion with sign-off's RC corners (about 11% above
+nominal at slow), and hold in shift mode, which the stage does not repair.
