@@ -21,9 +21,18 @@ synth-columns 8     synth          \-        \-        \-        \-         \-  
 synth-columns 12    synth          \-        \-        \-        \-         \-    0.834 (cells)
 synth-columns 16    synth          \-        \-        \-        \-         \-    0.885 (cells)
 place-full          place, trunk   +0.009    0.000     -0.745    0.098 gpl  \-    4.983
+cts-clock-tree      cts            -0.015    \-        +0.100    \-         \-    \-
+route-full-chip     route          \-        \-        \-        0 grt      0     \-
+signoff-routed      route, signoff -0.149    -1.057    -1.778    0 grt      0     5.088
+eco-routed-repair   eco, failed    +0.002    \-        +0.051    \-         \-    \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
 chip, so only their failure and runtime count (``place_stub.rst``). The
 overflow of place-full is the global placer's density overflow, since no
-global route has been run.
+global route has been run. The signoff-routed figures are the sign-off
+command's own on the routed database (``signoff_routed.rst``): setup and
+TNS in func mode at the slow corner, and hold at its worst over every mode
+and corner (shift mode). The eco-routed-repair figures are the ECO stage's
+own timer after repair and before its detailed route, which stopped
+(``eco_routed_repair.rst``), so no routed database carries them.

@@ -12,8 +12,11 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Placed chip](runs/placed.png)
 
-The design is not signed off: no whole `signoff` run has been made yet. The
-table gives every target against the latest measured figure.
+The design is not signed off. The chip is placed, clock-tree built and
+routed with no router violations, and the sign-off command's timing, layout
+and structure checks have run on the routed database, but the ECO stage's
+reroute stops and no filled GDS has been made, so no whole `signoff` run
+exists. The table gives every target against the latest measured figure.
 
 ## Targets and results
 
@@ -21,19 +24,24 @@ table gives every target against the latest measured figure.
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
-| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass | bench test=bist, 23a157d | closed at RTL, netlist open |
-| Chip bench | every run passes | 8 of 8 runs pass | signoff --only design,bench, 23a157d | closed at RTL |
+| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass | bench test=bist, 23a157d | closed at RTL, netlist run open |
+| Chip bench, coverage, mutants | every run passes, bars met | 8 of 8 runs, coverage and mutants pass (28 of 30, 18 of 20) | signoff --only function group, 4104260 | closed at RTL |
 | Setup at placement, slow corner, OCV | no worse than -0.58 ns | +0.009 ns | place-full, c94a37b | closed |
-| Setup after the clock tree, slow corner | 0 ns | -0.015 ns | cts-clock-tree, d705116 | open |
+| Setup on the routed chip, slow corner | 0 ns | -0.149 ns (sign-off), +0.002 ns after ECO repair (stage timer) | signoff-routed 9e1a316, eco-routed-repair 431bd9d | open: the ECO reroute stops (DRT-1010) |
+| Hold, every mode and corner | 0 ns | -1.778 ns in shift mode, -0.231 ns in func | signoff-routed, 9e1a316 | open |
 | Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.52 ns, buffers only | cts-clock-tree, d705116 | closed before routing |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.78 ns (core_clk, slow) | cts-clock-tree, d705116 | closed before routing |
-| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10% | stitch-scan-chains, ad93102 | closed |
+| Clock insertion, every tree and pin | at most 3.5 ns | 2.97 ns (core_clk, slow, routed) | cts-clock-tree, a0a35aa | closed by the project's check; sign-off clocks check passes |
+| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
 | Global route overflow | none | none | route-full-chip, 30fb9ff | closed |
-| Router violations | none | none after repair | route-full-chip, 30fb9ff | closed |
+| Router violations | none | none | route-full-chip, 30fb9ff | closed |
+| Power grid | every supply pin on the grid | VDDARRAY of the match-record SRAM cut off | signoff-routed, 9e1a316 | open |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 441 capacitance and 204 slew misses, fanout 32 on gated clock roots | signoff-routed, 9e1a316 | open |
+| Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-routed, 9e1a316 | open, the limit does not fit a padded chip |
 | Static IR drop per core rail | at most 3% | not measured | | open |
-| DRC and LVS, IHP decks | no marker | not run | | open |
-| Timing in func, shift and bist at slow and fast corners | met | not run on the routed chip | | open |
-| Sign-off | SIGNOFF PASS | not run whole | | open |
+| GDS with seal ring and fill, DRC and LVS | no marker | no GDS of the routed chip | | open |
+| Sign-off | SIGNOFF PASS | no whole run | | open |
+
+signoff/pending lists every open item with its figure and reason.
 
 ## Use
 
