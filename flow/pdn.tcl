@@ -50,12 +50,24 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # Metal5 straps cross the upright Metal4 supply pins. The pitch is below the
 # 38.8 um height of the VDD! stubs at the pin edge, so each stub is crossed
 # whether the macro is R0 or MX.
-define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $macro_masters \
+set tall_masters [lsearch -all -inline -not -exact $macro_masters $match_records_master]
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $tall_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $strap_m5_width \
     -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 4}]
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+# The match-record SRAM is 64.4 um tall and its VDDARRAY! pins are stubs of
+# 18.9 um along one long edge, which the 30 um pitch can miss. Its straps are
+# at a pitch of 15 um, so that any 18.9 um band holds one whole strap.
+set strap_m5_small_pitch 15.0
+define_pdn_grid -name sram_small_grid -voltage_domains CORE -macro -cells $match_records_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram_small_grid -layer Metal5 -width $strap_m5_width \
+    -pitch $strap_m5_small_pitch -offset [expr {$strap_m5_small_pitch / 4}]
+add_pdn_connect -grid sram_small_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_small_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
