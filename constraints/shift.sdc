@@ -62,3 +62,30 @@ set_input_delay  -clock core_clk -min 0.0  $core_inputs
 set core_outputs [get_ports {irq bist_done bist_fail}]
 set_output_delay -clock core_clk -max 12.0 $core_outputs
 set_output_delay -clock core_clk -min 0.0  $core_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between the clock domains
+# ----------------------------------------------------------------------------
+# In func mode the four clocks are asynchronous and every crossing passes a
+# Gray-pointer FIFO, a toggle handshake with held data, or a two-stage
+# synchronizer (constraints/interfaces.tcl). In shift mode the tester drives
+# the clock pads in phase, so the timer would check those functional
+# crossings as synchronous paths across trees of different insertion. They
+# end on the D pins of scan flip-flops, which scan_en deselects in this mode
+# (next state SCE ? SCD : D), so they keep the func mode's bound of one
+# core_clk period and lose the hold check. The chains' own crossings, from a
+# lockup latch into the next domain, end on SCD pins and keep every check.
+set shift_clocks {core_clk pix_clk rpt_clk spi_sclk}
+foreach capture $shift_clocks {
+    set crossing_ends {}
+    foreach pin [all_registers -clock [get_clocks $capture] -edge_triggered -data_pins] {
+        if {[string match */D [get_full_name $pin]]} {
+            lappend crossing_ends $pin
+        }
+    }
+    foreach launch $shift_clocks {
+        if {$launch eq $capture} continue
+        set_max_delay 11.574 -ignore_clock_latency -from [get_clocks $launch] -to $crossing_ends
+        set_false_path -hold -from [get_clocks $launch] -to $crossing_ends
+    }
+}

@@ -5,6 +5,8 @@
 KLAYOUT      := klayout -n sg13g2 -zz
 KLAYOUT_ENV  := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
 VIEW_CORNERS := slow fast typ
+SHIFT_SDC    := constraints/shift.sdc
+export SHIFT_SDC
 
 BACKEND_STAGES := stitch cts route eco fill final gds views
 .PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks clean-backend
@@ -15,9 +17,9 @@ BACKEND_STAGES := stitch cts route eco fill final gds views
 
 ifeq ($(filter clean clean-backend,$(MAKECMDGOALS)),)
 STITCH_KEY := $(call key,stitch,$(FLOW_DIR)/stitch.tcl $(COMMON) $(SDC_FILES),$(PLACE_KEY))
-CTS_KEY    := $(call key,cts,$(FLOW_DIR)/cts.tcl $(COMMON) $(SDC_FILES),$(STITCH_KEY))
+CTS_KEY    := $(call key,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/hold_mend.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(STITCH_KEY))
 ROUTE_KEY  := $(call key,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(CTS_KEY))
-ECO_KEY    := $(call key,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(ROUTE_KEY))
+ECO_KEY    := $(call key,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(ROUTE_KEY))
 FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(ECO_KEY))
 FINAL_KEY  := $(call key,final,$(FLOW_DIR)/final.tcl $(COMMON),$(FILL_KEY))
 GDS_KEY    := $(call key,gds,$(FLOW_DIR)/gds.py,$(FINAL_KEY))
@@ -34,6 +36,7 @@ $(BUILD_DIR)/stitch/done: $(BUILD_DIR)/stitch/inputs.sha256 $(BUILD_DIR)/place/d
 
 $(BUILD_DIR)/cts/done: $(BUILD_DIR)/cts/inputs.sha256 $(BUILD_DIR)/stitch/done
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log $(FLOW_DIR)/cts.tcl
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/shift_hold.log $(FLOW_DIR)/shift_hold.tcl
 	cp $< $@
 
 $(BUILD_DIR)/route/done: $(BUILD_DIR)/route/inputs.sha256 $(BUILD_DIR)/cts/done
@@ -42,6 +45,7 @@ $(BUILD_DIR)/route/done: $(BUILD_DIR)/route/inputs.sha256 $(BUILD_DIR)/cts/done
 
 $(BUILD_DIR)/eco/done: $(BUILD_DIR)/eco/inputs.sha256 $(BUILD_DIR)/route/done
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco_shift.log $(FLOW_DIR)/eco_shift.tcl
 	cp $< $@
 
 $(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/eco/done

@@ -240,6 +240,72 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] \
     -distance_between_buffers 200 -balance_levels -apply_ndr none -repair_clock_nets \
     -dont_use_dummy_load
 
+# The tree builder leaves a small gated net on its root buffer alone, over
+# the kit's fanout limit of 8 (32 sinks on each score unit's post_clk). Such
+# a net's sinks are split by location into groups of at most 8, each behind
+# a buffer at the group's centre.
+proc split_groups {sinks limit axis} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set next [expr {1 - $axis}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $next] \
+                   [split_groups [lrange $sorted $half end] $limit $next]]
+}
+
+proc split_clock_fanout {limit master_name} {
+    global block db
+    set master [$db findMaster $master_name]
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] && ![string match clock_* $name]
+            && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set loads [loads_of $net]
+            if {[llength $loads] <= $limit} continue
+            set sinks {}
+            foreach load $loads {
+                lassign [pin_location $load] x y
+                lappend sinks [list $x $y $load]
+            }
+            set groups [split_groups $sinks $limit 0]
+            if {[llength $groups] > $limit} {
+                error "cts: [$net getName] has [llength $loads] sinks, too many to split once"
+            }
+            set index 0
+            foreach group $groups {
+                set sx 0; set sy 0
+                foreach sink $group {
+                    set sx [expr {$sx + [lindex $sink 0]}]
+                    set sy [expr {$sy + [lindex $sink 1]}]
+                }
+                set buffer [odb::dbInst_create $block $master clkbuf_split_${count}_$index]
+                set output [odb::dbNet_create $block clkbuf_split_${count}_${index}_net]
+                $output setSigType CLOCK
+                foreach sink $group {
+                    set load [lindex $sink 2]
+                    $load disconnect
+                    $load connect $output
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $output
+                $buffer setLocation [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}]
+                $buffer setPlacementStatus PLACED
+                incr index
+            }
+            puts "cts: [$net getName] split from [llength $loads] sinks into $index groups"
+            incr count
+        }
+    }
+    return $count
+}
+
+split_clock_fanout 8 sg13g2_buf_8
 detailed_placement -max_displacement $legalize_displacement
 
 # ----------------------------------------------------------------------------
@@ -255,6 +321,9 @@ report_clock_latency -clock core_clk
 
 set hold_margin 0.1
 repair_timing -setup -setup_margin 0.0 -max_utilization 75
+# Setup repair removes buffers, which can leave a register over the fanout
+# limit of 8: slew, capacitance and fanout are repaired again before hold
+repair_design
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
