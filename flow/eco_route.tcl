@@ -1,0 +1,122 @@
+# ============================================================================
+# eco_route.tcl  Legalize and reroute what an ECO session changed
+# ============================================================================
+# An ECO session takes a snapshot of cell masters and net pins, edits the
+# netlist (repair, delay cells), and then calls eco_commit: only new and
+# resized cells move, and only the nets whose pins changed or that touch a
+# changed cell lose their wires and are routed again.
+
+source $::env(FLOW_DIR)/detail_route.tcl
+
+proc master_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [[$inst getMaster] getName]
+    }
+    return $snapshot
+}
+
+proc net_snapshot {} {
+    set snapshot [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set snapshot [$net getName] [lsort $pins]
+    }
+    return $snapshot
+}
+
+proc eco_begin {} {
+    set ::eco_masters_before [master_snapshot]
+    set ::eco_nets_before    [net_snapshot]
+}
+
+# Returns the number of rerouted nets, 0 when nothing changed
+proc eco_commit {label} {
+    set block [ord::get_db_block]
+    set changed {}
+    set locked  {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::eco_masters_before $name]
+            || [dict get $::eco_masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "$label: [llength $changed] new or resized cells"
+    if {[llength $changed] == 0} {
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        return 0
+    }
+
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched [dict create]
+    dict for {name pins} [net_snapshot] {
+        if {![dict exists $::eco_nets_before $name] || [dict get $::eco_nets_before $name] ne $pins} {
+            dict set touched $name [$block findNet $name]
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "$label: [dict size $touched] nets rerouted"
+
+    # A fresh global route with the routing stage's adjustments gives the
+    # guides; the nets that kept their wires keep them
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -congestion_iterations 100 -congestion_report_file $::stage_dir/${label}_congestion.rpt
+    detail_route $::stage_dir/${label}_drc.rpt
+    return [dict size $touched]
+}
+
+# Diodes against the antenna faults that the final wiring still shows; each
+# round reroutes only the changed nets
+proc eco_antennas {label} {
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+        global_connect
+        detail_route $::stage_dir/${label}_antenna_drc.rpt
+        incr rounds
+    }
+    check_antennas -report_file $::stage_dir/${label}_antenna.rpt
+}
+
+# Parasitics of the routed wires. The extraction rules hold one process
+# corner; every corner reads the same SPEF here, and sign-off scales them by
+# its own RC corners.
+proc eco_extract {spef} {
+    global platform_dir corner_names
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corner_names {
+        read_spef -corner $corner $spef
+    }
+}
