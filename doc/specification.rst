@@ -273,6 +273,17 @@ pad. A chain that changes clock domain does so through a lockup latch. Clock
 gates are sg13g2_slgcp_1 with test_mode on their scan enable. In test mode
 the reset synchronizers are bypassed, so rst_n resets every domain.
 
+In shift mode the tester drives the four clock pads in phase, so the timer
+sees the functional crossings between domains as synchronous paths across
+clock trees of different insertion (about 2.8 ns for core_clk against about
+1 ns for the others). Those paths end on the D pins of scan flip-flops,
+which scan_en deselects for the whole mode, so constraints/shift.sdc gives
+them the func mode's bound of one core_clk period and no hold check. The
+chains' own crossings, from a lockup latch into the next domain, end on SCD
+pins and keep every check, as do the tester's ports, rst_n and bist_go
+among them. The flow repairs hold under the shift constraints in sessions
+of their own after the clock tree and on the routed chip.
+
 The BIST controller runs one March C- on all eleven macros in parallel
 through their BIST ports, with address counts taken from the largest macro
 (2,048) and smaller macros idle above their depth. The run takes
