@@ -67,9 +67,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by placement after synthesis"
+reason = "scan flops are swapped in and stitched by placement after synthesis; the chains' ends reach rpt_data[7:0] through the scan-out muxes only when test_mode is 1, so the functional comparison holds test_mode at 0 as func mode does"
 
 # ----------------------------------------------------------------------------
 # Power
