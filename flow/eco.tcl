@@ -15,7 +15,7 @@ read_constraints
 read_layer_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-eco_extract $stage_dir/routed.spef
+eco_read_spef $stage_dir/routed.spef
 report_worst_slack -max
 report_worst_slack -min
 

@@ -108,14 +108,10 @@ proc eco_antennas {label} {
     check_antennas -report_file $::stage_dir/${label}_antenna.rpt
 }
 
-# Parasitics of the routed wires. The extraction rules hold one process
-# corner; every corner reads the same SPEF here, and sign-off scales them by
-# its own RC corners.
-proc eco_extract {spef} {
-    global platform_dir corner_names
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+# Parasitics of the routed wires, from extract.tcl's SPEF: every corner
+# reads the same file here, and sign-off scales them by its own RC corners.
+proc eco_read_spef {spef} {
+    global corner_names
     foreach corner $corner_names {
         read_spef -corner $corner $spef
     }

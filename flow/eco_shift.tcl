@@ -16,7 +16,7 @@ read_sdc $::env(SHIFT_SDC)
 read_layer_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-eco_extract $stage_dir/shift.spef
+eco_read_spef $stage_dir/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 
