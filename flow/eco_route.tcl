@@ -8,6 +8,55 @@
 
 source $::env(FLOW_DIR)/detail_route.tcl
 
+# Detailed routing of an ECO: the router's whole output goes to a log beside
+# the report, where a failure can be read. A net that the router refuses to
+# read back (DRT-1010) loses its wires, and the run is repeated.
+proc eco_detail_route {report} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        set log [file rootname $report]_$attempt.log
+        if {![catch {tee -file $log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} message]} {
+            # Nets with violations left in the report lose their wires and
+            # are routed again on their own
+            set handle [open $report]
+            set left [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+            close $handle
+            if {[llength $left] == 0} {
+                return
+            }
+            foreach item $left {
+                set net [$block findNet [string range $item 4 end]]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "eco_detail_route: [llength $left] nets with violations routed again: $left"
+            continue
+        }
+        set handle [open $log]
+        set output [read $handle]
+        close $handle
+        set cleared 0
+        foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $output] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        if {$cleared > 0} {
+            puts "eco_detail_route: wires of $cleared nets cleared after DRT-1010"
+        } elseif {[string match *DRT-0206* $message]} {
+            # The router's connectivity check after its last iteration; the
+            # wires it wrote stand, and the next run starts from them
+            puts "eco_detail_route: DRT-0206 after attempt $attempt, routing again (see $log)"
+        } else {
+            error "eco_detail_route: $message (see $log)"
+        }
+    }
+    error "eco_detail_route: no clean route after $attempt attempts"
+}
+
 proc master_snapshot {} {
     set snapshot [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -91,7 +140,7 @@ proc eco_commit {label} {
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
     global_route -congestion_iterations 100 -congestion_report_file $::stage_dir/${label}_congestion.rpt
-    detail_route $::stage_dir/${label}_drc.rpt
+    eco_detail_route $::stage_dir/${label}_drc.rpt
     return [dict size $touched]
 }
 
@@ -102,7 +151,7 @@ proc eco_antennas {label} {
     while {[check_antennas] > 0 && $rounds < 3} {
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
         global_connect
-        detail_route $::stage_dir/${label}_antenna_drc.rpt
+        eco_detail_route $::stage_dir/${label}_antenna_drc.rpt
         incr rounds
     }
     check_antennas -report_file $::stage_dir/${label}_antenna.rpt
