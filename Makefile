@@ -19,7 +19,7 @@ export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
 STAGES       := synth floorplan scan pdn place trunk cts route eco fill gds
-.PHONY: all clean check check-trunk test image $(STAGES) synth-units
+.PHONY: image-final all clean check check-trunk test image $(STAGES) synth-units
 
 all: place
 
@@ -104,6 +104,12 @@ image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_LAYOUT=$(BUILD_DIR)/place/$(TOP).odb IMAGE_FILE=$(BUILD_DIR)/place/$(TOP).png IMAGE_WIDTH=800 \
 	    $(OPENROAD) -log $(BUILD_DIR)/place/image.log $(FLOW_DIR)/image.tcl
 	convert $(BUILD_DIR)/place/$(TOP).png -colors 64 runs/placed.png
+
+# Final routed layout for runs/
+image-final: final
+	QT_QPA_PLATFORM=offscreen IMAGE_LAYOUT=$(BUILD_DIR)/final/$(TOP).odb IMAGE_FILE=$(BUILD_DIR)/final/$(TOP).png IMAGE_WIDTH=800 \
+	    $(OPENROAD) -log $(BUILD_DIR)/final/image.log $(FLOW_DIR)/image.tcl
+	convert $(BUILD_DIR)/final/$(TOP).png -colors 64 runs/routed.png
 
 # ----------------------------------------------------------------------------
 # Checks

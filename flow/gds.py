@@ -201,13 +201,23 @@ def fill(name, number, width, height, space, region):
 # Each fill shape keeps half its spacing as a margin, on top of the keep-out
 # distance to drawn shapes. Metal1 to Metal5: 3.5 um squares, 0.42 um from
 # metal and 1.0 um from TRANS. TopMetal: 5 x 10 um, 3 um from metal.
+#
+# The kit's density deck also asks for 25% of each metal in every 800 um
+# window (MnFil.h). A trial on the routed chip missed it on Metal5 over the
+# SRAMs, which draw no Metal5, and on Metal1 to Metal4 in the routed middle
+# band. Metal5 is therefore filled over the SRAMs too (only the top cell's
+# straps and wires keep it out), and the small squares stand 1.0 um apart,
+# so that they fit between routed wires.
+SRAM_FREE_LAYERS = ("Metal5",)
 for name, number, space in (("Metal1", 8, 1.5), ("Metal2", 10, 1.5), ("Metal3", 30, 2.0),
                             ("Metal4", 50, 2.0), ("Metal5", 67, 2.0)):
     keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
     keep_out.size(um(0.42))
-    keep_out += trans.sized(um(1.0)) + macro_area.sized(um(0.42))
+    keep_out += trans.sized(um(1.0))
+    if name not in SRAM_FREE_LAYERS:
+        keep_out += macro_area.sized(um(0.42))
     remaining = fill(name + "_FILL", number, 3.5, 3.5, space, inside - keep_out)
-    fill(name + "_FILL_SMALL", number, 1.0, 1.0, space, remaining)
+    fill(name + "_FILL_SMALL", number, 1.0, 1.0, 1.0, remaining)
 
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
     keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
