@@ -25,6 +25,7 @@ cts-clock-tree      cts            -0.015    \-        +0.100    \-         \-  
 route-full-chip     route          \-        \-        \-        0 grt      0     \-
 signoff-routed      route, signoff -0.149    -1.057    -1.778    0 grt      0     5.088
 eco-routed-repair   eco, failed    +0.002    \-        +0.051    \-         \-    \-
+first-full-pass     gds            -0.084    -0.233    +0.050    0 grt      0     5.093
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -36,3 +37,9 @@ TNS in func mode at the slow corner, and hold at its worst over every mode
 and corner (shift mode). The eco-routed-repair figures are the ECO stage's
 own timer after repair and before its detailed route, which stopped
 (``eco_routed_repair.rst``), so no routed database carries them.
+
+The first-full-pass figures are the final stage's own timer on the final
+extraction (func mode, setup at the slow corner, hold at the worst corner),
+with the router's violations after the ECO stage (``first_full_pass.rst``).
+The sign-off command's figures of the same database are in
+``signoff_full_pass.rst``.
