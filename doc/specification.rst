@@ -364,3 +364,14 @@ cases, and prints the figures template_cycles, columns and bist_cycles.
 Every unit has a unit testbench under tests/unit. The project's own checks
 cover the frame-bank read paths, clock insertion, scan chain lengths and a
 scan flush, and hold the placed design to the floorplan.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit dff6868, the last change to rtl/, after the
+first full pass from placement to a filled GDS and a whole sign-off run
+(runs/first_full_pass.rst, runs/signoff_full_pass.rst). That pass called
+for no RTL change: setup and hold were closed by the clock tree and ECO
+stages, and its open items lie in the layout. Review row R3-1 stays open as
+a known weakness. Any later change to rtl/ names the report, review row or
+failing test behind it.

@@ -10,36 +10,53 @@ displacement to the flight computer. The chip is one flat level,
 `pipestone`: a 72-pad ring, 32,036 standard cells at eight correlator
 columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
-![Placed chip](runs/placed.png)
+![Routed chip](runs/routed.png)
 
-The design is not signed off. The chip is placed, clock-tree built and
-routed with no router violations, and the sign-off command's timing, layout
-and structure checks have run on the routed database, but the ECO stage's
-reroute stops and no filled GDS has been made, so no whole `signoff` run
-exists. The table gives every target against the latest measured figure.
+The design is not signed off. The full chip has been taken from synthesis
+through scan, clock trees, routing, the ECO stage, fill cells and a filled
+GDS with seal ring (runs/first_full_pass.rst), and the sign-off command has
+run whole on that database and GDS in the modes func, shift and bist at
+every corner (runs/signoff_full_pass.rst). Timing closes in every mode and
+corner by the sign-off command's own timer; electrical limits, two clock
+trunk nets left open by the ECO reroute, and the locked signal-layer limit
+do not. The table gives every target against the latest measured figure.
+
+RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
+The first full pass called for no RTL change: its setup and hold misses
+were closed by the flow, and its open items are in the layout. The review
+row R3-1 (rst_n during a BIST run drops A_BIST_EN mid-access, against the
+kit's quiet-cycle rule) stays open and is the one known RTL weakness. A
+later RTL change needs a reason from a report, a review row or a failing
+test.
 
 ## Targets and results
+
+The run signoff-full-pass is `signoff run signoff/pipestone.toml -j 6
+--record` on the database and GDS of the run first-full-pass (flow at
+commit 3ea07cd, RTL at dff6868).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
-| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass | bench test=bist, 23a157d | closed at RTL, netlist run open |
-| Chip bench, coverage, mutants | every run passes, bars met | 8 of 8 runs, coverage and mutants pass (28 of 30, 18 of 20) | signoff --only function group, 4104260 | closed at RTL |
-| Setup at placement, slow corner, OCV | no worse than -0.58 ns | +0.009 ns | place-full, c94a37b | closed |
-| Setup on the routed chip, slow corner | 0 ns | -0.149 ns (sign-off), +0.002 ns after ECO repair (stage timer) | signoff-routed 9e1a316, eco-routed-repair 431bd9d | open: the ECO reroute stops (DRT-1010) |
-| Hold, every mode and corner | 0 ns | -1.778 ns in shift mode, -0.231 ns in func | signoff-routed, 9e1a316 | open |
-| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.52 ns, buffers only | cts-clock-tree, d705116 | closed before routing |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.97 ns (core_clk, slow, routed) | cts-clock-tree, a0a35aa | closed by the project's check; sign-off clocks check passes |
+| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL and the synthesized netlist | bench and gatesim, signoff-full-pass | closed on the synthesized netlist |
+| Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-full-pass, 3ea07cd | closed |
+| Setup, every mode and corner | 0 ns | +0.042 ns (func and bist, slow) | signoff-full-pass, 3ea07cd | closed |
+| Hold, every mode and corner | 0 ns | +0.055 ns (fast) | signoff-full-pass, 3ea07cd | closed |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items (test_mode and scan_en at 0) | signoff-full-pass, 3ea07cd | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | signoff-full-pass, 3ea07cd | closed |
+| Power grid | every supply pin on the grid | 11 of 12 items; the one fail is a stale open-item row | signoff-full-pass, 3ea07cd | closed |
+| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.52 ns, buffers only | cts-clock-tree, d705116 | closed before routing; not rerun on the routed chip |
+| Clock insertion, every tree and pin | at most 3.5 ns | 2.97 ns (core_clk, slow, routed) | cts-clock-tree, a0a35aa | closed by the project's check on the earlier routed chip |
 | Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
-| Global route overflow | none | none | route-full-chip, 30fb9ff | closed |
-| Router violations | none | none | route-full-chip, 30fb9ff | closed |
-| Power grid | every supply pin on the grid | VDDARRAY of the match-record SRAM cut off | signoff-routed, 9e1a316 | open |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 441 capacitance and 204 slew misses, fanout 32 on gated clock roots | signoff-routed, 9e1a316 | open |
+| Global route overflow, router violations | none | none, after ECO none | first-full-pass, 3ea07cd | closed |
+| Parasitics on every net | full | 2 of 49,170 nets partial: clock_trunk_1_net, clock_trunk_2_net | signoff-full-pass, 3ea07cd | open: the ECO's shift-mode reroute left them open |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 434 pins over 300 fF, 155 slews over (A_BIST_EN 1.661 ns against 1 ns) | signoff-full-pass, 3ea07cd | open |
 | Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-routed, 9e1a316 | open, the limit does not fit a padded chip |
-| Static IR drop per core rail | at most 3% | not measured | | open |
-| GDS with seal ring and fill, DRC and LVS | no marker | no GDS of the routed chip | | open |
-| Sign-off | SIGNOFF PASS | no whole run | | open |
+| Power | measured on the workload | check passes | signoff-full-pass, 3ea07cd | closed |
+| Static IR drop per core rail | at most 3% | see runs/signoff_full_pass.rst | signoff-full-pass, 3ea07cd | see record |
+| DRC and LVS of the filled GDS | no marker | see runs/signoff_full_pass.rst | signoff-full-pass, 3ea07cd | see record |
+| Sign-off | SIGNOFF PASS | not passed | signoff-full-pass, 3ea07cd | open |
 
 signoff/pending lists every open item with its figure and reason.
 
