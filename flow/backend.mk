@@ -9,7 +9,7 @@ SHIFT_SDC    := constraints/shift.sdc
 export SHIFT_SDC
 
 BACKEND_STAGES := stitch cts route eco fill final gds views
-.PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks clean-backend
+.PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks check-bank-final clean-backend
 
 # ----------------------------------------------------------------------------
 # Input keys
@@ -98,6 +98,12 @@ scan-flush: final
 check-clocks: final
 	CLOCK_CHECK_ODB=$(BUILD_DIR)/final/$(TOP).odb CLOCK_CHECK_SPEF=$(BUILD_DIR)/final/$(TOP).spef \
 	    openroad -exit -no_init -threads 1 scripts/check_clocks.tcl
+
+# Frame-bank read paths with the final extraction, propagated clocks
+check-bank-final: final
+	BANK_LAYOUT=$(BUILD_DIR)/final/$(TOP).odb BANK_SPEF=$(BUILD_DIR)/final/$(TOP).spef \
+	    BANK_REPORT=$(BUILD_DIR)/final/bank_paths.rpt BANK_SDC="$(SDC_FILES)" BANK_PROPAGATED=1 \
+	    $(OPENROAD) -log $(BUILD_DIR)/final/bank_paths.log scripts/check_bank_paths.tcl
 
 clean-backend:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(BACKEND_STAGES)) build/backend

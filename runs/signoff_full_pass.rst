@@ -40,6 +40,13 @@ electrical   fail      capacitance: 434 pins over 300 fF at slow (worst
                        slew: 155 pins over at slow (worst A_BIST_EN of the channel 2
                        banks, 1.661 ns against 1 ns); the same in every mode
 frozen       fail (1)  the configuration freezes nothing
+gatesim      pass (1)  16 of 16: every run on the synthesized and the final netlist from
+                       three random starts and all ones; BIST 20,503 cycles
+routing      fail      opens: clock_trunk_1_net (clock_trunk_2/A does not reach
+                       clock_trunk_1/X), clock_trunk_2_net (clock_logic_0_1/A does not
+                       reach clock_channel_1_1/A); 3 minimum-area markers on
+                       clock_trunk_2_net (Metal4, Metal5); top_layer: 44 pad nets on
+                       TopMetal2 (listed, the limit does not fit a padded chip)
 rebuilt      n/a       no [[rebuilt]] view is listed
 ============ ========= =====================================================================
 
@@ -73,8 +80,9 @@ Causes
 ======
 
 Parasitics. The driver pin of clock_trunk_1_net and clock_trunk_2_net is
-in the routing stage's SPEF and in the func ECO session's, and missing
-after the shift-mode ECO session. That session's first detailed route
+in the routing stage's SPEF and in the func ECO session's, and missing in
+an extraction of the shift-mode ECO session's database taken before the
+last reroute of one net. That session's first detailed route
 stopped with DRT-0206, the router's connectivity check, and the second run
 started from the first run's wires and ended clean by its own count, so the
 router left both trunk nets open at their drivers without reporting it. The
@@ -91,6 +99,16 @@ The fix is repair_design against the extracted parasitics (estimate from
 the global route in the ECO session) and one buffer for each bank's
 A_BIST_EN.
 
-Not yet reported when this record was written: gatesim, coverage, mutants,
-rtl, macros, routing, ir, drc, lvs, clocks, sdc, constrained, exceptions,
+Own checks on the same database
+===============================
+
+``make check-bank-final`` (the frame-bank read path check with the final
+extraction and propagated clocks): worst A_DOUT slack 1.772 ns against the
+required 0.5 ns, buffers only, PASS. ``make check-clocks`` (insertion from
+each clock pad to every flip-flop and SRAM clock pin): worst 2.653 ns
+(core_clk, slow, func and bist) against 3.5 ns, PASS. Both read the SPEF in
+which the two open trunk nets carry no wire delay.
+
+Not yet reported when this record was written: coverage, mutants,
+rtl, macros, ir, drc, lvs, clocks, sdc, constrained, exceptions,
 levels, goals, faults, record, and the verdict.

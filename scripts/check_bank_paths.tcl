@@ -19,7 +19,12 @@ foreach lib [corner_libs slow] {
 if {[info exists ::env(BANK_LAYOUT)]} {
     read_db $::env(BANK_LAYOUT)
     source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
+    # A routed layout gives its extracted parasitics in BANK_SPEF
+    if {[info exists ::env(BANK_SPEF)]} {
+        read_spef -corner slow $::env(BANK_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
 } else {
     read_lef $tech_lef
     read_lef $cell_lef

@@ -39,17 +39,18 @@ commit 3ea07cd, RTL at dff6868).
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
-| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL and the synthesized netlist | bench and gatesim, signoff-full-pass | closed on the synthesized netlist |
+| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist | bench and gatesim, signoff-full-pass | closed |
 | Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-full-pass, 3ea07cd | closed |
+| Gate-level bench | every run on the synthesized and final netlists, 4 starts | 16 of 16 items | signoff-full-pass, 3ea07cd | closed |
 | Setup, every mode and corner | 0 ns | +0.042 ns (func and bist, slow) | signoff-full-pass, 3ea07cd | closed |
 | Hold, every mode and corner | 0 ns | +0.055 ns (fast) | signoff-full-pass, 3ea07cd | closed |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 items (test_mode and scan_en at 0) | signoff-full-pass, 3ea07cd | closed |
 | Crossings | every crossing has its scheme | 15 of 15 | signoff-full-pass, 3ea07cd | closed |
 | Power grid | every supply pin on the grid | 11 of 12 items; the one fail is a stale open-item row | signoff-full-pass, 3ea07cd | closed |
-| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.52 ns, buffers only | cts-clock-tree, d705116 | closed before routing; not rerun on the routed chip |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.97 ns (core_clk, slow, routed) | cts-clock-tree, a0a35aa | closed by the project's check on the earlier routed chip |
+| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.772 ns, buffers only, final extraction | check-bank-final on first-full-pass | closed by the project's check (the two open trunk nets carry no wire delay) |
+| Clock insertion, every tree and pin | at most 3.5 ns | 2.653 ns (core_clk, slow, func and bist) | check-clocks on first-full-pass | closed by the project's check (the two open trunk nets carry no wire delay) |
 | Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
-| Global route overflow, router violations | none | none, after ECO none | first-full-pass, 3ea07cd | closed |
+| Global route overflow, router violations | none | none by the router after ECO; sign-off's routing check finds 2 open clock trunk nets and 3 minimum-area markers on one of them | signoff-full-pass, 3ea07cd | open |
 | Parasitics on every net | full | 2 of 49,170 nets partial: clock_trunk_1_net, clock_trunk_2_net | signoff-full-pass, 3ea07cd | open: the ECO's shift-mode reroute left them open |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 434 pins over 300 fF, 155 slews over (A_BIST_EN 1.661 ns against 1 ns) | signoff-full-pass, 3ea07cd | open |
 | Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-routed, 9e1a316 | open, the limit does not fit a padded chip |
