@@ -47,6 +47,11 @@ routing      fail      opens: clock_trunk_1_net (clock_trunk_2/A does not reach
                        reach clock_channel_1_1/A); 3 minimum-area markers on
                        clock_trunk_2_net (Metal4, Metal5); top_layer: 44 pad nets on
                        TopMetal2 (listed, the limit does not fit a padded chip)
+macros       pass (1)  19 of 19; the match-record SRAM's VDDARRAY reaches the VDD grid
+clocks       pass      36 of 36: built trees, clock-pin slew, port arrivals
+sdc          pass      35 of 35
+constrained  pass      26 of 26
+exceptions   pass      3 of 3
 rebuilt      n/a       no [[rebuilt]] view is listed
 ============ ========= =====================================================================
 
@@ -110,5 +115,4 @@ each clock pad to every flip-flop and SRAM clock pin): worst 2.653 ns
 which the two open trunk nets carry no wire delay.
 
 Not yet reported when this record was written: coverage, mutants,
-rtl, macros, ir, drc, lvs, clocks, sdc, constrained, exceptions,
-levels, goals, faults, record, and the verdict.
+rtl, ir, drc, lvs, levels, goals, faults, record, and the verdict.
