@@ -31,7 +31,8 @@ crossings    pass      15 of 15
 equiv        pass (1)  6 of 6 items, compared with scan_en = 0 and test_mode = 0
 grid         pass (1)  11 of 11 supply items; VDDARRAY of the match-record SRAM now connected
 slack        pass (1)  63 of 63 slack items in every mode and corner
-power        pass (1)  6 of 6; activity from a run without cell delays (no glitch power)
+power        pass (1)  6 of 6; 51.6 mW on the func workload (sum of the instances'
+                       totals); activity from a run without cell delays (no glitch power)
 corners      pass      15 of 15; RC corners are the nominal rules times 1.12 and 0.88
 parasitics   fail      clock_trunk_1_net and clock_trunk_2_net extract without their
                        driver pin (2 of 49,170 nets), at every corner
@@ -52,6 +53,9 @@ clocks       pass      36 of 36: built trees, clock-pin slew, port arrivals
 sdc          pass      35 of 35
 constrained  pass      26 of 26
 exceptions   pass      3 of 3
+coverage     pass      3 of 3
+ir           pass (1)  VDD 0.40% and VSS 0.36% worst static drop, each fed at its 8
+                       supply pad pins on TopMetal2; pads' own current left out
 rebuilt      n/a       no [[rebuilt]] view is listed
 ============ ========= =====================================================================
 
@@ -114,5 +118,5 @@ each clock pad to every flip-flop and SRAM clock pin): worst 2.653 ns
 (core_clk, slow, func and bist) against 3.5 ns, PASS. Both read the SPEF in
 which the two open trunk nets carry no wire delay.
 
-Not yet reported when this record was written: coverage, mutants,
-rtl, ir, drc, lvs, levels, goals, faults, record, and the verdict.
+Not yet reported when this record was written: mutants,
+rtl, drc, lvs, levels, goals, faults, record, and the verdict.

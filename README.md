@@ -40,6 +40,7 @@ commit 3ea07cd, RTL at dff6868).
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
 | Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist | bench and gatesim, signoff-full-pass | closed |
+| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-full-pass, 3ea07cd | closed |
 | Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-full-pass, 3ea07cd | closed |
 | Gate-level bench | every run on the synthesized and final netlists, 4 starts | 16 of 16 items | signoff-full-pass, 3ea07cd | closed |
 | Setup, every mode and corner | 0 ns | +0.042 ns (func and bist, slow) | signoff-full-pass, 3ea07cd | closed |
@@ -55,8 +56,8 @@ commit 3ea07cd, RTL at dff6868).
 | Parasitics on every net | full | 2 of 49,170 nets partial: clock_trunk_1_net, clock_trunk_2_net | signoff-full-pass, 3ea07cd | open: the ECO's shift-mode reroute left them open |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 434 pins over 300 fF, 155 slews over (A_BIST_EN 1.661 ns against 1 ns) | signoff-full-pass, 3ea07cd | open |
 | Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-routed, 9e1a316 | open, the limit does not fit a padded chip |
-| Power | measured on the workload | check passes | signoff-full-pass, 3ea07cd | closed |
-| Static IR drop per core rail | at most 3% | see runs/signoff_full_pass.rst | signoff-full-pass, 3ea07cd | see record |
+| Power | measured on the workload | 51.6 mW, func workload, sum over instances | signoff-full-pass, 3ea07cd | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-full-pass, 3ea07cd | closed |
 | DRC and LVS of the filled GDS | no marker | see runs/signoff_full_pass.rst | signoff-full-pass, 3ea07cd | see record |
 | Sign-off | SIGNOFF PASS | not passed | signoff-full-pass, 3ea07cd | open |
 
