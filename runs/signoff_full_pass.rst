@@ -56,6 +56,8 @@ exceptions   pass      3 of 3
 coverage     pass      3 of 3
 ir           pass (1)  VDD 0.40% and VSS 0.36% worst static drop, each fed at its 8
                        supply pad pins on TopMetal2; pads' own current left out
+lvs          fail      26 of 27: opens, clock_trunk_1_net in 2 pieces and clock_trunk_2_net
+                       in 5, the same two nets; no short, every port and device passes
 rebuilt      n/a       no [[rebuilt]] view is listed
 ============ ========= =====================================================================
 
@@ -119,4 +121,4 @@ each clock pad to every flip-flop and SRAM clock pin): worst 2.653 ns
 which the two open trunk nets carry no wire delay.
 
 Not yet reported when this record was written: mutants,
-rtl, drc, lvs, levels, goals, faults, record, and the verdict.
+rtl, drc, levels, goals, faults, record, and the verdict.

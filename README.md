@@ -58,7 +58,8 @@ commit 3ea07cd, RTL at dff6868).
 | Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-routed, 9e1a316 | open, the limit does not fit a padded chip |
 | Power | measured on the workload | 51.6 mW, func workload, sum over instances | signoff-full-pass, 3ea07cd | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-full-pass, 3ea07cd | closed |
-| DRC and LVS of the filled GDS | no marker | see runs/signoff_full_pass.rst | signoff-full-pass, 3ea07cd | see record |
+| LVS of the filled GDS | every pin on its net | 26 of 27: the two open clock trunk nets; no short | signoff-full-pass, 3ea07cd | open |
+| DRC of the filled GDS | no marker | see runs/signoff_full_pass.rst | signoff-full-pass, 3ea07cd | see record |
 | Sign-off | SIGNOFF PASS | not passed | signoff-full-pass, 3ea07cd | open |
 
 signoff/pending lists every open item with its figure and reason.
