@@ -58,6 +58,13 @@ ir           pass (1)  VDD 0.40% and VSS 0.36% worst static drop, each fed at it
                        supply pad pins on TopMetal2; pads' own current left out
 lvs          fail      26 of 27: opens, clock_trunk_1_net in 2 pieces and clock_trunk_2_net
                        in 5, the same two nets; no short, every port and device passes
+rtl          fail      4 of 6: 794 registers and 742 macro inputs unmatched, 21 registers
+                       differing (correlator column sums and passes, read buses, warp
+                       points), 250 RTL registers without a partner; compared with
+                       scan_en = 0 and test_mode = 0
+mutants      pass      2 of 2; survivors 10 (bist_controller op_write inverted), 30
+                       (front_end sum_first_q never reset), 95 and 99 (correlator
+                       post_op and load_allowed conditions stuck at 1)
 rebuilt      n/a       no [[rebuilt]] view is listed
 ============ ========= =====================================================================
 
@@ -101,6 +108,21 @@ fix is to clear and reroute both nets, and to make ``eco_detail_route``
 clear the touched nets and their neighbours after DRT-0206 instead of
 routing again from the wires.
 
+RTL comparison. A trial of the routed chip before the ECO stage, compared
+with test_mode free, matched every register of the RTL but one divider
+bit left to the random runs, and differed only on rpt_data[7:0], which the
+chains reach through the scan-out muxes in test mode. This run held
+test_mode at 0 for that reason, and equiv (final against synthesized
+netlist, same hold) passed, but the comparison with the RTL then left 794
+registers unmatched. The configuration now leaves test_mode free and names
+rpt_data[7:0] as rewired ports under [[inserted]]; that has not been run.
+
+Mutants. The bars are met, and four mutants survive: 10 inverts the BIST
+controller's op_write in the March state (the bench does not see a March
+element that writes where it should read), 30 removes the reset of the
+front end's sum_first_q, and 95 and 99 hold two correlator conditions at 1.
+Each needs a sharper bench check; none is written yet.
+
 Electrical. The ECO stage's repair_design ran on wire-load estimates
 (EST-0027: no estimated parasitics in a session that reads a SPEF), so it
 did not see the routed loads: it found 233 capacitance misses and left 231.
@@ -120,5 +142,4 @@ each clock pad to every flip-flop and SRAM clock pin): worst 2.653 ns
 (core_clk, slow, func and bist) against 3.5 ns, PASS. Both read the SPEF in
 which the two open trunk nets carry no wire delay.
 
-Not yet reported when this record was written: mutants,
-rtl, drc, levels, goals, faults, record, and the verdict.
+Not yet reported when this record was written: drc, levels, goals, faults, record, and the verdict.

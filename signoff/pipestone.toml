@@ -67,9 +67,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
+ports  = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[3]", "rpt_data[4]", "rpt_data[5]", "rpt_data[6]", "rpt_data[7]"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by placement after synthesis; the chains' ends reach rpt_data[7:0] through the scan-out muxes only when test_mode is 1, so the functional comparison holds test_mode at 0 as func mode does"
+reason = "scan flops are swapped in and stitched by placement after synthesis; the chains' ends are rewired to rpt_data[7:0] through the scan-out muxes, which select them when test_mode is 1"
 
 # ----------------------------------------------------------------------------
 # Power

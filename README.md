@@ -45,7 +45,9 @@ commit 3ea07cd, RTL at dff6868).
 | Gate-level bench | every run on the synthesized and final netlists, 4 starts | 16 of 16 items | signoff-full-pass, 3ea07cd | closed |
 | Setup, every mode and corner | 0 ns | +0.042 ns (func and bist, slow) | signoff-full-pass, 3ea07cd | closed |
 | Hold, every mode and corner | 0 ns | +0.055 ns (fast) | signoff-full-pass, 3ea07cd | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items (test_mode and scan_en at 0) | signoff-full-pass, 3ea07cd | closed |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items (test_mode and scan_en at 0) | signoff-full-pass, 3ea07cd | closed for that hold; the configuration has since changed to test_mode free (not rerun) |
+| Final netlist against the RTL | proved or random runs | 794 registers unmatched with test_mode held at 0 | signoff-full-pass, 3ea07cd | open |
+| Mutants | 85% of 30, 70% of 20 | pass; 4 survivors without a sharper test yet | signoff-full-pass, 3ea07cd | bars met, survivors open |
 | Crossings | every crossing has its scheme | 15 of 15 | signoff-full-pass, 3ea07cd | closed |
 | Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-full-pass, 3ea07cd | closed |
 | Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 supply and pin items | signoff-full-pass, 3ea07cd | closed |
