@@ -188,7 +188,10 @@ def fill(name, number, width, height, space, region):
     footprint = pya.Box(-um(space / 2), -um(space / 2), um(width + space / 2), um(height + space / 2))
     parts = pya.Region()
     untouched = pya.Region()
-    top.fill_region(region, cell.cell_index(), footprint, None, parts, pya.Vector(), untouched)
+    # A fixed origin on the 5 nm grid keeps every square on the grid: with
+    # no origin the filler picks one for each region, off the grid (the
+    # kit's back-end deck found 3.5 million off-grid fill shapes)
+    top.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), parts, pya.Vector(), untouched)
     remaining = parts + untouched
     count = 0
     for instance in top.each_inst():

@@ -65,6 +65,14 @@ rtl          fail      4 of 6: 794 registers and 742 macro inputs unmatched, 21 
 mutants      pass      2 of 2; survivors 10 (bist_controller op_write inverted), 30
                        (front_end sum_first_q never reset), 95 and 99 (correlator
                        post_op and load_allowed conditions stuck at 1)
+drc          fail      back-end deck: 3,528,336 off-grid fill shapes (Metal5 1,992,420,
+                       Metal3 808,348, Metal4 716,732, Metal1 9,940, TopMetal2 492);
+                       Pad.fR at the bond pads (noted by sign-off, not counted);
+                       density: 20 windows under 25% (MnFil.h: Metal1 3, Metal2 7,
+                       Metal3 6, Metal4 3, Metal5 1, against 60 in the trial), global
+                       densities all within limits (Metal5 42.93%); extra rules:
+                       3 minimum-area markers (M4.d, M5.d) on clock_trunk_2_net; the
+                       front-end, well and other extra decks clean
 rebuilt      n/a       no [[rebuilt]] view is listed
 ============ ========= =====================================================================
 
@@ -123,6 +131,13 @@ element that writes where it should read), 30 removes the reset of the
 front end's sum_first_q, and 95 and 99 hold two correlator conditions at 1.
 Each needs a sharper bench check; none is written yet.
 
+DRC. ``flow/gds.py`` placed its fill with Cell.fill_region and no origin,
+so the filler chose an origin for each region off the 5 nm grid. gds.py now
+passes a fixed origin on the grid; that GDS has not been through the decks.
+The density windows still under 25% lie in the middle band (x 1,200 to
+2,400 um), where the routed wires leave too little room for 1 um squares
+at their spacing; narrower fill along the tracks is the next step.
+
 Electrical. The ECO stage's repair_design ran on wire-load estimates
 (EST-0027: no estimated parasitics in a session that reads a SPEF), so it
 did not see the routed loads: it found 233 capacitance misses and left 231.
@@ -142,4 +157,4 @@ each clock pad to every flip-flop and SRAM clock pin): worst 2.653 ns
 (core_clk, slow, func and bist) against 3.5 ns, PASS. Both read the SPEF in
 which the two open trunk nets carry no wire delay.
 
-Not yet reported when this record was written: drc, levels, goals, faults, record, and the verdict.
+Not yet reported when this record was written: the extra decks 0 and 3 of drc, levels, goals, faults, record, and the verdict.

@@ -61,7 +61,7 @@ commit 3ea07cd, RTL at dff6868).
 | Power | measured on the workload | 51.6 mW, func workload, sum over instances | signoff-full-pass, 3ea07cd | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-full-pass, 3ea07cd | closed |
 | LVS of the filled GDS | every pin on its net | 26 of 27: the two open clock trunk nets; no short | signoff-full-pass, 3ea07cd | open |
-| DRC of the filled GDS | no marker | see runs/signoff_full_pass.rst | signoff-full-pass, 3ea07cd | see record |
+| DRC of the filled GDS | no marker | 3,528,336 off-grid fill shapes, 20 density windows under 25%, 3 minimum-area markers on the open trunk net; front-end, well and the other rules clean | signoff-full-pass, 3ea07cd | open |
 | Sign-off | SIGNOFF PASS | not passed | signoff-full-pass, 3ea07cd | open |
 
 signoff/pending lists every open item with its figure and reason.
