@@ -133,7 +133,10 @@ Each needs a sharper bench check; none is written yet.
 
 DRC. ``flow/gds.py`` placed its fill with Cell.fill_region and no origin,
 so the filler chose an origin for each region off the 5 nm grid. gds.py now
-passes a fixed origin on the grid; that GDS has not been through the decks.
+passes a fixed origin on the grid. Streamed again from the same DEF, it put
+0 of 442,084 fill placements off the 5 nm grid, against 119,829 of 534,399
+in the judged GDS (a KLayout count of the fill instances' offsets, not a
+deck); that GDS has not been through the decks.
 The density windows still under 25% lie in the middle band (x 1,200 to
 2,400 um), where the routed wires leave too little room for 1 um squares
 at their spacing; narrower fill along the tracks is the next step.
