@@ -14,12 +14,17 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 The design is not signed off. The full chip has been taken from synthesis
 through scan, clock trees, routing, the ECO stage, fill cells and a filled
-GDS with seal ring (runs/first_full_pass.rst), and the sign-off command has
-run whole on that database and GDS in the modes func, shift and bist at
-every corner (runs/signoff_full_pass.rst). Timing closes in every mode and
-corner by the sign-off command's own timer; electrical limits, two clock
-trunk nets left open by the ECO reroute, and the locked signal-layer limit
-do not. The table gives every target against the latest measured figure.
+GDS with seal ring (runs/first_full_pass.rst), and the whole sign-off run
+on that database and GDS, in the modes func, shift and bist at every
+corner, has reported every check but one extra DRC deck and the project
+group (levels, goals, faults, record), which were still running when this
+was written (runs/signoff_full_pass.rst). Timing closes in every mode and
+corner by the sign-off command's own timer, and equiv, gatesim, IR drop,
+power, crossings and the clock checks pass. Open: two clock trunk nets that
+the ECO reroute left open (routing, parasitics, LVS), electrical limits,
+the comparison with the RTL, off-grid fill and thin density windows (DRC),
+and the locked signal-layer limit. The table gives every target against
+the latest measured figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
 The first full pass called for no RTL change: its setup and hold misses
