@@ -34,6 +34,19 @@ repair_design
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 puts "eco: [mend_min_paths eco_hold_mend 3 40 0] delay cells on the misses left"
 
+# Capacitance and slew against the routed wires. With the SPEF loaded the
+# resizer finds the misses but plans each repair on its own wire model
+# (EST-0027), which puts the long frame-bank output nets under the limit:
+# dout_q_s0[45] of channel 3 estimates 0.167 pF of wire and extracts 0.362.
+# So the last repair estimates every net with the signal wire capacitance
+# scaled by the extracted-to-estimated ratio, plus margins, and buffers what
+# the routed chip would show over its limits.
+set eco_wire_cap_scale 2.2
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $eco_wire_cap_scale}]
+estimate_parasitics -placement
+repair_design -cap_margin 10 -slew_margin 20
+report_check_types -max_capacitance -max_slew -max_fanout -violators > $stage_dir/eco_drv_estimate.rpt
+
 eco_commit eco
 eco_antennas eco
 

@@ -8,11 +8,34 @@
 
 source $::env(FLOW_DIR)/detail_route.tcl
 
+# Wire signature of every signal net: shape count and length, or "none"
+proc wire_snapshot {} {
+    set snapshot [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set snapshot [$net getName] none
+        } else {
+            dict set snapshot [$net getName] "[$wire length] [$wire getLength]"
+        }
+    }
+    return $snapshot
+}
+
 # Detailed routing of an ECO: the router's whole output goes to a log beside
 # the report, where a failure can be read. A net that the router refuses to
 # read back (DRT-1010) loses its wires, and the run is repeated.
+#
+# DRT-0206 (the router's connectivity check after its last iteration) comes
+# after the router has written its wires, and a later run takes those wires
+# as they stand: an open net that it did not touch again stays open. So every
+# net whose wires differ from those before the first attempt (the changed
+# nets and the neighbours that the router ripped up, clock trunks among them)
+# loses its wires, and the next attempt routes them whole from the guides.
 proc eco_detail_route {report} {
     set block [ord::get_db_block]
+    set before [wire_snapshot]
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         set log [file rootname $report]_$attempt.log
         if {![catch {tee -file $log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} message]} {
@@ -47,9 +70,17 @@ proc eco_detail_route {report} {
         if {$cleared > 0} {
             puts "eco_detail_route: wires of $cleared nets cleared after DRT-1010"
         } elseif {[string match *DRT-0206* $message]} {
-            # The router's connectivity check after its last iteration; the
-            # wires it wrote stand, and the next run starts from them
-            puts "eco_detail_route: DRT-0206 after attempt $attempt, routing again (see $log)"
+            set altered {}
+            dict for {name signature} [wire_snapshot] {
+                if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+                    set net [$block findNet $name]
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                    lappend altered $name
+                }
+            }
+            puts "eco_detail_route: DRT-0206 after attempt $attempt: wires of [llength $altered] nets that the run changed cleared, routing again (see $log): [lrange $altered 0 19]"
         } else {
             error "eco_detail_route: $message (see $log)"
         }
