@@ -8,7 +8,8 @@
 
 source $::env(FLOW_DIR)/detail_route.tcl
 
-# Wire signature of every signal net: shape count and length, or "none"
+# Wire length of every signal net, or "none". The router writes every
+# net back in its own order, so only the length shows a changed route.
 proc wire_snapshot {} {
     set snapshot [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -17,7 +18,7 @@ proc wire_snapshot {} {
         if {$wire eq "NULL"} {
             dict set snapshot [$net getName] none
         } else {
-            dict set snapshot [$net getName] "[$wire length] [$wire getLength]"
+            dict set snapshot [$net getName] [$wire getLength]
         }
     }
     return $snapshot
@@ -96,6 +97,14 @@ proc master_snapshot {} {
     return $snapshot
 }
 
+proc location_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] "[$inst getLocation] [$inst getOrient]"
+    }
+    return $snapshot
+}
+
 proc net_snapshot {} {
     set snapshot [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -110,8 +119,9 @@ proc net_snapshot {} {
 }
 
 proc eco_begin {} {
-    set ::eco_masters_before [master_snapshot]
-    set ::eco_nets_before    [net_snapshot]
+    set ::eco_masters_before   [master_snapshot]
+    set ::eco_locations_before [location_snapshot]
+    set ::eco_nets_before      [net_snapshot]
 }
 
 # Returns the number of rerouted nets, 0 when nothing changed
@@ -129,8 +139,19 @@ proc eco_commit {label} {
             lappend locked $inst
         }
     }
-    puts "$label: [llength $changed] new or resized cells"
-    if {[llength $changed] == 0} {
+    # repair_timing -hold can legalize the whole placement, and a cell that
+    # it moved keeps wires that no longer reach its pins (DRT-0206 after
+    # the reroute). Such cells count as changed, but stay where they are.
+    set moved {}
+    dict for {name location} [location_snapshot] {
+        if {[dict exists $::eco_locations_before $name]
+            && [dict get $::eco_locations_before $name] ne $location
+            && [dict get $::eco_masters_before $name] eq [[[$block findInst $name] getMaster] getName]} {
+            lappend moved [$block findInst $name]
+        }
+    }
+    puts "$label: [llength $changed] new or resized cells, [llength $moved] cells moved by repair"
+    if {[llength $changed] == 0 && [llength $moved] == 0} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
@@ -148,7 +169,7 @@ proc eco_commit {label} {
             dict set touched $name [$block findNet $name]
         }
     }
-    foreach inst $changed {
+    foreach inst [concat $changed $moved] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
