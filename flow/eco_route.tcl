@@ -8,8 +8,7 @@
 
 source $::env(FLOW_DIR)/detail_route.tcl
 
-# Wire length of every signal net, or "none". The router writes every
-# net back in its own order, so only the length shows a changed route.
+# Wire length of every signal net, or "none"
 proc wire_snapshot {} {
     set snapshot [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -31,9 +30,10 @@ proc wire_snapshot {} {
 # DRT-0206 (the router's connectivity check after its last iteration) comes
 # after the router has written its wires, and a later run takes those wires
 # as they stand: an open net that it did not touch again stays open. So every
-# net whose wires differ from those before the first attempt (the changed
-# nets and the neighbours that the router ripped up, clock trunks among them)
-# loses its wires, and the next attempt routes them whole from the guides.
+# net whose wire length differs from that before the first attempt loses its
+# wires, and the next attempt routes them whole from the guides. The router
+# writes every net back, and in practice almost every length differs, so the
+# retry is a full detailed route (about 15 minutes at 8 threads).
 proc eco_detail_route {report} {
     set block [ord::get_db_block]
     set before [wire_snapshot]
