@@ -181,60 +181,116 @@ macro_area.merge()
 trans = layer_region(26)
 
 
-# Fills the region left by the keep-out, and returns what no shape fitted
-def fill(name, number, width, height, space, region):
+# Fills the region left by the keep-out into the holder cell, and returns
+# what no shape fitted
+def fill(holder, name, number, width, height, space, region):
     cell = layout.create_cell(name)
     cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, um(width), um(height)))
     footprint = pya.Box(-um(space / 2), -um(space / 2), um(width + space / 2), um(height + space / 2))
-    parts = pya.Region()
-    untouched = pya.Region()
+
     # A fixed origin on the 5 nm grid keeps every square on the grid: with
     # no origin the filler picks one for each region, off the grid (the
     # kit's back-end deck found 3.5 million off-grid fill shapes)
-    top.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), parts, pya.Vector(), untouched)
-    remaining = parts + untouched
+    parts = pya.Region()
+    untouched = pya.Region()
+    holder.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), parts, pya.Vector(), untouched)
     count = 0
-    for instance in top.each_inst():
+    for instance in holder.each_inst():
         if instance.cell_index == cell.cell_index():
             count += instance.na * instance.nb if instance.is_regular_array() else 1
-    print("gds: %-16s %8d shapes of %.1f x %.1f um" % (name, count, width, height))
-    return remaining
+    print("gds: %-16s %8d shapes of %.1f x %.1f um" % (name, count, width, height), flush=True)
+    return parts + untouched
 
 
-# Each fill shape keeps half its spacing as a margin, on top of the keep-out
-# distance to drawn shapes. Metal1 to Metal5: 3.5 um squares, 0.42 um from
-# metal and 1.0 um from TRANS. TopMetal: 5 x 10 um, 3 um from metal.
+# Metal1 to Metal5: 3.5 um squares, then 1.0 um squares in what is left.
+# Each square keeps half its spacing as a margin, on top of a keep-out
+# that grows the drawn metal by 0.15 um, so the small squares stand
+# 0.45 um from metal (0.42 in the rules) and 0.6 um apart. TRANS keeps
+# 1.0 um.
 #
 # The kit's density deck also asks for 25% of each metal in every 800 um
-# window (MnFil.h). A trial on the routed chip missed it on Metal5 over the
-# SRAMs, which draw no Metal5, and on Metal1 to Metal4 in the routed middle
-# band. Metal5 is therefore filled over the SRAMs too (only the top cell's
-# straps and wires keep it out), and the small squares stand 1.0 um apart,
-# so that they fit between routed wires.
+# window (MnFil.h). The routed middle band missed it by up to 7 points with
+# the small squares 0.92 um from metal and 1.0 um apart. Metal5 is filled
+# over the SRAMs too, which draw no Metal5 (only the top cell's straps and
+# wires keep it out there).
 SRAM_FREE_LAYERS = ("Metal5",)
-for name, number, space in (("Metal1", 8, 1.5), ("Metal2", 10, 1.5), ("Metal3", 30, 2.0),
-                            ("Metal4", 50, 2.0), ("Metal5", 67, 2.0)):
+
+
+def fill_metal(holder, name, number, space):
     keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
-    keep_out.size(um(0.42))
+    keep_out.size(um(0.15))
     keep_out += trans.sized(um(1.0))
     if name not in SRAM_FREE_LAYERS:
         keep_out += macro_area.sized(um(0.42))
-    remaining = fill(name + "_FILL", number, 3.5, 3.5, space, inside - keep_out)
-    fill(name + "_FILL_SMALL", number, 1.0, 1.0, 1.0, remaining)
+    remaining = fill(holder, name + "_FILL", number, 3.5, 3.5, space, inside - keep_out)
+    fill(holder, name + "_FILL_SMALL", number, 1.0, 1.0, 0.6, remaining)
 
-for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
+
+# TopMetal: 5 x 10 um, 3 um from metal
+def fill_top_metal(holder, name, number):
     keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
     keep_out.size(um(3.0))
     keep_out += macro_area.sized(um(3.0))
-    fill(name + "_FILL", number, 5.0, 10.0, 3.0, inside - keep_out)
+    fill(holder, name + "_FILL", number, 5.0, 10.0, 3.0, inside - keep_out)
+
 
 # Activ only where no cell, pad or macro stands. An instance's outline
 # holds all its shapes, so 0.5 um around it and the fill's own margin of
 # 0.6 um give the 1.1 um of the rules to GatPoly, Cont and NWell. GatPoly
 # needs no fill: the cells give it 17% against the 15% minimum.
-activ_keep_out = instance_area.sized(um(0.5)) + trans.sized(um(1.0))
-remaining = fill("Activ_FILL", 1, 5.0, 5.0, 1.2, inside - activ_keep_out)
-fill("Activ_FILL_SMALL", 1, 2.0, 2.0, 1.2, remaining)
+def fill_activ(holder):
+    activ_keep_out = instance_area.sized(um(0.5)) + trans.sized(um(1.0))
+    remaining = fill(holder, "Activ_FILL", 1, 5.0, 5.0, 1.2, inside - activ_keep_out)
+    fill(holder, "Activ_FILL_SMALL", 1, 2.0, 2.0, 1.2, remaining)
+
+
+jobs = [("Metal1", lambda holder: fill_metal(holder, "Metal1", 8, 1.5)),
+        ("Metal2", lambda holder: fill_metal(holder, "Metal2", 10, 1.5)),
+        ("Metal3", lambda holder: fill_metal(holder, "Metal3", 30, 2.0)),
+        ("Metal4", lambda holder: fill_metal(holder, "Metal4", 50, 2.0)),
+        ("Metal5", lambda holder: fill_metal(holder, "Metal5", 67, 2.0)),
+        ("TopMetal1", lambda holder: fill_top_metal(holder, "TopMetal1", 126)),
+        ("TopMetal2", lambda holder: fill_top_metal(holder, "TopMetal2", 134)),
+        ("Activ", fill_activ)]
+
+# Each layer is filled in a process of its own, at most THREADS at a time,
+# and writes its holder cell to a GDS that the top then instantiates
+processes = int(os.environ.get("THREADS", "1"))
+running = {}
+failed = []
+pending = list(jobs)
+while pending or running:
+    while pending and len(running) < processes:
+        label, job = pending.pop(0)
+        path = os.path.join(work_dir, "fill_%s.gds" % label)
+        pid = os.fork()
+        if pid == 0:
+            status = 1
+            try:
+                holder = layout.create_cell("%s_%s_FILL" % (top_name, label))
+                job(holder)
+                fill_save = pya.SaveLayoutOptions()
+                fill_save.write_context_info = False
+                fill_save.add_cell(holder.cell_index())
+                layout.write(path, fill_save)
+                status = 0
+            finally:
+                sys.stdout.flush()
+                os._exit(status)
+        running[pid] = (label, path)
+    pid, status = os.wait()
+    label, path = running.pop(pid)
+    if status != 0:
+        failed.append(label)
+
+if failed:
+    print("gds: FAIL, fill of %s did not finish" % ", ".join(failed))
+    sys.exit(1)
+
+for label, job in jobs:
+    layout.read(os.path.join(work_dir, "fill_%s.gds" % label))
+    holder = layout.cell("%s_%s_FILL" % (top_name, label))
+    top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
 
 # ----------------------------------------------------------------------------
 # Output
