@@ -14,17 +14,19 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 The design is not signed off. The full chip has been taken from synthesis
 through scan, clock trees, routing, the ECO stage, fill cells and a filled
-GDS with seal ring (runs/first_full_pass.rst), and the whole sign-off run
-on that database and GDS, in the modes func, shift and bist at every
-corner, has reported every check but one extra DRC deck and the project
-group (levels, goals, faults, record), which were still running when this
-was written (runs/signoff_full_pass.rst). Timing closes in every mode and
-corner by the sign-off command's own timer, and equiv, gatesim, IR drop,
-power, crossings and the clock checks pass. Open: two clock trunk nets that
-the ECO reroute left open (routing, parasitics, LVS), electrical limits,
-the comparison with the RTL, off-grid fill and thin density windows (DRC),
-and the locked signal-layer limit. The table gives every target against
-the latest measured figure.
+GDS with seal ring twice. The second pass (runs/second_full_pass.rst) reran
+the ECO stage with the moved-cell check that closed the two open clock trunk
+nets, a drive repair on wires scaled to the extraction, and denser metal
+fill. Its whole sign-off run, signoff-second-pass, in the modes func, shift
+and bist at every corner, passes routing opens and rules, parasitics,
+crossings, equiv, gatesim, power, IR drop, grid, macros and the clock and
+constraint checks. Open: setup misses by 0.0011 ns on one endpoint of the
+warp engine (func and bist, slow corner), 87 pins over 300 fF and 15 slews
+over their limit at the slow corner, and the locked signal-layer limit.
+The checks that were still running when this was written (LVS, DRC, the
+comparison with the RTL, mutants and the project group) are named as such
+in the table. The table gives every target against the latest measured
+figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
 The first full pass called for no RTL change: its setup and hold misses
@@ -36,38 +38,39 @@ test.
 
 ## Targets and results
 
-The run signoff-full-pass is `signoff run signoff/pipestone.toml -j 6
---record` on the database and GDS of the run first-full-pass (flow at
-commit 3ea07cd, RTL at dff6868).
+The run signoff-second-pass is `signoff run signoff/pipestone.toml -j 6
+--record` on the database and GDS of the run second-full-pass (flow at
+commit 3cc0e4e, RTL at dff6868). The run signoff-full-pass is the same
+command on the first pass (flow at 3ea07cd).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
-| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist | bench and gatesim, signoff-full-pass | closed |
-| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-full-pass, 3ea07cd | closed |
-| Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-full-pass, 3ea07cd | closed |
-| Gate-level bench | every run on the synthesized and final netlists, 4 starts | 16 of 16 items | signoff-full-pass, 3ea07cd | closed |
-| Setup, every mode and corner | 0 ns | +0.042 ns (func and bist, slow) | signoff-full-pass, 3ea07cd | closed |
-| Hold, every mode and corner | 0 ns | +0.055 ns (fast) | signoff-full-pass, 3ea07cd | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items (test_mode and scan_en at 0) | signoff-full-pass, 3ea07cd | closed for that hold; the configuration has since changed to test_mode free (not rerun) |
-| Final netlist against the RTL | proved or random runs | 794 registers unmatched with test_mode held at 0 | signoff-full-pass, 3ea07cd | open |
-| Mutants | 85% of 30, 70% of 20 | pass; 4 survivors without a sharper test yet | signoff-full-pass, 3ea07cd | bars met, survivors open |
-| Crossings | every crossing has its scheme | 15 of 15 | signoff-full-pass, 3ea07cd | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-full-pass, 3ea07cd | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 supply and pin items | signoff-full-pass, 3ea07cd | closed |
-| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.772 ns, buffers only, final extraction | check-bank-final on first-full-pass | closed by the project's check (the two open trunk nets carry no wire delay) |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.653 ns (core_clk, slow, func and bist) | check-clocks on first-full-pass | closed by the project's check (the two open trunk nets carry no wire delay) |
+| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist | bench and gatesim, signoff-second-pass | closed |
+| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-second-pass, 3cc0e4e | closed |
+| Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-second-pass, 3cc0e4e | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 16 of 16 items | signoff-second-pass, 3cc0e4e | closed |
+| Setup, every mode and corner | 0 ns | -0.0011 ns, 1 of 17,484 endpoints (warp engine point_x[42], func and bist, slow) | signoff-second-pass, 3cc0e4e | open |
+| Hold, every mode and corner | 0 ns | +0.061 ns (shift, fast) | signoff-second-pass, 3cc0e4e | closed |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-second-pass, 3cc0e4e | closed |
+| Final netlist against the RTL | proved or random runs | 794 registers unmatched with test_mode held at 0 | signoff-full-pass, 3ea07cd | open; second pass still running at the time of writing |
+| Mutants | 85% of 30, 70% of 20 | pass; survivors 10, 30, 95 and 99 change no pad in any allowed use (tb/README.rst) | signoff-full-pass, 3ea07cd | bars met |
+| Crossings | every crossing has its scheme | 15 of 15 | signoff-second-pass, 3cc0e4e | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-second-pass, 3cc0e4e | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-second-pass, 3cc0e4e | closed |
+| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.696 ns, buffers only, final extraction | check-bank-final on second-full-pass, 3cc0e4e | closed by the project's check |
+| Clock insertion, every tree and pin | at most 3.5 ns | 2.905 ns (core_clk, slow, func and bist) | check-clocks on second-full-pass, 3cc0e4e | closed by the project's check |
 | Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
-| Global route overflow, router violations | none | none by the router after ECO; sign-off's routing check finds 2 open clock trunk nets and 3 minimum-area markers on one of them | signoff-full-pass, 3ea07cd | open |
-| Parasitics on every net | full | 2 of 49,170 nets partial: clock_trunk_1_net, clock_trunk_2_net | signoff-full-pass, 3ea07cd | open: the ECO's shift-mode reroute left them open |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 434 pins over 300 fF, 155 slews over (A_BIST_EN 1.661 ns against 1 ns) | signoff-full-pass, 3ea07cd | open |
-| Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-routed, 9e1a316 | open, the limit does not fit a padded chip |
-| Power | measured on the workload | 51.6 mW, func workload, sum over instances | signoff-full-pass, 3ea07cd | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-full-pass, 3ea07cd | closed |
-| LVS of the filled GDS | every pin on its net | 26 of 27: the two open clock trunk nets; no short | signoff-full-pass, 3ea07cd | open |
-| DRC of the filled GDS | no marker | 3,528,336 off-grid fill shapes, 20 density windows under 25%, 3 minimum-area markers on the open trunk net; front-end, well and the other rules clean | signoff-full-pass, 3ea07cd | open |
-| Sign-off | SIGNOFF PASS | not passed | signoff-full-pass, 3ea07cd | open |
+| Routing: opens, router rules, antennas | none | none; 0 open nets, 0 markers, antenna 1 of 1 | signoff-second-pass, 3cc0e4e | closed |
+| Parasitics on every net | full | 3 of 3 items | signoff-second-pass, 3cc0e4e | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 87 pins over 300 fF (worst place11770/X 419.1 fF), 15 slews over (worst 2.757 ns against 2.507), slow corner; fanout met | signoff-second-pass, 3cc0e4e | open |
+| Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-second-pass, 3cc0e4e | open, the limit does not fit a padded chip |
+| Power | measured on the workload | 51.7 mW, func workload, sum over instances | signoff-second-pass, 3cc0e4e | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-second-pass, 3cc0e4e | closed |
+| LVS of the filled GDS | every pin on its net | 26 of 27 on the first pass (the two open trunk nets) | signoff-full-pass, 3ea07cd | open; second pass still running at the time of writing |
+| DRC of the filled GDS | no marker | first pass: off-grid fill, 20 density windows under 25%, 3 minimum-area markers | signoff-full-pass, 3ea07cd | open; second pass still running at the time of writing |
+| Sign-off | SIGNOFF PASS | not passed | signoff-second-pass, 3cc0e4e | open |
 
 signoff/pending lists every open item with its figure and reason.
 
