@@ -26,6 +26,7 @@ route-full-chip     route          \-        \-        \-        0 grt      0   
 signoff-routed      route, signoff -0.149    -1.057    -1.778    0 grt      0     5.088
 eco-routed-repair   eco, failed    +0.002    \-        +0.051    \-         \-    \-
 first-full-pass     gds            -0.084    -0.233    +0.050    0 grt      0     5.093
+second-full-pass    gds            -0.056    -0.093    +0.025    0 grt      0     5.127
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -43,3 +44,8 @@ extraction (func mode, setup at the slow corner, hold at the worst corner),
 with the router's violations after the ECO stage (``first_full_pass.rst``).
 The sign-off command's figures of the same database are in
 ``signoff_full_pass.rst``.
+
+The second-full-pass figures are taken the same way on the database of the
+ECO rerun (``second_full_pass.rst``). The sign-off command's own figures
+of that database are setup -0.0011 ns (one endpoint, func and bist, slow
+corner) and hold +0.061 ns (shift, fast corner), in signoff-second-pass.
