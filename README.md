@@ -22,10 +22,11 @@ and bist at every corner, passes routing opens and rules, parasitics,
 crossings, equiv, gatesim, power, IR drop, grid, macros and the clock and
 constraint checks. Open: setup misses by 0.0011 ns on one endpoint of the
 warp engine (func and bist, slow corner), 87 pins over 300 fF and 15 slews
-over their limit at the slow corner, and the locked signal-layer limit.
-The checks that were still running when this was written (LVS, DRC, the
-comparison with the RTL, mutants and the project group) are named as such
-in the table. The table gives every target against the latest measured
+over their limit at the slow corner, the comparison with the RTL, and the
+locked signal-layer limit.
+LVS and the mutants pass. The comparison of the final netlist with the RTL
+fails with test_mode free. DRC and the project group were still running
+when this was written, as the table says. The table gives every target against the latest measured
 figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
@@ -54,8 +55,8 @@ command on the first pass (flow at 3ea07cd).
 | Setup, every mode and corner | 0 ns | -0.0011 ns, 1 of 17,484 endpoints (warp engine point_x[42], func and bist, slow) | signoff-second-pass, 3cc0e4e | open |
 | Hold, every mode and corner | 0 ns | +0.061 ns (shift, fast) | signoff-second-pass, 3cc0e4e | closed |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-second-pass, 3cc0e4e | closed |
-| Final netlist against the RTL | proved or random runs | 794 registers unmatched with test_mode held at 0 | signoff-full-pass, 3ea07cd | open; second pass still running at the time of writing |
-| Mutants | 85% of 30, 70% of 20 | pass; survivors 10, 30, 95 and 99 change no pad in any allowed use (tb/README.rst) | signoff-full-pass, 3ea07cd | bars met |
+| Final netlist against the RTL | proved or random runs | 2,145 of 7,935 registers and 742 of 2,852 macro inputs differ with test_mode free; 250 RTL registers without a partner | signoff-second-pass, 3cc0e4e | open |
+| Mutants | 85% of 30, 70% of 20 | pass; survivors 10, 30, 95 and 99 change no pad in any allowed use (tb/README.rst) | signoff-second-pass, 3cc0e4e | closed |
 | Crossings | every crossing has its scheme | 15 of 15 | signoff-second-pass, 3cc0e4e | closed |
 | Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-second-pass, 3cc0e4e | closed |
 | Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-second-pass, 3cc0e4e | closed |
@@ -68,7 +69,7 @@ command on the first pass (flow at 3ea07cd).
 | Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-second-pass, 3cc0e4e | open, the limit does not fit a padded chip |
 | Power | measured on the workload | 51.7 mW, func workload, sum over instances | signoff-second-pass, 3cc0e4e | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-second-pass, 3cc0e4e | closed |
-| LVS of the filled GDS | every pin on its net | 26 of 27 on the first pass (the two open trunk nets) | signoff-full-pass, 3ea07cd | open; second pass still running at the time of writing |
+| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-second-pass, 3cc0e4e | closed |
 | DRC of the filled GDS | no marker | first pass: off-grid fill, 20 density windows under 25%, 3 minimum-area markers | signoff-full-pass, 3ea07cd | open; second pass still running at the time of writing |
 | Sign-off | SIGNOFF PASS | not passed | signoff-second-pass, 3cc0e4e | open |
 
