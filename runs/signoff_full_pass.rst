@@ -129,7 +129,9 @@ Mutants. The bars are met, and four mutants survive: 10 inverts the BIST
 controller's op_write in the March state (the bench does not see a March
 element that writes where it should read), 30 removes the reset of the
 front end's sum_first_q, and 95 and 99 hold two correlator conditions at 1.
-Each needs a sharper bench check; none is written yet.
+A later reading of the RTL found that none of them changes a pad in any
+use that the specifications allow, and tb/README.rst gives the reason for
+each, so the bench has no check for them.
 
 DRC. ``flow/gds.py`` placed its fill with Cell.fill_region and no origin,
 so the filler chose an origin for each region off the 5 nm grid. gds.py now
