@@ -112,3 +112,49 @@ The project's own checks on the final database with the final extraction
 pass: the frame-bank read paths keep at least 1.696 ns at the slow corner
 (channel 1, bank s0, against 0.5 ns), and the longest clock insertion is
 2.905 ns (core_clk, slow corner, func and bist, against 3.5 ns).
+
+Sign-off
+========
+
+signoff-second-pass is the whole sign-off run on this database and GDS
+(``signoff run signoff/pipestone.toml -j 6 --record``). The results that
+it reported are listed in the table, with the check's own line for each
+miss.
+
+============ ======== ====================================================
+Check        Result   Figure
+============ ======== ====================================================
+routing      open     5 of 6; no open net and no router marker, only the
+                      44 pad nets on TopMetal2 under the locked layer limit
+parasitics   pass     3 of 3
+lvs          pass     27 of 27
+slack        fail     61 of 63; setup -0.001106 ns on one endpoint (func
+                      and bist, slow), hold +0.061 ns (shift, fast)
+electrical   open     16 of 28; 87 pins over 300 fF, 15 slews over, slow
+rtl          open     4 of 6; 2,145 registers and 742 macro inputs differ
+mutants      pass     2 of 2, survivors 10, 30, 95 and 99
+power        pass     51.7 mW
+ir           pass     VDD 0.40%, VSS 0.36%
+others       pass     lock, design, size, structure, bench, equiv, antenna,
+                      placement, crossings, grid, corners, exceptions,
+                      constrained, clocks, gatesim, sdc, coverage, macros
+============ ======== ====================================================
+
+The one setup miss::
+
+    fail setup/func/slow_1p08V_125C: -0.001106 ns (at least 0),
+    u_core.u_warp_engine.u_point_x.use_return_reg/Q to
+    u_core.u_warp_engine.point_x[42]_reg/D; 1 of 17484 endpoints miss
+
+The ECO's drive repair on scaled wires comes after its setup repair, so it
+can slow a path that setup repair had just met. A trial of the ECO stage
+that repairs setup again on the routed parasitics after the drive repair
+(with a capacitance margin of 25%) read +0.02 ns setup and +0.05 ns hold by
+its own timer before its reroute; it was not through sign-off when this
+was written.
+
+The capacitance misses are placement buffers and register outputs on long
+nets (worst place11770/X 419.1 fF at the slow corner, 375.2 fF typical).
+Sign-off scales the extraction by 1.12 at the slow corner and counts the
+antenna diodes as load, which together used up the 10% margin of the drive
+repair.
