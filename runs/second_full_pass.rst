@@ -133,12 +133,23 @@ slack        fail     61 of 63; setup -0.001106 ns on one endpoint (func
 electrical   open     16 of 28; 87 pins over 300 fF, 15 slews over, slow
 rtl          open     4 of 6; 2,145 registers and 742 macro inputs differ
 mutants      pass     2 of 2, survivors 10, 30, 95 and 99
+drc          not      back-end deck only Pad.fR (the kit's own, noted),
+             ended    front-end, well and five extra decks clean; the
+                      density deck and one extra deck still running
 power        pass     51.7 mW
 ir           pass     VDD 0.40%, VSS 0.36%
 others       pass     lock, design, size, structure, bench, equiv, antenna,
                       placement, crossings, grid, corners, exceptions,
                       constrained, clocks, gatesim, sdc, coverage, macros
 ============ ======== ====================================================
+
+The run did not end within the session: the kit's density deck took
+about 32 minutes for each MnFil rule on the denser fill (M1Fil.h from
+23:50 to 00:22), and it, one extra deck and the project group (levels,
+goals, faults, record) were still running at the stop. runs/signoff.csv is
+therefore not written. The next fill should reach the density with fewer
+shapes, for instance strips along each layer's routing direction in place
+of the small squares, and only where a window needs them.
 
 The one setup miss::
 
@@ -151,7 +162,9 @@ can slow a path that setup repair had just met. A trial of the ECO stage
 that repairs setup again on the routed parasitics after the drive repair
 (with a capacitance margin of 25%) read +0.02 ns setup and +0.05 ns hold by
 its own timer before its reroute; it was not through sign-off when this
-was written.
+was written. Its shift session met DRT-0206 again, with 50 moved cells
+rerouted, so the moved cells are not the only cause, and its retry was a
+full detailed route as well.
 
 The capacitance misses are placement buffers and register outputs on long
 nets (worst place11770/X 419.1 fF at the slow corner, 375.2 fF typical).

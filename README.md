@@ -24,9 +24,11 @@ constraint checks. Open: setup misses by 0.0011 ns on one endpoint of the
 warp engine (func and bist, slow corner), 87 pins over 300 fF and 15 slews
 over their limit at the slow corner, the comparison with the RTL, and the
 locked signal-layer limit.
-LVS and the mutants pass. The comparison of the final netlist with the RTL
-fails with test_mode free. DRC and the project group were still running
-when this was written, as the table says. The table gives every target against the latest measured
+LVS and the mutants pass, and the DRC decks that ended found only the
+kit's own pad markers. The comparison of the final netlist with the RTL
+fails with test_mode free. The run did not end: the kit's density deck,
+one extra DRC deck and the project group (levels, goals, faults, record)
+were still running at the stop, so runs/signoff.csv is not written. The table gives every target against the latest measured
 figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
@@ -70,7 +72,7 @@ command on the first pass (flow at 3ea07cd).
 | Power | measured on the workload | 51.7 mW, func workload, sum over instances | signoff-second-pass, 3cc0e4e | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-second-pass, 3cc0e4e | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-second-pass, 3cc0e4e | closed |
-| DRC of the filled GDS | no marker | first pass: off-grid fill, 20 density windows under 25%, 3 minimum-area markers | signoff-full-pass, 3ea07cd | open; second pass still running at the time of writing |
+| DRC of the filled GDS | no marker | back-end, front-end, well and five extra decks clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off); the density deck and one extra deck had not ended at the stop (the density deck takes about 32 minutes a rule on the denser fill) | signoff-second-pass, 3cc0e4e | open |
 | Sign-off | SIGNOFF PASS | not passed | signoff-second-pass, 3cc0e4e | open |
 
 signoff/pending lists every open item with its figure and reason.
