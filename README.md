@@ -15,20 +15,21 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 The design is not signed off. The full chip has been taken from synthesis
 through scan, clock trees, routing, the ECO stage, fill cells and a filled
 GDS with seal ring twice. The second pass (runs/second_full_pass.rst) reran
-the ECO stage with the moved-cell check that closed the two open clock trunk
-nets, a drive repair on wires scaled to the extraction, and denser metal
-fill. Its whole sign-off run, signoff-second-pass, in the modes func, shift
-and bist at every corner, passes routing opens and rules, parasitics,
-crossings, equiv, gatesim, power, IR drop, grid, macros and the clock and
-constraint checks. Open: setup misses by 0.0011 ns on one endpoint of the
-warp engine (func and bist, slow corner), 87 pins over 300 fF and 15 slews
-over their limit at the slow corner, the comparison with the RTL, and the
-locked signal-layer limit.
-LVS and the mutants pass, and the DRC decks that ended found only the
-kit's own pad markers. The comparison of the final netlist with the RTL
-fails with test_mode free. The run did not end: the kit's density deck,
-one extra DRC deck and the project group (levels, goals, faults, record)
-were still running at the stop, so runs/signoff.csv is not written. The table gives every target against the latest measured
+the ECO stage with the moved-cell check and a retry that closed the two
+open clock trunk nets, a drive repair on wires scaled to the extraction,
+and denser metal fill. Its whole sign-off run, signoff-second-pass, in the
+modes func, shift and bist at every corner, passes routing opens and rules,
+parasitics, LVS, crossings, equiv, gatesim, mutants, power, IR drop, grid,
+macros and the clock and constraint checks, and the DRC decks that ended
+found only the kit's own pad markers.
+
+Open: setup misses by 0.0011 ns on one endpoint of the warp engine (func
+and bist, slow corner), 87 pins over 300 fF and 15 slews over their limit
+at the slow corner, the comparison of the final netlist with the RTL with
+test_mode free, and the locked signal-layer limit. The run did not end: the
+kit's density deck, one extra DRC deck and the project group (levels,
+goals, faults, record) were still running at the stop, so runs/signoff.csv
+is not written. The table gives every target against the latest measured
 figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
