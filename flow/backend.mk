@@ -46,10 +46,12 @@ $(BUILD_DIR)/route/done: $(BUILD_DIR)/route/inputs.sha256 $(BUILD_DIR)/cts/done
 $(BUILD_DIR)/eco/done: $(BUILD_DIR)/eco/inputs.sha256 $(BUILD_DIR)/route/done
 	STAGE_DIR=$(@D) EXTRACT_ODB=$(BUILD_DIR)/route/$(TOP).odb EXTRACT_SPEF=$(@D)/routed.spef \
 	    $(OPENROAD) -log $(@D)/extract_routed.log $(FLOW_DIR)/extract.tcl
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl
+	STAGE_DIR=$(@D) ECO_ROUTER_OUT=$(@D)/eco.out $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl \
+	    > $(@D)/eco.out 2>&1 || { tail -20 $(@D)/eco.out; exit 1; }
 	STAGE_DIR=$(@D) EXTRACT_ODB=$(@D)/$(TOP).odb EXTRACT_SPEF=$(@D)/eco.spef \
 	    $(OPENROAD) -log $(@D)/extract_eco.log $(FLOW_DIR)/extract.tcl
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco_shift.log $(FLOW_DIR)/eco_shift.tcl
+	STAGE_DIR=$(@D) ECO_ROUTER_OUT=$(@D)/eco_shift.out $(OPENROAD) -log $(@D)/eco_shift.log $(FLOW_DIR)/eco_shift.tcl \
+	    > $(@D)/eco_shift.out 2>&1 || { tail -20 $(@D)/eco_shift.out; exit 1; }
 	cp $< $@
 
 $(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/eco/done

@@ -23,17 +23,36 @@ proc wire_snapshot {} {
     return $snapshot
 }
 
+# Nets that the router's connectivity check reported since the last call
+set router_out_offset 0
+proc router_broken_nets {} {
+    if {![info exists ::env(ECO_ROUTER_OUT)] || ![file exists $::env(ECO_ROUTER_OUT)]} {
+        return {}
+    }
+    set handle [open $::env(ECO_ROUTER_OUT)]
+    seek $handle $::router_out_offset
+    set text [read $handle]
+    set ::router_out_offset [tell $handle]
+    close $handle
+    set names {}
+    foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        lappend names $name
+    }
+    return [lsort -unique $names]
+}
+
 # Detailed routing of an ECO: the router's whole output goes to a log beside
 # the report, where a failure can be read. A net that the router refuses to
 # read back (DRT-1010) loses its wires, and the run is repeated.
 #
 # DRT-0206 (the router's connectivity check after its last iteration) comes
 # after the router has written its wires, and a later run takes those wires
-# as they stand: an open net that it did not touch again stays open. So every
-# net whose wire length differs from that before the first attempt loses its
-# wires, and the next attempt routes them whole from the guides. The router
-# writes every net back, and in practice almost every length differs, so the
-# retry is a full detailed route (about 15 minutes at 8 threads).
+# as they stand: an open net that it did not touch again stays open. The
+# router names the broken nets only on its standard output, which the
+# Makefile sends to the file in ECO_ROUTER_OUT: those nets lose their wires
+# and the next attempt routes them whole from the guides. Without names,
+# every net whose wire length differs from that before the first attempt
+# loses its wires, which in practice is a full detailed route.
 proc eco_detail_route {report} {
     set block [ord::get_db_block]
     set before [wire_snapshot]
@@ -70,6 +89,14 @@ proc eco_detail_route {report} {
         }
         if {$cleared > 0} {
             puts "eco_detail_route: wires of $cleared nets cleared after DRT-1010"
+        } elseif {[string match *DRT-0206* $message] && [llength [set broken [router_broken_nets]]] > 0} {
+            foreach name $broken {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "eco_detail_route: DRT-0206 after attempt $attempt: wires of the broken nets cleared, routing again: $broken"
         } elseif {[string match *DRT-0206* $message]} {
             set altered {}
             dict for {name signature} [wire_snapshot] {
