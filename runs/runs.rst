@@ -27,6 +27,8 @@ signoff-routed      route, signoff -0.149    -1.057    -1.778    0 grt      0   
 eco-routed-repair   eco, failed    +0.002    \-        +0.051    \-         \-    \-
 first-full-pass     gds            -0.084    -0.233    +0.050    0 grt      0     5.093
 second-full-pass    gds            -0.056    -0.093    +0.025    0 grt      0     5.127
+signoff-recorded    gds, signoff   -0.001    -0.001    +0.061    0 grt      7     5.127
+eco-reorder         gds            -0.045    -0.045    +0.025    0 grt      0     5.134
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -49,3 +51,13 @@ The second-full-pass figures are taken the same way on the database of the
 ECO rerun (``second_full_pass.rst``). The sign-off command's own figures
 of that database are setup -0.0011 ns (one endpoint, func and bist, slow
 corner) and hold +0.061 ns (shift, fast corner), in signoff-second-pass.
+
+The run signoff-recorded is the whole sign-off run of the second-full-pass
+database, with the figures written to runs/signoff.csv
+(``signoff_recorded.rst``). Its DRC count is 7 density windows.
+
+The eco-reorder figures are taken the same way on the database of the ECO
+stage at flow commit 223fb23 (``eco_reorder.rst``). The sign-off command's
+own figures of that database are setup -0.0064 ns (one endpoint, func and
+bist, slow corner) and hold +0.066 ns, from a run of the timing and layout
+checks only.
