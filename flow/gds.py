@@ -204,26 +204,27 @@ def fill(holder, name, number, width, height, space, region):
 
 # Metal1 to Metal5: 3.5 um squares, then 1.0 um squares in what is left.
 # Each square keeps half its spacing as a margin, on top of a keep-out
-# that grows the drawn metal by 0.15 um, so the small squares stand
-# 0.45 um from metal (0.42 in the rules) and 0.6 um apart. TRANS keeps
-# 1.0 um.
+# around the drawn metal that brings the small squares 0.45 um from metal
+# (0.42 in the rules). TRANS keeps 1.0 um.
 #
 # The kit's density deck also asks for 25% of each metal in every 800 um
-# window (MnFil.h). The routed middle band missed it by up to 7 points with
-# the small squares 0.92 um from metal and 1.0 um apart. Metal5 is filled
-# over the SRAMs too, which draw no Metal5 (only the top cell's straps and
-# wires keep it out there).
+# window (MnFil.h). With the small squares 0.6 um apart, five windows over
+# the routed middle band held 21.2% to 24.3% of Metal2 and two held 22.9%
+# of Metal3, so on those two layers the small squares stand 0.44 um apart
+# (0.42 in the rules). Metal5 is filled over the SRAMs too, which draw no
+# Metal5 (only the top cell's straps and wires keep it out there).
 SRAM_FREE_LAYERS = ("Metal5",)
+METAL_MARGIN = 0.45
 
 
-def fill_metal(holder, name, number, space):
+def fill_metal(holder, name, number, space, small_space):
     keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
-    keep_out.size(um(0.15))
+    keep_out.size(um(METAL_MARGIN - small_space / 2))
     keep_out += trans.sized(um(1.0))
     if name not in SRAM_FREE_LAYERS:
         keep_out += macro_area.sized(um(0.42))
     remaining = fill(holder, name + "_FILL", number, 3.5, 3.5, space, inside - keep_out)
-    fill(holder, name + "_FILL_SMALL", number, 1.0, 1.0, 0.6, remaining)
+    fill(holder, name + "_FILL_SMALL", number, 1.0, 1.0, small_space, remaining)
 
 
 # TopMetal: 5 x 10 um, 3 um from metal
@@ -244,11 +245,11 @@ def fill_activ(holder):
     fill(holder, "Activ_FILL_SMALL", 1, 2.0, 2.0, 1.2, remaining)
 
 
-jobs = [("Metal1", lambda holder: fill_metal(holder, "Metal1", 8, 1.5)),
-        ("Metal2", lambda holder: fill_metal(holder, "Metal2", 10, 1.5)),
-        ("Metal3", lambda holder: fill_metal(holder, "Metal3", 30, 2.0)),
-        ("Metal4", lambda holder: fill_metal(holder, "Metal4", 50, 2.0)),
-        ("Metal5", lambda holder: fill_metal(holder, "Metal5", 67, 2.0)),
+jobs = [("Metal1", lambda holder: fill_metal(holder, "Metal1", 8, 1.5, 0.6)),
+        ("Metal2", lambda holder: fill_metal(holder, "Metal2", 10, 1.5, 0.44)),
+        ("Metal3", lambda holder: fill_metal(holder, "Metal3", 30, 2.0, 0.44)),
+        ("Metal4", lambda holder: fill_metal(holder, "Metal4", 50, 2.0, 0.6)),
+        ("Metal5", lambda holder: fill_metal(holder, "Metal5", 67, 2.0, 0.6)),
         ("TopMetal1", lambda holder: fill_top_metal(holder, "TopMetal1", 126)),
         ("TopMetal2", lambda holder: fill_top_metal(holder, "TopMetal2", 134)),
         ("Activ", fill_activ)]

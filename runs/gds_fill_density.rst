@@ -44,3 +44,34 @@ The stream, seal ring and fill took 6 minutes. The kit's density deck
 and stayed in rule AFil.g2 (800 um windows) for 35 minutes, so it was
 stopped. The windowed rules (AFil.g2 and g3, and the local metal rules)
 remain unchecked, as do the routed chip's densities.
+
+Middle-band windows
+===================
+
+The whole run signoff-recorded (``signoff_recorded.rst``) found five 800 um
+windows under 25% of Metal2 and two under 25% of Metal3, all over the
+routed middle band and the frame banks beside it. Flow commit 3cc0e4e
+placed the small squares 0.6 um apart. A trial GDS of the eco-reorder
+database with the small squares of Metal2 and Metal3 0.44 um apart (0.42 in
+the rules, still 0.45 um from metal) was measured by the fill area that
+falls in each window. The estimate adds that gain to the layer area that
+the kit's deck reported, so it rests on two databases whose wiring differs
+a little, and the kit's deck has not been run on the new fill.
+
+======= ======================= ========= ============ ========== ==========
+Layer   Window (um)             Deck (%)  Fill gain    Needed     Estimate
+======= ======================= ========= ============ ========== ==========
+Metal2  1200-2000, 800-1600     24.31     13,877 um2   4,426      26.5%
+Metal2  1200-2000, 1200-2000    24.00     14,329 um2   6,376      26.2%
+Metal2  1600-2400, 400-1200     23.36     15,092 um2   10,498     25.7%
+Metal2  1600-2400, 800-1600     21.18     16,212 um2   24,474     23.7%
+Metal2  1600-2400, 1200-2000    21.24     16,733 um2   24,081     23.9%
+Metal3  1600-2400, 800-1600     22.85     10,278 um2   13,732     24.5%
+Metal3  1600-2400, 1200-2000    22.96     11,107 um2   13,039     24.7%
+======= ======================= ========= ============ ========== ==========
+
+Three of the seven windows would then meet the rule. A second trial that
+also placed the 3.5 um squares of both layers 1.0 um apart gained only a
+further 1,400 to 1,700 um2 in the worst windows, so those stay as they
+were. The four windows left need fill of another shape in the routed
+band, where gaps narrower than 1.9 um take no 1.0 um square.

@@ -73,7 +73,7 @@ database of the run eco-reorder (flow at 223fb23).
 | Power | measured on the workload | 51.76 mW, func workload, sum over instances | signoff-recorded, 3cc0e4e | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-recorded, 3cc0e4e | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-recorded, 3cc0e4e | closed |
-| DRC of the filled GDS | no marker | 863 rules ran; 5 windows under 25% Metal2 (worst 21.18%) and 2 under 25% Metal3 (worst 22.85%), middle band; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off) | signoff-recorded, 3cc0e4e | open |
+| DRC of the filled GDS | no marker | 863 rules ran; 5 windows under 25% Metal2 (worst 21.18%) and 2 under 25% Metal3 (worst 22.85%), middle band; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off). The closer small fill of the latest flow estimates 3 of the 7 windows at 25% or more, by fill area only (runs/gds_fill_density.rst) | signoff-recorded, 3cc0e4e | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl (stale pending row); open routing, drc, slack, electrical | signoff-recorded, 3cc0e4e | open |
 
 signoff/pending lists every open item with its figure and reason.
