@@ -83,6 +83,10 @@ buf_1 on long nets, which the scaled wire model still puts under the limit.
 Parasitics, routing opens and rules, antennas and placement pass, and the
 routing check fails only on the locked top-layer limit.
 
+The project's own checks on this database pass: the frame-bank read paths
+keep 1.681 ns at the slow corner (check-bank-final) and the latest clock
+pin is 2.914 ns from its pad (check-clocks, core_clk, slow corner).
+
 Not run
 =======
 

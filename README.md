@@ -63,8 +63,8 @@ database of the run eco-reorder (flow at 223fb23).
 | Crossings | every crossing has its scheme | 15 of 15 | signoff-recorded, 3cc0e4e | closed |
 | Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-recorded, 3cc0e4e | closed |
 | Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-recorded, 3cc0e4e | closed |
-| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.696 ns, buffers only, final extraction | check-bank-final on second-full-pass, 3cc0e4e | closed by the project's check |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.905 ns (core_clk, slow, func and bist) | check-clocks on second-full-pass, 3cc0e4e | closed by the project's check |
+| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.696 ns, buffers only, final extraction; 1.681 ns at the latest flow | check-bank-final on second-full-pass, 3cc0e4e; on eco-reorder, 223fb23 | closed by the project's check |
+| Clock insertion, every tree and pin | at most 3.5 ns | 2.905 ns (core_clk, slow, func and bist); 2.914 ns at the latest flow | check-clocks on second-full-pass, 3cc0e4e; on eco-reorder, 223fb23 | closed by the project's check |
 | Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
 | Routing: opens, router rules, antennas | none | none; 0 open nets, 0 markers, antenna 1 of 1 | signoff-recorded, 3cc0e4e | closed |
 | Parasitics on every net | full | 3 of 3 items | signoff-recorded, 3cc0e4e | closed |
