@@ -48,7 +48,15 @@ def run(command):
 # ----------------------------------------------------------------------------
 
 with open(def_file) as handle:
-    masters = set(re.findall(r"^\s*-\s+\S+\s+(RM_IHPSG13_\w+)", handle.read(), flags=re.M))
+    def_text = handle.read()
+masters = set(re.findall(r"^\s*-\s+\S+\s+(RM_IHPSG13_\w+)", def_text, flags=re.M))
+
+# Core rows, in database units (the DEF's 1000 per um, as the GDS)
+ROW_HEIGHT = 3780
+rows = [(int(x), int(y), int(count) * int(step)) for x, y, count, step in
+        re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", def_text, flags=re.M)]
+core_box = (min(x for x, y, width in rows), min(y for x, y, width in rows),
+            max(x + width for x, y, width in rows), max(y for x, y, width in rows) + ROW_HEIGHT)
 
 lef_files = [os.path.join(platform_dir, "lef", name) for name in
              ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
@@ -202,29 +210,61 @@ def fill(holder, name, number, width, height, space, region):
     return parts + untouched
 
 
-# Metal1 to Metal5: 3.5 um squares, then 1.0 um squares in what is left.
-# Each square keeps half its spacing as a margin, on top of a keep-out
-# around the drawn metal that brings the small squares 0.45 um from metal
-# (0.42 in the rules). TRANS keeps 1.0 um.
-#
-# The kit's density deck also asks for 25% of each metal in every 800 um
-# window (MnFil.h). With the small squares 0.6 um apart, five windows over
-# the routed middle band held 21.2% to 24.3% of Metal2 and two held 22.9%
-# of Metal3, so on those two layers the small squares stand 0.44 um apart
-# (0.42 in the rules). Metal5 is filled over the SRAMs too, which draw no
-# Metal5 (only the top cell's straps and wires keep it out there).
+# Metal1, Metal4 and Metal5: 3.5 um squares, then 1.0 um squares in what is
+# left. Each square keeps half its spacing as a margin, on top of a
+# keep-out around the drawn metal that brings the small squares 0.45 um
+# from metal (0.42 in the rules). TRANS keeps 1.0 um. Metal5 is filled over
+# the SRAMs too, which draw no Metal5 (only the top cell's straps and wires
+# keep it out there).
 SRAM_FREE_LAYERS = ("Metal5",)
 METAL_MARGIN = 0.45
 
 
-def fill_metal(holder, name, number, space, small_space):
+def metal_keep_out(name, number, margin):
     keep_out = layer_region(number, skip=macros) + layer_region(number, PIN, skip=macros)
-    keep_out.size(um(METAL_MARGIN - small_space / 2))
+    keep_out.size(um(margin))
     keep_out += trans.sized(um(1.0))
     if name not in SRAM_FREE_LAYERS:
         keep_out += macro_area.sized(um(0.42))
-    remaining = fill(holder, name + "_FILL", number, 3.5, 3.5, space, inside - keep_out)
+    return keep_out
+
+
+def fill_metal(holder, name, number, space, small_space, region=None):
+    keep_out = metal_keep_out(name, number, METAL_MARGIN - small_space / 2)
+    region = inside if region is None else region
+    remaining = fill(holder, name + "_FILL", number, 3.5, 3.5, space, region - keep_out)
     fill(holder, name + "_FILL_SMALL", number, 1.0, 1.0, small_space, remaining)
+
+
+# Metal2 and Metal3 take tiles cut from the free area of the core instead.
+# Squares cover at most half of a free area, and none fits a gap under
+# 1.9 um, so over the routed middle band five 800 um windows held only
+# 21.2% to 24.3% of Metal2 and two 22.9% to 24.4% of Metal3, against the
+# 25% of MnFil.h. There the area 0.45 um clear of metal is opened by 1.0 um
+# (the filler's minimum width) and cut on a grid into tiles, and each piece
+# narrower than 1.0 um is dropped again. Metal3 takes smaller tiles: the
+# pads' own Metal3 already brings the windows at the east edge near the
+# 75% of MnFil.k. Outside the core rows the squares stay, 0.3 um clear of
+# the core's edge, so that they keep 0.6 um from the tiles.
+core = pya.Region(pya.Box(*core_box))
+
+
+def fill_metal_tiles(holder, name, number, tile, tile_space):
+    half_width = um(0.5)
+    free = (inside & core) - metal_keep_out(name, number, METAL_MARGIN)
+    free = free.sized(-half_width).sized(half_width)
+
+    pitch = um(tile + tile_space)
+    box = free.bbox()
+    grid = pya.Region()
+    for x in range(box.left // pitch * pitch, box.right, pitch):
+        for y in range(box.bottom // pitch * pitch, box.top, pitch):
+            grid.insert(pya.Box(x, y, x + um(tile), y + um(tile)))
+
+    tiles = (free & grid).sized(-half_width).sized(half_width)
+    holder.shapes(layout.layer(number, 22)).insert(tiles)
+    print("gds: %-16s %8d tiles of up to %.1f x %.1f um" % (name + "_TILE", tiles.count(), tile, tile), flush=True)
+    fill_metal(holder, name, number, 2.0, 0.6, inside - core.sized(um(0.3)))
 
 
 # TopMetal: 5 x 10 um, 3 um from metal
@@ -246,8 +286,8 @@ def fill_activ(holder):
 
 
 jobs = [("Metal1", lambda holder: fill_metal(holder, "Metal1", 8, 1.5, 0.6)),
-        ("Metal2", lambda holder: fill_metal(holder, "Metal2", 10, 1.5, 0.44)),
-        ("Metal3", lambda holder: fill_metal(holder, "Metal3", 30, 2.0, 0.44)),
+        ("Metal2", lambda holder: fill_metal_tiles(holder, "Metal2", 10, 3.0, 0.6)),
+        ("Metal3", lambda holder: fill_metal_tiles(holder, "Metal3", 30, 2.0, 0.6)),
         ("Metal4", lambda holder: fill_metal(holder, "Metal4", 50, 2.0, 0.6)),
         ("Metal5", lambda holder: fill_metal(holder, "Metal5", 67, 2.0, 0.6)),
         ("TopMetal1", lambda holder: fill_top_metal(holder, "TopMetal1", 126)),
