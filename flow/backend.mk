@@ -19,7 +19,7 @@ ifeq ($(filter clean clean-backend,$(MAKECMDGOALS)),)
 STITCH_KEY := $(call key,stitch,$(FLOW_DIR)/stitch.tcl $(COMMON) $(SDC_FILES),$(PLACE_KEY))
 CTS_KEY    := $(call key,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/hold_mend.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(STITCH_KEY))
 ROUTE_KEY  := $(call key,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(CTS_KEY))
-ECO_KEY    := $(call key,eco,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(ROUTE_KEY))
+ECO_KEY    := $(call key,eco,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco_drive.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(ROUTE_KEY))
 FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(ECO_KEY))
 FINAL_KEY  := $(call key,final,$(FLOW_DIR)/final.tcl $(COMMON),$(FILL_KEY))
 GDS_KEY    := $(call key,gds,$(FLOW_DIR)/gds.py,$(FINAL_KEY))
@@ -52,6 +52,10 @@ $(BUILD_DIR)/eco/done: $(BUILD_DIR)/eco/inputs.sha256 $(BUILD_DIR)/route/done
 	    $(OPENROAD) -log $(@D)/extract_eco.log $(FLOW_DIR)/extract.tcl
 	STAGE_DIR=$(@D) ECO_ROUTER_OUT=$(@D)/eco_shift.out $(OPENROAD) -log $(@D)/eco_shift.log $(FLOW_DIR)/eco_shift.tcl \
 	    > $(@D)/eco_shift.out 2>&1 || { tail -20 $(@D)/eco_shift.out; exit 1; }
+	STAGE_DIR=$(@D) EXTRACT_ODB=$(@D)/$(TOP).odb EXTRACT_SPEF=$(@D)/eco_shift.spef \
+	    $(OPENROAD) -log $(@D)/extract_eco_shift.log $(FLOW_DIR)/extract.tcl
+	STAGE_DIR=$(@D) ECO_ROUTER_OUT=$(@D)/eco_drive.out $(OPENROAD) -log $(@D)/eco_drive.log $(FLOW_DIR)/eco_drive.tcl \
+	    > $(@D)/eco_drive.out 2>&1 || { tail -20 $(@D)/eco_drive.out; exit 1; }
 	cp $< $@
 
 $(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/eco/done

@@ -8,7 +8,9 @@
 
 source $::env(FLOW_DIR)/detail_route.tcl
 
-# Wire length of every signal net, or "none"
+# Size of every signal net's wire (its length and entry count), or "none".
+# getLength gives the Tcl layer only a pointer, which differs at every
+# call, so an earlier snapshot by it marked every net as changed.
 proc wire_snapshot {} {
     set snapshot [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -17,7 +19,7 @@ proc wire_snapshot {} {
         if {$wire eq "NULL"} {
             dict set snapshot [$net getName] none
         } else {
-            dict set snapshot [$net getName] [$wire getLength]
+            dict set snapshot [$net getName] "[$wire length] [$wire count]"
         }
     }
     return $snapshot
@@ -52,7 +54,7 @@ proc router_broken_nets {} {
 # Makefile sends to the file in ECO_ROUTER_OUT: those nets lose their wires
 # and the next attempt routes them whole from the guides. Without names,
 # every net whose wire length differs from that before the first attempt
-# loses its wires, which in practice is a full detailed route.
+# loses its wires.
 proc eco_detail_route {report} {
     set block [ord::get_db_block]
     set before [wire_snapshot]
@@ -151,8 +153,9 @@ proc eco_begin {} {
     set ::eco_nets_before      [net_snapshot]
 }
 
-# Returns the number of rerouted nets, 0 when nothing changed
-proc eco_commit {label} {
+# Returns the number of rerouted nets, 0 when nothing changed. A session
+# that started the global router incrementally ends it here.
+proc eco_commit {label {incremental 0}} {
     set block [ord::get_db_block]
     set changed {}
     set locked  {}
@@ -204,6 +207,12 @@ proc eco_commit {label} {
             }
         }
     }
+    # Nets that a session names in eco_reroute_nets are routed whole again
+    if {[info exists ::eco_reroute_nets]} {
+        foreach name $::eco_reroute_nets {
+            dict set touched $name [$block findNet $name]
+        }
+    }
     foreach net [dict values $touched] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -218,7 +227,11 @@ proc eco_commit {label} {
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
-    global_route -congestion_iterations 100 -congestion_report_file $::stage_dir/${label}_congestion.rpt
+    if {$incremental} {
+        global_route -end_incremental -congestion_report_file $::stage_dir/${label}_congestion.rpt
+    } else {
+        global_route -congestion_iterations 100 -congestion_report_file $::stage_dir/${label}_congestion.rpt
+    }
     eco_detail_route $::stage_dir/${label}_drc.rpt
     return [dict size $touched]
 }
