@@ -75,3 +75,39 @@ also placed the 3.5 um squares of both layers 1.0 um apart gained only a
 further 1,400 to 1,700 um2 in the worst windows, so those stay as they
 were. The four windows left need fill of another shape in the routed
 band, where gaps narrower than 1.9 um take no 1.0 um square.
+
+Tiles in the core
+=================
+
+The windows that stay short lie over the routed middle band, where the free
+area comes in strips between wires. A square covers at most half of a free
+area (a 1.0 um square on a 1.44 um pitch, a 3.5 um square on 5.0 um), and
+no square fits a strip under 1.9 um. On the trial GDS above, the worst
+Metal2 window (1600-2400, 800-1600) held 12.28% drawn Metal2 and 11.42%
+fill, while 39.1% of the window lay 0.45 um clear of metal and was at least
+1.0 um wide.
+
+Flow commit e72adfb therefore fills Metal2 and Metal3 inside the core rows
+with tiles cut from that free area: the area 0.45 um clear of metal is
+opened by 1.0 um (the filler's minimum width), cut on a grid into tiles of
+up to 3.0 um on Metal2 and 2.0 um on Metal3, 0.6 um apart, and any piece
+narrower than 1.0 um is dropped again. Outside the core rows, over the pad
+ring, the squares stay: the pads' own Metal3 brings the east-edge windows
+near the 75% maximum of MnFil.k, and tiles there reached 74.6%.
+
+The table gives the densities of a trial GDS of the eco-reorder database
+with the tiles, measured by area over every 800 um window on a 400 um step,
+with each window clipped to the die as the kit's deck does, and the SRAMs'
+own metal counted. The same measure read 23.70% of Metal2 and 24.40% of
+Metal3 in the worst window of the GDS that signoff-reorder judged, where
+the kit's deck read 23.704% and 24.404% (``signoff_eco_reorder.rst``).
+
+========== ============== ============== ===================
+Layer      Die            Fill           Windows
+========== ============== ============== ===================
+Metal2     45.18%         27.56%         none under 27% or over 70%
+Metal3     50.08%         19.01%         none under 27% or over 70%
+========== ============== ============== ===================
+
+The GDS stage took about 12 minutes at 4 processes, with 334,099 Metal2
+tiles and 519,369 Metal3 tiles.

@@ -29,6 +29,8 @@ first-full-pass     gds            -0.084    -0.233    +0.050    0 grt      0   
 second-full-pass    gds            -0.056    -0.093    +0.025    0 grt      0     5.127
 signoff-recorded    gds, signoff   -0.001    -0.001    +0.061    0 grt      7     5.127
 eco-reorder         gds            -0.045    -0.045    +0.025    0 grt      0     5.134
+signoff-reorder     gds, signoff   -0.006    -0.006    +0.066    0 grt      4     5.134
+eco-drive           gds            +0.003    0.000     +0.050    0 grt      0     5.134
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -61,3 +63,12 @@ stage at flow commit 223fb23 (``eco_reorder.rst``). The sign-off command's
 own figures of that database are setup -0.0064 ns (one endpoint, func and
 bist, slow corner) and hold +0.066 ns, from a run of the timing and layout
 checks only.
+
+The run signoff-reorder is the whole sign-off run of the eco-reorder
+database, with the figures written to runs/signoff.csv
+(``signoff_eco_reorder.rst``). Its DRC count is 4 density windows.
+
+The eco-drive figures are the final stage's own timer on the database of
+the third ECO session at flow commit 4aaed61 (``eco_drive.rst``). The
+sign-off command's own figures of that database are setup +0.0079 ns and
+hold +0.0707 ns, from a run of the timing and layout checks only.
