@@ -105,5 +105,7 @@ What was not checked
 ====================
 
 No whole sign-off run has judged this database. The rest of the checks but
-drc ran on it separately (below), and the kit's density deck judged the
-tiles only on the GDS of the eco-reorder database.
+drc ran on it separately (below). The kit's density deck has not judged the
+tiles: a run of it alone on the trial GDS of ``gds_fill_density.rst`` took
+over 30 minutes on M2Fil.h and was still running when this record was
+written.

@@ -70,6 +70,15 @@ after 3,343 s and with 6 items. Run alone on the same database, it passed
     PASS  rtl          7 of 7 items passed, 216 s
             note: not a full proof: 1 of 26897 compare points rest on 20000 random cycles (u_core.u_peak_fit.remainder_q[28])
 
+The two runs read the RTL differently. Alone, the check compared against
+the RTL as written (its folders read_slang-written and read_verilog-written)
+and found 8,030 registers. In the whole run, which shared the machine with
+the other checks, it left that reading after about 50 minutes for an
+optimised one (read_slang-optimised, written at 08:15, which runs Yosys's
+coarse synthesis and opt over the RTL). In that reading 250 RTL registers
+had no partner in the netlist, and 2,145 registers were reported as
+differing. Why the check left the first reading is not in its report.
+
 The database of flow 3cc0e4e showed the same split: 2,145 registers in the
 run signoff-second-pass, and every point proved in signoff-recorded. The
 design and its configuration do not change between such runs, so the item
