@@ -92,8 +92,8 @@ Cell area                1.0649 mm2     1.0651 mm2     1.0651 mm2
 
 The first trial (trunk nets not rerouted) read setup +0.0023 ns, with
 electrical passing, but had the three open trunk nets and six minimum-area
-markers. In every trial the only routing item left is the locked layer
-limit (44 pad nets on TopMetal2).
+markers. In the second and third trials the only routing item left is the
+locked layer limit (44 pad nets on TopMetal2).
 
 The session took 29 minutes at 8 threads, most of it in three detailed
 routes (the ECO, and two rounds of antenna diodes). The final stage's own
@@ -104,8 +104,17 @@ insertion 2.909 ns at most (core_clk, slow corner, at most 3.5).
 What was not checked
 ====================
 
-No whole sign-off run has judged this database. The rest of the checks but
-drc ran on it separately (below). The kit's density deck has not judged the
-tiles: a run of it alone on the trial GDS of ``gds_fill_density.rst`` took
+A second partial run on the same database and its GDS took every other
+check but drc and the RTL-only checks (design, bench, coverage, mutants),
+which this database does not change. All 16 passed: size, structure, equiv
+(6 of 6), grid, crossings, corners, macros, exceptions, constrained, clocks,
+sdc, gatesim (16 of 16, with the BIST run), power (51.75 mW), ir (VDD
+0.40%, VSS 0.36%), rtl (7 of 7, in 3,416 s beside the other checks) and lvs
+(27 of 27)::
+
+    SIGNOFF PARTIAL trial (not signed off): 16 passed; not run: lock, design, bench, coverage, mutants, frozen, placement, routing, antenna, drc, parasitics, slack, electrical, rebuilt, levels, goals, faults, record
+
+No whole sign-off run has judged this database, and the kit's DRC decks
+have not run on its GDS. The kit's density deck has not judged the tiles: a run of it alone on the trial GDS of ``gds_fill_density.rst`` took
 over 30 minutes on M2Fil.h and was still running when this record was
 written.

@@ -31,10 +31,11 @@ on the same files, so it is listed as a fault of the command.
 The latest flow (commits e72adfb and 4aaed61) adds a third ECO session,
 which repairs setup and drive on the extraction of the ECO database
 (runs/eco_drive.rst), and fills Metal2 and Metal3 with tiles cut from the
-free area (runs/gds_fill_density.rst). On its database the timing and
-layout checks pass all but the locked layer limit (setup +0.0079 ns, hold
-+0.0707 ns, capacitance and slew met), and every density window measures
-27% or more by area. No whole run has judged it yet. The table gives every
+free area (runs/gds_fill_density.rst). On its database every check but drc
+passes in two partial runs, apart from the locked layer limit (setup
++0.0079 ns, hold +0.0707 ns, capacitance and slew met, LVS 27 of 27), and
+every density window measures 27% or more by area. No whole run and no DRC
+deck has judged it yet. The table gives every
 target against the latest measured figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
@@ -59,18 +60,18 @@ mutants), which that database does not change.
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
-| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist | bench and gatesim, signoff-reorder, 4304c48 | closed |
+| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist; the same at the latest flow | bench and gatesim, signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-reorder, 4304c48 | closed |
 | Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-reorder, 4304c48 | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 16 of 16 items | signoff-reorder, 4304c48 | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 16 of 16 items; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | Setup, every mode and corner | 0 ns | -0.0064 ns, 1 of 17,484 endpoints (correlator score[1] product_q[36], func and bist, slow); +0.0079 ns at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | open until a whole run confirms it |
 | Hold, every mode and corner | 0 ns | +0.066 ns; +0.0707 ns at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-reorder, 4304c48 | closed |
-| Final netlist against the RTL | proved or random runs | whole run: 2,145 registers and 742 macro inputs differ; the same check alone on the same files: 7 of 7 items, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-reorder and a run of rtl alone, 4304c48 | open, tool: the check gives two results on the same files (signoff/pending) |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
+| Final netlist against the RTL | proved or random runs | whole run: 2,145 registers and 742 macro inputs differ; the same check alone on the same files, and with other checks on the latest flow: 7 of 7 items, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-reorder and a run of rtl alone, 4304c48; signoff-eco-drive, 4aaed61 | open, tool: the check gives two results on the same files (signoff/pending) |
 | Mutants | 85% of 30, 70% of 20 | pass; survivors 10, 30, 95 and 99 change no pad in any allowed use (tb/README.rst) | signoff-reorder, 4304c48 | closed |
-| Crossings | every crossing has its scheme | 15 of 15 | signoff-reorder, 4304c48 | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-reorder, 4304c48 | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-reorder, 4304c48 | closed |
+| Crossings | every crossing has its scheme | 15 of 15; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.681 ns, buffers only, final extraction; 1.677 ns at the latest flow | check-bank-final on eco-reorder, 223fb23; on eco-drive, 4aaed61 | closed by the project's check |
 | Clock insertion, every tree and pin | at most 3.5 ns | 2.914 ns (core_clk, slow, func and bist); 2.909 ns at the latest flow | check-clocks on eco-reorder, 223fb23; on eco-drive, 4aaed61 | closed by the project's check |
 | Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
@@ -78,9 +79,9 @@ mutants), which that database does not change.
 | Parasitics on every net | full | 3 of 3 items; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 27 pins over 300 fF (worst place12057/X 397.4 fF), 1 slew over (wire23358/A 2.562 ns against 2.507), slow corner; fanout met. Latest flow: 28 of 28 items pass | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | open until a whole run confirms it |
 | Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-reorder, 4304c48 | open, the limit does not fit a padded chip |
-| Power | measured on the workload | 51.75 mW, func workload, typical corner | signoff-reorder, 4304c48 | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.396%, VSS 0.36% (fed at the 8 supply pads each) | signoff-reorder, 4304c48 | closed |
-| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-reorder, 4304c48 | closed |
+| Power | measured on the workload | 51.75 mW, func workload, typical corner; 51.75 mW at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.396%, VSS 0.36% (fed at the 8 supply pads each); VDD 0.40%, VSS 0.36% at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
+| LVS of the filled GDS | every pin on its net | 27 of 27; 27 of 27 at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | DRC of the filled GDS | no marker | 863 rules ran; 2 windows under 25% Metal2 (23.70%, 23.80%) and the same 2 under 25% Metal3 (24.40%, 24.59%), middle band; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off). The tiles of the latest flow measure 27% or more in every window by area (runs/gds_fill_density.rst) | signoff-reorder, 4304c48 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl (listed after the run began, as a fault of the command); open routing, drc, slack, electrical | signoff-reorder, 4304c48 | open |
 
