@@ -115,6 +115,6 @@ sdc, gatesim (16 of 16, with the BIST run), power (51.75 mW), ir (VDD
     SIGNOFF PARTIAL trial (not signed off): 16 passed; not run: lock, design, bench, coverage, mutants, frozen, placement, routing, antenna, drc, parasitics, slack, electrical, rebuilt, levels, goals, faults, record
 
 No whole sign-off run has judged this database, and the kit's DRC decks
-have not run on its GDS. The kit's density deck has not judged the tiles: a run of it alone on the trial GDS of ``gds_fill_density.rst`` took
-over 30 minutes on M2Fil.h and was still running when this record was
-written.
+have not run on its GDS. The kit's density deck passed the tiles on the
+trial GDS of the eco-reorder database (``gds_fill_density.rst``), whose
+routing differs from this one in the 144 rerouted nets.

@@ -111,3 +111,9 @@ Metal3     50.08%         19.01%         none under 27% or over 70%
 
 The GDS stage took about 12 minutes at 4 processes, with 334,099 Metal2
 tiles and 519,369 Metal3 tiles.
+
+The kit's density deck (``density.drc``, one thread, as sign-off calls it)
+then ran alone on that trial GDS, with the same chip area (14,167,696 um2)
+and window origin as sign-off's run. It ended after 14,481 s with no
+marker in any rule, M2Fil.h and M3Fil.h among them. The tiles have not yet
+been through a sign-off run.

@@ -34,8 +34,8 @@ which repairs setup and drive on the extraction of the ECO database
 free area (runs/gds_fill_density.rst). On its database every check but drc
 passes in two partial runs, apart from the locked layer limit (setup
 +0.0079 ns, hold +0.0707 ns, capacitance and slew met, LVS 27 of 27), and
-every density window measures 27% or more by area. No whole run and no DRC
-deck has judged it yet. The table gives every
+the kit's density deck passes the tiles on a trial GDS. No whole run and
+no DRC deck has judged its own GDS yet. The table gives every
 target against the latest measured figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
@@ -82,7 +82,7 @@ mutants), which that database does not change.
 | Power | measured on the workload | 51.75 mW, func workload, typical corner; 51.75 mW at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.396%, VSS 0.36% (fed at the 8 supply pads each); VDD 0.40%, VSS 0.36% at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27; 27 of 27 at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| DRC of the filled GDS | no marker | 863 rules ran; 2 windows under 25% Metal2 (23.70%, 23.80%) and the same 2 under 25% Metal3 (24.40%, 24.59%), middle band; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off). The tiles of the latest flow measure 27% or more in every window by area (runs/gds_fill_density.rst) | signoff-reorder, 4304c48 | open |
+| DRC of the filled GDS | no marker | 863 rules ran; 2 windows under 25% Metal2 (23.70%, 23.80%) and the same 2 under 25% Metal3 (24.40%, 24.59%), middle band; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off). With the tiles of the latest flow the kit's density deck, run alone on a trial GDS of the same database, reports no marker (runs/gds_fill_density.rst) | signoff-reorder, 4304c48 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl (listed after the run began, as a fault of the command); open routing, drc, slack, electrical | signoff-reorder, 4304c48 | open |
 
 signoff/pending lists every open item with its figure and reason.
