@@ -19,7 +19,7 @@ export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
 STAGES       := synth floorplan scan pdn place trunk cts route eco fill gds
-.PHONY: image-final all clean check check-trunk test image $(STAGES) synth-units
+.PHONY: image-final all clean check check-trunk check-xreset test image $(STAGES) synth-units
 
 all: place
 
@@ -128,6 +128,10 @@ check-trunk: trunk
 	BANK_LAYOUT=$(BUILD_DIR)/trunk/$(TOP).odb BANK_REPORT=$(BUILD_DIR)/trunk/bank_paths.rpt \
 	    BANK_SDC="$(SDC_FILES)" BANK_PROPAGATED=1 $(OPENROAD) -log $(BUILD_DIR)/trunk/bank_paths.log \
 	    scripts/check_bank_paths.tcl
+
+# Control outputs known during and after reset, four-state run in Icarus
+check-xreset: synth
+	python3 scripts/check_xreset.py $(BUILD_DIR)/synth/$(TOP).v --work build/xreset/synth
 
 test:
 	python3 -m pytest -q -p no:cacheprovider tests

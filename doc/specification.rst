@@ -362,8 +362,13 @@ expected packets of each case into tests/cases. The chip-level testbench
 drives the pads only, checks every report word and record against the
 cases, and prints the figures template_cycles, columns and bist_cycles.
 Every unit has a unit testbench under tests/unit. The project's own checks
-cover the frame-bank read paths, clock insertion, scan chain lengths and a
-scan flush, and hold the placed design to the floorplan.
+cover the frame-bank read paths, clock insertion, scan chain lengths, a
+scan flush and the control outputs through reset, and hold the placed
+design to the floorplan. The reset check runs the synthesized or final
+netlist in Icarus with four-state cell models and idle inputs. It fails if
+irq, rpt_valid, bist_done, bist_fail or spi_miso is unknown while rst_n is
+low (after its first four core_clk cycles) or in the 400 core_clk cycles
+that start 50 ns after rst_n rises.
 
 12 RTL freeze
 =============

@@ -9,7 +9,8 @@ SHIFT_SDC    := constraints/shift.sdc
 export SHIFT_SDC
 
 BACKEND_STAGES := stitch cts route eco fill final gds views
-.PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks check-bank-final clean-backend
+.PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks check-bank-final check-xreset-final \
+        signoff clean-backend
 
 # ----------------------------------------------------------------------------
 # Input keys
@@ -110,6 +111,21 @@ check-bank-final: final
 	BANK_LAYOUT=$(BUILD_DIR)/final/$(TOP).odb BANK_SPEF=$(BUILD_DIR)/final/$(TOP).spef \
 	    BANK_REPORT=$(BUILD_DIR)/final/bank_paths.rpt BANK_SDC="$(SDC_FILES)" BANK_PROPAGATED=1 \
 	    $(OPENROAD) -log $(BUILD_DIR)/final/bank_paths.log scripts/check_bank_paths.tcl
+
+check-xreset-final: final
+	python3 scripts/check_xreset.py $(BUILD_DIR)/final/$(TOP).v --work build/xreset/final
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage to GDS and views, the project's own checks, then the command
+SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?= --record
+
+signoff: gds views check check-scan scan-flush check-clocks check-bank-final check-xreset \
+         check-xreset-final
+	signoff run signoff/pipestone.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean-backend:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(BACKEND_STAGES)) build/backend

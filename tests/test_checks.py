@@ -61,5 +61,31 @@ class BankPathCheck(unittest.TestCase):
         self.assertIn("BANK PATH CHECK FAIL", text)
 
 
+class XResetCheck(unittest.TestCase):
+
+    def run_check(self, netlist, folder):
+        return subprocess.run(
+            ["python3", os.path.join(ROOT, "scripts", "check_xreset.py"), netlist,
+             "--work", folder],
+            capture_output=True, text=True, cwd=ROOT, timeout=600)
+
+    def test_unreset_output_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(os.path.join(CASES, "xreset_bad.v"), folder)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("XRESET CHECK FAIL: bist_fail", result.stdout)
+        self.assertRegex(result.stdout, r"FAIL  bist_fail +unknown in [1-9]\d* of")
+        self.assertRegex(result.stdout, r"bist_fail = x at [0-9.]+ ns after release")
+        for name in ("irq", "rpt_valid", "bist_done", "spi_miso"):
+            self.assertRegex(result.stdout, rf"PASS  {name} ")
+        self.assertIn("4 of 5 control outputs known during reset", result.stdout)
+
+    def test_missing_netlist_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(os.path.join(CASES, "no_such_netlist.v"), folder)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("check could not run", result.stdout)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -74,6 +74,7 @@ mutants), which that database does not change.
 | Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.681 ns, buffers only, final extraction; 1.677 ns at the latest flow | check-bank-final on eco-reorder, 223fb23; on eco-drive, 4aaed61 | closed by the project's check |
 | Clock insertion, every tree and pin | at most 3.5 ns | 2.914 ns (core_clk, slow, func and bist); 2.909 ns at the latest flow | check-clocks on eco-reorder, 223fb23; on eco-drive, 4aaed61 | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after (400 core_clk cycles); rpt_data is not checked | check-xreset on the synthesized netlist, RTL dff6868 | closed on the synthesized netlist, the final netlist not yet checked |
 | Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
 | Routing: opens, router rules, antennas | none | none; 0 open nets, 0 markers, antenna 1 of 1; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
 | Parasitics on every net | full | 3 of 3 items; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
@@ -90,10 +91,10 @@ signoff/pending lists every open item with its figure and reason.
 ## Use
 
 The project needs the tools of its machine: Yosys (with read_slang),
-OpenROAD, Verilator, KLayout, Python 3 with numpy and pytest, and `signoff`,
-the sign-off command, which judges the design. Only a `signoff` run that
-ends in SIGNOFF PASS counts as sign-off. The CI entry point is `.ci/run`,
-which calls the test command `make ci`.
+OpenROAD, Verilator, Icarus Verilog 13, KLayout, Python 3 with numpy and
+pytest, and `signoff`, the sign-off command, which judges the design. Only
+a `signoff` run that ends in SIGNOFF PASS counts as sign-off. The CI entry
+point is `.ci/run`, which calls the test command `make ci`.
 
 | Command | What it does |
 |---|---|
@@ -101,6 +102,7 @@ which calls the test command `make ci`.
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the front stages, each from the previous checkpoint in build/flow |
 | `make stitch`, `cts`, `route`, `eco`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk) |
 | `bash tb/run.sh` | the chip bench outside sign-off |
+| `make check-xreset`, `check-xreset-final` | a four-state Icarus run of the synthesized or final netlist through reset, which fails on an unknown control output |
 | `bash tests/unit/run.sh` | the unit benches |
 | `signoff run signoff/pipestone.toml` | the whole sign-off run |
 
@@ -117,7 +119,7 @@ sets the thread count of every tool run (4 by default).
 | tests/ | unit benches, model and check tests, generated cases |
 | constraints/ | SDC of the modes func, shift and bist |
 | flow/ | Yosys and OpenROAD stage scripts |
-| scripts/ | the project's own checks (floorplan, bank paths, clocks, scan) |
+| scripts/ | the project's own checks (floorplan, bank paths, clocks, scan, reset levels) |
 | signoff/ | sign-off configuration, the specification's limits and the open items (signoff/pending) |
 | doc/ | specification, interface, design review |
 | runs/ | run records, the run table and pictures |
