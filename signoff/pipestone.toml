@@ -4,7 +4,11 @@
 
 include = "signoff/pipestone.limits.toml"
 design  = "design.json"
-patience = 4
+
+# The whole run shares the machine between its checks, and the comparison
+# with the RTL left its first reading at the time-out of patience 4 (about
+# 50 minutes) although it ends in under 4 minutes alone
+patience = 8
 
 [files]
 synth = "build/flow/synth/pipestone.v"
