@@ -31,6 +31,7 @@ signoff-recorded    gds, signoff   -0.001    -0.001    +0.061    0 grt      7   
 eco-reorder         gds            -0.045    -0.045    +0.025    0 grt      0     5.134
 signoff-reorder     gds, signoff   -0.006    -0.006    +0.066    0 grt      4     5.134
 eco-drive           gds            +0.003    0.000     +0.050    0 grt      0     5.134
+signoff-drive       gds, signoff   +0.008    0.000     +0.071    0 grt      \-    5.134
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -72,3 +73,9 @@ The eco-drive figures are the final stage's own timer on the database of
 the third ECO session at flow commit 4aaed61 (``eco_drive.rst``). The
 sign-off command's own figures of that database are setup +0.0079 ns and
 hold +0.0707 ns, from a run of the timing and layout checks only.
+
+The run signoff-drive is the whole sign-off run of the eco-drive flow,
+rebuilt from an empty build folder at commit 09f139c with the same final
+timer figures as eco-drive, and its figures are written to
+runs/signoff.csv (``signoff_drive.rst``). Setup and hold are the sign-off
+command's own, the worst over every mode and corner. Its DRC had not ended when this row was written.

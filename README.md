@@ -13,30 +13,25 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 ![Routed chip](runs/routed.png)
 
 The design is not signed off. The full chip has been taken from synthesis
-through scan, clock trees, routing, the ECO stage, fill cells and a filled
-GDS with seal ring. The whole sign-off run signoff-reorder, in the modes
-func, shift and bist at every corner, ended on the database of flow commit
-4304c48 (runs/signoff_eco_reorder.rst) and wrote runs/signoff.csv. It
-passes routing opens and rules, parasitics, LVS, crossings, equiv, gatesim,
-mutants, power, IR drop, grid, macros, the clock and constraint checks and
-every DRC rule but two density rules.
+through scan, clock trees, routing, three ECO sessions, fill cells and a
+filled GDS with seal ring, and it rebuilds from an empty build folder with
+the same figures. The whole sign-off run signoff-drive, in the modes func,
+shift and bist at every corner, judged the database of flow commit 4aaed61
+rebuilt at 09f139c (runs/signoff_drive.rst) and wrote runs/signoff.csv. It
+passes slack (setup +0.0079 ns, hold +0.0707 ns), electrical, routing
+opens and rules, parasitics, LVS, crossings, equiv, gatesim, mutants,
+power, IR drop, grid, macros and the clock and constraint checks.
 
-Open in that run: setup misses by 0.0064 ns on one correlator endpoint
-(func and bist, slow corner), 27 pins over 300 fF and 1 slew over its
-limit at the slow corner, two 800 um windows under 25% of Metal2 and of
-Metal3 in the middle band, and the locked signal-layer limit. The
-comparison with the RTL failed in the whole run and passes when run alone
-on the same files, so it is listed as a fault of the command.
+The DRC decks of that run (the kit's density deck and one extra deck) had
+not ended when this status was written, so the DRC of the filled GDS with
+the Metal2 and Metal3 tiles is not yet judged in a sign-off run.
 
-The latest flow (commits e72adfb and 4aaed61) adds a third ECO session,
-which repairs setup and drive on the extraction of the ECO database
-(runs/eco_drive.rst), and fills Metal2 and Metal3 with tiles cut from the
-free area (runs/gds_fill_density.rst). On its database every check but drc
-passes in two partial runs, apart from the locked layer limit (setup
-+0.0079 ns, hold +0.0707 ns, capacitance and slew met, LVS 27 of 27), and
-the kit's density deck passes the tiles on a trial GDS. No whole run and
-no DRC deck has judged its own GDS yet. The table gives every
-target against the latest measured figure.
+Open in that run: the locked signal-layer limit, which 44 pad nets exceed
+at their bond pads on TopMetal2, and the comparison with the RTL. That
+comparison failed in the whole run and passes when run alone on the same
+files, so it is listed as a fault of the command, with the comparison run
+alone, equiv and gatesim standing in. The table gives every target
+against the latest measured figure.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
 The first full pass called for no RTL change: its setup and hold misses
@@ -48,43 +43,40 @@ test.
 
 ## Targets and results
 
-The run signoff-reorder is `signoff run signoff/pipestone.toml --record` on
-the database and GDS of the run eco-reorder (flow at commit 4304c48, RTL at
-dff6868). The run signoff-eco-drive is `signoff run --only` on the
-database and GDS of the run eco-drive (flow at 4aaed61), first with slack,
-electrical, parasitics, routing, antenna and placement, then with every
-other check but drc and the RTL-only checks (design, bench, coverage,
-mutants), which that database does not change.
+The run signoff-drive is `signoff run signoff/pipestone.toml --record` on
+the database and GDS of flow commit 4aaed61, rebuilt from an empty build
+folder at commit 09f139c (RTL at dff6868). The project's own checks ran on
+the same database and netlist.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
-| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist; the same at the latest flow | bench and gatesim, signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-reorder, 4304c48 | closed |
-| Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-reorder, 4304c48 | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 16 of 16 items; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Setup, every mode and corner | 0 ns | -0.0064 ns, 1 of 17,484 endpoints (correlator score[1] product_q[36], func and bist, slow); +0.0079 ns at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | open until a whole run confirms it |
-| Hold, every mode and corner | 0 ns | +0.066 ns; +0.0707 ns at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Final netlist against the RTL | proved or random runs | whole run: 2,145 registers and 742 macro inputs differ; the same check alone on the same files, and with other checks on the latest flow: 7 of 7 items, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-reorder and a run of rtl alone, 4304c48; signoff-eco-drive, 4aaed61 | open, tool: the check gives two results on the same files (signoff/pending) |
-| Mutants | 85% of 30, 70% of 20 | pass; survivors 10, 30, 95 and 99 change no pad in any allowed use (tb/README.rst) | signoff-reorder, 4304c48 | closed |
-| Crossings | every crossing has its scheme | 15 of 15; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.681 ns, buffers only, final extraction; 1.677 ns at the latest flow | check-bank-final on eco-reorder, 223fb23; on eco-drive, 4aaed61 | closed by the project's check |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.914 ns (core_clk, slow, func and bist); 2.909 ns at the latest flow | check-clocks on eco-reorder, 223fb23; on eco-drive, 4aaed61 | closed by the project's check |
-| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after (400 core_clk cycles); rpt_data is not checked | check-xreset on the synthesized netlist, RTL dff6868 | closed on the synthesized netlist, the final netlist not yet checked |
-| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes | stitch-scan-chains, ad93102 | closed |
-| Routing: opens, router rules, antennas | none | none; 0 open nets, 0 markers, antenna 1 of 1; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Parasitics on every net | full | 3 of 3 items; the same at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 27 pins over 300 fF (worst place12057/X 397.4 fF), 1 slew over (wire23358/A 2.562 ns against 2.507), slow corner; fanout met. Latest flow: 28 of 28 items pass | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | open until a whole run confirms it |
-| Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-reorder, 4304c48 | open, the limit does not fit a padded chip |
-| Power | measured on the workload | 51.75 mW, func workload, typical corner; 51.75 mW at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.396%, VSS 0.36% (fed at the 8 supply pads each); VDD 0.40%, VSS 0.36% at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| LVS of the filled GDS | every pin on its net | 27 of 27; 27 of 27 at the latest flow | signoff-reorder, 4304c48; signoff-eco-drive, 4aaed61 | closed |
-| DRC of the filled GDS | no marker | 863 rules ran; 2 windows under 25% Metal2 (23.70%, 23.80%) and the same 2 under 25% Metal3 (24.40%, 24.59%), middle band; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off). With the tiles of the latest flow the kit's density deck, run alone on a trial GDS of the same database, reports no marker (runs/gds_fill_density.rst) | signoff-reorder, 4304c48 | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl (listed after the run began, as a fault of the command); open routing, drc, slack, electrical | signoff-reorder, 4304c48 | open |
+| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist | bench and gatesim, signoff-drive, 09f139c | closed |
+| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-drive, 09f139c | closed |
+| Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-drive, 09f139c | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 16 of 16 items | signoff-drive, 09f139c | closed |
+| Setup, every mode and corner | 0 ns | +0.0079 ns (func and bist, slow corner) | signoff-drive, 09f139c | closed |
+| Hold, every mode and corner | 0 ns | +0.0707 ns (every mode, fast corner) | signoff-drive, 09f139c | closed |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-drive, 09f139c | closed |
+| Final netlist against the RTL | proved or random runs | whole run: 2,145 registers and 742 macro inputs differ; the same check alone on the same files: 7 of 7 items, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-drive, 09f139c, and a run of rtl alone on the same database | open, tool: the check gives two results on the same files (signoff/pending) |
+| Mutants | 85% of 30, 70% of 20 | pass; survivors 10, 30, 95 and 99 change no pad in any allowed use (tb/README.rst) | signoff-drive, 09f139c | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | signoff-drive, 09f139c | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-drive, 09f139c | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-drive, 09f139c | closed |
+| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.677 ns, buffers only, final extraction | check-bank-final, 09f139c | closed by the project's check |
+| Clock insertion, every tree and pin | at most 3.5 ns | 2.909 ns (core_clk, slow, func and bist) | check-clocks, 09f139c | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after (400 core_clk cycles), on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final, 09f139c | closed by the project's check |
+| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles | check-scan and scan-flush, 09f139c | closed |
+| Routing: opens, router rules, antennas | none | 0 open nets, 0 markers, antenna 1 of 1 | signoff-drive, 09f139c | closed |
+| Parasitics on every net | full | 3 of 3 items | signoff-drive, 09f139c | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | signoff-drive, 09f139c | closed |
+| Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-drive, 09f139c | open, the limit does not fit a padded chip |
+| Power | measured on the workload | 51.75 mW, func workload, typical corner | signoff-drive, 09f139c | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-drive, 09f139c | closed |
+| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-drive, 09f139c | closed |
+| DRC of the filled GDS | no marker | not ended when written; the kit's density deck, run alone on a trial GDS of the eco-reorder database with the same tiles, reports no marker (runs/gds_fill_density.rst) | signoff-drive, 09f139c | open |
+| Sign-off | SIGNOFF PASS | no verdict yet: rtl failed (a fault of the command, listed after the run began), routing open on the locked layer limit, drc not ended | signoff-drive, 09f139c | open |
 
 signoff/pending lists every open item with its figure and reason.
 
