@@ -31,7 +31,7 @@ signoff-recorded    gds, signoff   -0.001    -0.001    +0.061    0 grt      7   
 eco-reorder         gds            -0.045    -0.045    +0.025    0 grt      0     5.134
 signoff-reorder     gds, signoff   -0.006    -0.006    +0.066    0 grt      4     5.134
 eco-drive           gds            +0.003    0.000     +0.050    0 grt      0     5.134
-signoff-drive       gds, signoff   +0.008    0.000     +0.071    0 grt      \-    5.134
+signoff-drive       gds, signoff   +0.008    0.000     +0.071    0 grt      829   5.134
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -78,4 +78,5 @@ The run signoff-drive is the whole sign-off run of the eco-drive flow,
 rebuilt from an empty build folder at commit 09f139c with the same final
 timer figures as eco-drive, and its figures are written to
 runs/signoff.csv (``signoff_drive.rst``). Setup and hold are the sign-off
-command's own, the worst over every mode and corner. Its DRC had not ended when this row was written.
+command's own, the worst over every mode and corner. Its DRC count is 829 fill shape markers on
+the Metal2 and Metal3 tiles, with no density window short.

@@ -54,7 +54,7 @@ Results
 
 The run wrote runs/signoff.csv and ended::
 
-    (no verdict: the DRC decks had not ended when this record was written)
+    SIGNOFF FAIL pipestone (not signed off): 26 passed; failed: rtl, drc; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 The table gives each check that did not pass, with the figure that the run
 reported.
@@ -68,7 +68,13 @@ routing      open    top_layer: 44 pad nets on TopMetal2 at the bond pads
 rtl          fail    2,145 of 7,935 registers and 742 of 2,852 macro inputs
                      differ from the RTL; 250 RTL registers without a
                      partner (3,350 s, 4 of 6 items)
-drc          running the kit's density deck and one extra deck had not ended
+drc          fail    M2Fil.a1: 608 Metal2 fill shapes under 1.00 um wide
+                     (first at 2730.24, 2632.56 um); M2Fil.b: 209 Metal2 fill
+                     spaces under 0.42 um (first at 2075.99, 667.38 um);
+                     M3Fil.a1: 12 Metal3 fill shapes under 1.00 um; density
+                     (M2Fil.h, M3Fil.h) met; Pad.fR at the bond pads (989
+                     markers inside the pad cells, noted by sign-off)
+                     (11,242 s, 3 of 6 items)
 ============ ======= ==========================================================
 
 Every other check passed, among them slack (63 of 63), electrical (28 of
@@ -111,3 +117,23 @@ DRC decks of the same run, on the same database and files, it passed::
 
 The pending row with its 'tool:' reason is back in signoff/pending after
 the run. The comparison run alone, equiv and gatesim stand in for it.
+
+Fill tiles
+==========
+
+The tiles of flow commit e72adfb lift every 800 um window of Metal2 and
+Metal3 over 25%, so M2Fil.h and M3Fil.h pass for the first time in a whole
+run. The kit's density deck, run alone on a trial GDS, had judged only the
+density rules, so the tiles' shapes met the main deck's fill rules only
+here. The free area is cut on the tile grid and then opened by 1.0 um,
+and the opening does not remove a waist where two pieces touch at a corner
+or a notch under 0.42 um inside one piece. The fix is in flow/gds.py: a
+width and space check of the tile pieces themselves, which drops every
+piece that it marks before the pieces are written. It has not been made or
+run yet, and the three rules stand in signoff/pending with their counts.
+
+What was not checked
+====================
+
+No DRC deck has judged a fix of the tile shapes. The RTL comparison of the
+whole run failed and is listed as a fault of the command.

@@ -22,9 +22,13 @@ passes slack (setup +0.0079 ns, hold +0.0707 ns), electrical, routing
 opens and rules, parasitics, LVS, crossings, equiv, gatesim, mutants,
 power, IR drop, grid, macros and the clock and constraint checks.
 
-The DRC decks of that run (the kit's density deck and one extra deck) had
-not ended when this status was written, so the DRC of the filled GDS with
-the Metal2 and Metal3 tiles is not yet judged in a sign-off run.
+The run ended in SIGNOFF FAIL on drc and rtl. With the Metal2 and Metal3
+tiles every density window now passes, but the tiles break three fill
+shape rules (608 Metal2 pieces under the 1.0 um filler width, 209 Metal2
+fill spaces under 0.42 um and 12 Metal3 pieces under 1.0 um), because
+the grid cut and opening in flow/gds.py leave waists and notches where
+pieces meet. Every other DRC rule is clean apart from the kit's own Pad.fR
+at the bond pads, which sign-off notes and does not count.
 
 Open in that run: the locked signal-layer limit, which 44 pad nets exceed
 at their bond pads on TopMetal2, and the comparison with the RTL. That
@@ -75,8 +79,8 @@ the same database and netlist.
 | Power | measured on the workload | 51.75 mW, func workload, typical corner | signoff-drive, 09f139c | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-drive, 09f139c | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-drive, 09f139c | closed |
-| DRC of the filled GDS | no marker | not ended when written; the kit's density deck, run alone on a trial GDS of the eco-reorder database with the same tiles, reports no marker (runs/gds_fill_density.rst) | signoff-drive, 09f139c | open |
-| Sign-off | SIGNOFF PASS | no verdict yet: rtl failed (a fault of the command, listed after the run began), routing open on the locked layer limit, drc not ended | signoff-drive, 09f139c | open |
+| DRC of the filled GDS | no marker | density rules met; M2Fil.a1 608, M2Fil.b 209 and M3Fil.a1 12 markers on the Metal2 and Metal3 tiles; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off) | signoff-drive, 09f139c | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed drc (tile shapes) and rtl (a fault of the command, listed again after the run began); open routing (locked layer limit) | signoff-drive, 09f139c | open |
 
 signoff/pending lists every open item with its figure and reason.
 
