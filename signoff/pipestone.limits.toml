@@ -141,7 +141,7 @@ driver = "sg13g2_buf_8"
 load_ff = 10000
 
 [routing]
-top_layer = "Metal5"           # signals on Metal1 to Metal5
+top_layer = "TopMetal2"        # layers Metal1 to TopMetal2; bond pads are on TopMetal2
 top_supply_layer = "TopMetal2" # grid on Metal5, TopMetal1 and TopMetal2
 
 [decks]
@@ -164,3 +164,11 @@ max = 16
 [[goal]]
 figure = "bench_bist_cycles"
 max = 49999
+
+# Outline: a square core at 53% starting utilization inside the 72-pad ring
+# (3,022 um core, 3,764 um die at the frozen RTL)
+
+[[goal]]
+figure = "die_area_um2"
+min = 14100000
+max = 14250000
