@@ -262,6 +262,54 @@ def fill_metal_tiles(holder, name, number, tile, tile_space):
             grid.insert(pya.Box(x, y, x + um(tile), y + um(tile)))
 
     tiles = (free & grid).sized(-half_width).sized(half_width)
+
+    # The opening keeps every piece inside its grid cell, so pieces of two
+    # cells stay the tile spacing apart, but a piece can still hold a waist
+    # or a diagonal neck under 1.0 um where two fitting squares overlap, or a
+    # notch under 0.42 um. Such a piece is replaced by the largest of its
+    # rectangles that is at least 1.0 um wide both ways.
+    marks = tiles.width_check(um(1.0)).polygons(1) + tiles.space_check(um(0.42)).polygons(1)
+    flawed = tiles.interacting(marks)
+    tiles = tiles.not_interacting(marks)
+    rectangles = pya.Region()
+    for polygon in flawed.each():
+        best = None
+        for mode in (pya.Polygon.TD_htrapezoids, pya.Polygon.TD_vtrapezoids):
+            for part in polygon.decompose_trapezoids(mode):
+                box = part.bbox()
+                if box.width() >= um(1.0) and box.height() >= um(1.0) and (best is None or box.area() > best.area()):
+                    best = box
+        if best is not None:
+            rectangles.insert(best)
+    tiles += rectangles
+
+    # Two pieces of one cell can still face each other closer than 0.42 um
+    # where the keep-outs of two wires meet at a corner. The smaller of the
+    # two is dropped.
+    dropped = 0
+    for attempt in range(4):
+        gaps = tiles.space_check(um(0.42))
+        if gaps.is_empty():
+            break
+        near = tiles.interacting(gaps.polygons(1))
+        drop = pya.Region()
+        for gap in gaps.each():
+            pair = []
+            for edge in (gap.first, gap.second):
+                touch = near.interacting(pya.Region(edge.bbox().enlarged(1, 1)))
+                pair.append(max(touch.each(), key=lambda polygon: polygon.area(), default=None))
+            pair = [polygon for polygon in pair if polygon is not None]
+            if pair:
+                drop.insert(min(pair, key=lambda polygon: polygon.area()))
+        dropped += drop.count()
+        tiles -= drop
+
+    left = tiles.width_check(um(1.0)).count() + tiles.space_check(um(0.42)).count()
+    print("gds: %-16s %8d pieces cut to %d rectangles, %d dropped, %d width or space marks left"
+          % (name + "_TILE", flawed.count(), rectangles.count(), dropped, left), flush=True)
+    if left:
+        raise RuntimeError("%s tiles still break the fill width or space rule" % name)
+
     holder.shapes(layout.layer(number, 22)).insert(tiles)
     print("gds: %-16s %8d tiles of up to %.1f x %.1f um" % (name + "_TILE", tiles.count(), tile, tile), flush=True)
     fill_metal(holder, name, number, 2.0, 0.6, inside - core.sized(um(0.3)))
