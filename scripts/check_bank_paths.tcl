@@ -57,41 +57,46 @@ proc cell_kind {inst} {
     return logic
 }
 
-# Walks forward from a driver pin through buffers and inverters. Returns the
-# capture pins reached, each with its inverter count, and any other cell met.
-proc trace_capture {pin inverters} {
+# Walks forward from a driver pin through buffers. Returns the capture pins
+# reached, the buffer cells passed and any other cell met, inverters
+# included.
+proc trace_capture {pin} {
     set captures {}
+    set passed {}
     set others {}
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
-        return [list {} [list "[get_full_name $pin] unconnected"]]
+        return [list {} {} [list "[get_full_name $pin] unconnected"]]
     }
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
         set inst [get_cells -of_objects $load]
+        set master [get_property [get_lib_cells -of_objects $inst] name]
         switch [cell_kind $inst] {
-            buffer - inverter {
-                set step [expr {[cell_kind $inst] eq "inverter"}]
+            buffer {
                 set output [get_pins -of_objects $inst -filter "direction==output"]
-                lassign [trace_capture $output [expr {$inverters + $step}]] more other
+                lassign [trace_capture $output] more cells other
                 set captures [concat $captures $more]
+                set passed   [concat $passed [list $master] $cells]
                 set others   [concat $others $other]
             }
             register {
-                lappend captures [list [get_full_name $load] $inverters]
+                lappend captures [get_full_name $load]
             }
             default {
-                lappend others "[get_full_name $inst] ([get_property [get_lib_cells -of_objects $inst] name])"
+                lappend others "[get_full_name $inst] ($master)"
             }
         }
     }
-    return [list $captures $others]
+    return [list $captures $passed $others]
 }
 
 set banks [get_cells -quiet -filter "ref_name == $frame_bank_master" *]
 set faults 0
 set worst  1e9
 set report [open $report_file w]
-puts $report [format "%-58s %8s %6s %s" bank worst_ns pins faults]
+set read_paths 0
+array set cell_count {}
+puts $report [format "%-58s %8s %6s %s" bank worst_ns paths faults]
 
 if {[llength $banks] != 8} {
     puts $report "found [llength $banks] frame banks, expected 8"
@@ -102,23 +107,21 @@ foreach bank $banks {
     set bank_name   [get_full_name $bank]
     set bank_worst  1e9
     set bank_faults {}
+    set bank_paths  0
     set pins [get_pins -of_objects $bank -filter "direction==output"]
     foreach pin $pins {
         if {![string match */A_DOUT* [get_full_name $pin]]} {
             continue
         }
-        lassign [trace_capture $pin 0] captures others
+        lassign [trace_capture $pin] captures passed others
+        foreach master $passed {
+            incr cell_count($master)
+        }
         if {[llength $others] > 0} {
             lappend bank_faults "[get_full_name $pin] passes [join $others {, }]"
         }
         if {[llength $captures] != 1} {
             lappend bank_faults "[get_full_name $pin] reaches [llength $captures] registers"
-        }
-        foreach capture $captures {
-            lassign $capture capture_pin inverters
-            if {$inverters % 2} {
-                lappend bank_faults "[get_full_name $pin] reaches $capture_pin through $inverters inverters"
-            }
         }
         set path [find_timing_paths -from $pin -path_delay max -group_path_count 1]
         if {[llength $path] == 0} {
@@ -126,6 +129,7 @@ foreach bank $banks {
             continue
         }
         set slack [get_property [lindex $path 0] slack]
+        incr bank_paths
         set bank_worst [expr {min($bank_worst, $slack)}]
         if {$slack < $required_slack} {
             lappend bank_faults [format "%s slack %.3f ns" [get_full_name $pin] $slack]
@@ -133,12 +137,26 @@ foreach bank $banks {
     }
     set worst [expr {min($worst, $bank_worst)}]
     incr faults [llength $bank_faults]
-    puts $report [format "%-58s %8.3f %6d %d" $bank_name $bank_worst [llength $pins] [llength $bank_faults]]
+    incr read_paths $bank_paths
+    if {$bank_paths != 64} {
+        lappend bank_faults "$bank_paths timed A_DOUT paths, expected 64"
+        incr faults
+    }
+    puts $report [format "%-58s %8.3f %6d %d" $bank_name $bank_worst $bank_paths [llength $bank_faults]]
     foreach fault $bank_faults {
         puts $report "    $fault"
     }
 }
 
+set cells {}
+foreach master [lsort [array names cell_count]] {
+    lappend cells "$master $cell_count($master)"
+}
+if {[llength $cells] == 0} {
+    set cells {none}
+}
+puts $report "paths read $read_paths of 512"
+puts $report "cells passed: [join $cells {, }]"
 puts $report [format "worst A_DOUT slack %.3f ns, required %.1f ns" $worst $required_slack]
 if {$faults > 0} {
     puts $report "BANK PATH CHECK FAIL: $faults faults"

@@ -33,7 +33,7 @@ module bank_path_case (
     sg13g2_inv_1 u_inverter (.A (dout[2]), .Y (inverted));
     sg13g2_sdfrbp_1 u_capture_2 (.CLK (clk), .D (inverted), .RESET_B (rst_n), .Q (q[2]));
 
-    // Bit 3: an inverter pair, as the rule allows
+    // Bit 3: an inverter pair, which is not a buffer either
     sg13g2_inv_1 u_pair_0 (.A (dout[3]), .Y (through_one));
     sg13g2_inv_1 u_pair_1 (.A (through_one), .Y (through_two));
     sg13g2_sdfrbp_1 u_capture_3 (.CLK (clk), .D (through_two), .RESET_B (rst_n), .Q (q[3]));
