@@ -5,12 +5,14 @@
 KLAYOUT      := klayout -n sg13g2 -zz
 KLAYOUT_ENV  := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
 VIEW_CORNERS := slow fast typ
+VIEW_RC      := slow fast
+VIEW_MODES   := func shift bist
 SHIFT_SDC    := constraints/shift.sdc
 export SHIFT_SDC
 
 BACKEND_STAGES := stitch cts route eco fill final gds views
 .PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks check-bank-final check-xreset-final \
-        signoff clean-backend
+        views-commit check-views signoff clean-backend
 
 # ----------------------------------------------------------------------------
 # Input keys
@@ -24,7 +26,7 @@ ECO_KEY    := $(call key,eco,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_
 FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(ECO_KEY))
 FINAL_KEY  := $(call key,final,$(FLOW_DIR)/final.tcl $(COMMON),$(FILL_KEY))
 GDS_KEY    := $(call key,gds,$(FLOW_DIR)/gds.py,$(FINAL_KEY))
-VIEWS_KEY  := $(call key,views,$(FLOW_DIR)/views.tcl $(COMMON),$(FINAL_KEY))
+VIEWS_KEY  := $(call key,views,$(FLOW_DIR)/views.tcl $(COMMON) $(wildcard constraints/*),$(FINAL_KEY) $(SDC_FILES))
 endif
 
 # ----------------------------------------------------------------------------
@@ -75,9 +77,18 @@ $(BUILD_DIR)/gds/done: $(BUILD_DIR)/gds/inputs.sha256 $(BUILD_DIR)/final/done
 	cp $< $@
 
 $(BUILD_DIR)/views/done: $(BUILD_DIR)/views/inputs.sha256 $(BUILD_DIR)/final/done
+	rm -f $(@D)/*.lef $(@D)/*.lib $(@D)/*.v $(@D)/*.spef $(@D)/*.sdc $(@D)/*.log
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/views.log $(FLOW_DIR)/views.tcl
+	for rc in $(VIEW_RC); do \
+	    STAGE_DIR=$(@D) VIEW_RC=$$rc $(OPENROAD) -log $(@D)/spef_$$rc.log \
+	        $(FLOW_DIR)/views.tcl || exit 1; \
+	done
 	for corner in $(VIEW_CORNERS); do \
 	    STAGE_DIR=$(@D) VIEW_CORNER=$$corner $(OPENROAD) -log $(@D)/liberty_$$corner.log \
+	        $(FLOW_DIR)/views.tcl || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    STAGE_DIR=$(@D) VIEW_MODE=$$mode $(OPENROAD) -log $(@D)/sdc_$$mode.log \
 	        $(FLOW_DIR)/views.tcl || exit 1; \
 	done
 	cp $< $@
@@ -90,6 +101,14 @@ fill:   $(BUILD_DIR)/fill/done
 final:  $(BUILD_DIR)/final/done
 gds:    $(BUILD_DIR)/gds/done
 views:  $(BUILD_DIR)/views/done
+
+# The small views are committed under views/, equal to the built ones
+COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
+                   $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(BUILD_DIR)/views/,$(COMMITTED_VIEWS)) views/
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -115,6 +134,10 @@ check-bank-final: final
 check-xreset-final: final
 	python3 scripts/check_xreset.py $(BUILD_DIR)/final/$(TOP).v --work build/xreset/final
 
+# Every view read back in OpenROAD
+check-views: views
+	python3 scripts/check_views.py --views $(BUILD_DIR)/views --work build/backend/views
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -123,7 +146,7 @@ check-xreset-final: final
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?= --record
 
-signoff: gds views check check-scan scan-flush check-clocks check-bank-final check-xreset \
+signoff: gds views check check-views check-scan scan-flush check-clocks check-bank-final check-xreset \
          check-xreset-final
 	signoff run signoff/pipestone.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 

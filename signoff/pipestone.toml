@@ -151,3 +151,18 @@ reason = "read answer held by the core, loaded at edge 16 only when the synchron
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next, added by flow/stitch.tcl"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/flow/views/*.sdc"

@@ -1,0 +1,7 @@
+# ============================================================================
+# views_case_shift.sdc  Constraints of the views check case, shift mode
+# ============================================================================
+create_clock -name clk -period 40.0 [get_ports {clk}]
+set_input_delay 1.0000 -clock [get_clocks {clk}] [get_ports {a}]
+set_output_delay 1.0000 -clock [get_clocks {clk}] [get_ports {y}]
+set_false_path -from [get_ports {rst_n}]
