@@ -19,7 +19,8 @@ export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
 STAGES       := synth floorplan scan pdn place trunk cts route eco fill gds
-.PHONY: image-final all clean check check-trunk check-xreset test image $(STAGES) synth-units
+.PHONY: image-final all clean check check-trunk check-xreset test image $(STAGES) synth-units \
+        pad-table bonding-diagram
 
 all: place
 
@@ -110,6 +111,14 @@ image-final: final
 	QT_QPA_PLATFORM=offscreen IMAGE_LAYOUT=$(BUILD_DIR)/final/$(TOP).odb IMAGE_FILE=$(BUILD_DIR)/final/$(TOP).png IMAGE_WIDTH=800 \
 	    $(OPENROAD) -log $(BUILD_DIR)/final/image.log $(FLOW_DIR)/image.tcl
 	convert $(BUILD_DIR)/final/$(TOP).png -colors 64 runs/routed.png
+
+# Pad table of doc/integration.rst, written only when the pad check passes
+pad-table: final
+	python3 scripts/pad_table.py --def $(BUILD_DIR)/final/$(TOP).def --doc doc/integration.rst
+
+# Bonding diagram of the same pads
+bonding-diagram: final
+	python3 scripts/bonding_diagram.py --def $(BUILD_DIR)/final/$(TOP).def --output doc/bonding.png
 
 # ----------------------------------------------------------------------------
 # Checks

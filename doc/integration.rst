@@ -1,5 +1,5 @@
 .. ============================================================================
-.. integration.rst  Pad list, bonding and hand-off views
+.. integration.rst  Pad list, board use and hand-off views
 .. ============================================================================
 
 ========================================
@@ -17,109 +17,330 @@ above: the west side runs north to south, the south side west to east, the
 east side south to north and the north side east to west. core_clk lies at
 the centre of the north side.
 
-The bonding list below gives every pin. The pad order follows
-``flow/settings.tcl``, which places the ring.
+The table below gives every pin with its bond pad centre in the final
+database. It is written by ``make pad-table`` (``scripts/pad_table.py``)
+from ``build/flow/final/pipestone.def`` and must not be edited by hand. The
+script first checks that the ring holds exactly 72 pads, that every signal
+pin of the interface specification and every supply pad is present once,
+that each signal pad lies on the side the interface specification gives it
+and each pad on the side and in the order of ``flow/settings.tcl``, and that
+every side carries at least two core supply pairs. It writes nothing and
+exits with an error if any of these fails.
 
-=== ==== =============== ================= =================== =====================
-Pin Side Signal          Function          Cell                Instance
-=== ==== =============== ================= =================== =====================
-1   W    vss             core ground       sg13g2_IOPadVss     u_pad_vss_w1
-2   W    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_w1
-3   W    pix_data[9]     input             sg13g2_IOPadIn      u_pad_pix_data_9
-4   W    pix_data[8]     input             sg13g2_IOPadIn      u_pad_pix_data_8
-5   W    pix_data[7]     input             sg13g2_IOPadIn      u_pad_pix_data_7
-6   W    pix_data[6]     input             sg13g2_IOPadIn      u_pad_pix_data_6
-7   W    pix_data[5]     input             sg13g2_IOPadIn      u_pad_pix_data_5
-8   W    pix_frame_valid input             sg13g2_IOPadIn      u_pad_pix_frame_valid
-9   W    iovss           I/O ground        sg13g2_IOPadIOVss   u_pad_iovss_w0
-10  W    pix_clk         input             sg13g2_IOPadIn      u_pad_pix_clk
-11  W    iovdd           I/O supply 3.3 V  sg13g2_IOPadIOVdd   u_pad_iovdd_w0
-12  W    pix_line_valid  input             sg13g2_IOPadIn      u_pad_pix_line_valid
-13  W    pix_data[4]     input             sg13g2_IOPadIn      u_pad_pix_data_4
-14  W    pix_data[3]     input             sg13g2_IOPadIn      u_pad_pix_data_3
-15  W    pix_data[2]     input             sg13g2_IOPadIn      u_pad_pix_data_2
-16  W    pix_data[1]     input             sg13g2_IOPadIn      u_pad_pix_data_1
-17  W    pix_data[0]     input             sg13g2_IOPadIn      u_pad_pix_data_0
-18  W    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_w0
-19  W    vss             core ground       sg13g2_IOPadVss     u_pad_vss_w0
-20  S    vss             core ground       sg13g2_IOPadVss     u_pad_vss_s0
-21  S    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_s0
-22  S    bist_go         input             sg13g2_IOPadIn      u_pad_bist_go
-23  S    bist_done       output            sg13g2_IOPadOut16mA u_pad_bist_done
-24  S    bist_fail       output            sg13g2_IOPadOut16mA u_pad_bist_fail
-25  S    iovdd           I/O supply 3.3 V  sg13g2_IOPadIOVdd   u_pad_iovdd_s0
-26  S    iovss           I/O ground        sg13g2_IOPadIOVss   u_pad_iovss_s0
-27  S    spi_cs_n        input             sg13g2_IOPadIn      u_pad_spi_cs_n
-28  S    spi_sclk        input             sg13g2_IOPadIn      u_pad_spi_sclk
-29  S    spi_mosi        input             sg13g2_IOPadIn      u_pad_spi_mosi
-30  S    spi_miso        output            sg13g2_IOPadOut16mA u_pad_spi_miso
-31  S    iovdd           I/O supply 3.3 V  sg13g2_IOPadIOVdd   u_pad_iovdd_s1
-32  S    iovss           I/O ground        sg13g2_IOPadIOVss   u_pad_iovss_s1
-33  S    scan_en         input             sg13g2_IOPadIn      u_pad_scan_en
-34  S    test_mode       input             sg13g2_IOPadIn      u_pad_test_mode
-35  S    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_s1
-36  S    vss             core ground       sg13g2_IOPadVss     u_pad_vss_s1
-37  E    vss             core ground       sg13g2_IOPadVss     u_pad_vss_e0
-38  E    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_e0
-39  E    rpt_data[0]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_0
-40  E    rpt_data[1]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_1
-41  E    rpt_data[2]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_2
-42  E    rpt_data[3]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_3
-43  E    iovdd           I/O supply 3.3 V  sg13g2_IOPadIOVdd   u_pad_iovdd_e0
-44  E    iovss           I/O ground        sg13g2_IOPadIOVss   u_pad_iovss_e0
-45  E    rpt_data[4]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_4
-46  E    rpt_data[5]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_5
-47  E    rpt_data[6]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_6
-48  E    rpt_data[7]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_7
-49  E    rpt_valid       output            sg13g2_IOPadOut16mA u_pad_rpt_valid
-50  E    rpt_clk         input             sg13g2_IOPadIn      u_pad_rpt_clk
-51  E    rpt_ready       input             sg13g2_IOPadIn      u_pad_rpt_ready
-52  E    rpt_data[8]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_8
-53  E    rpt_data[9]     output            sg13g2_IOPadOut16mA u_pad_rpt_data_9
-54  E    rpt_data[10]    output            sg13g2_IOPadOut16mA u_pad_rpt_data_10
-55  E    rpt_data[11]    output            sg13g2_IOPadOut16mA u_pad_rpt_data_11
-56  E    iovdd           I/O supply 3.3 V  sg13g2_IOPadIOVdd   u_pad_iovdd_e1
-57  E    iovss           I/O ground        sg13g2_IOPadIOVss   u_pad_iovss_e1
-58  E    rpt_data[12]    output            sg13g2_IOPadOut16mA u_pad_rpt_data_12
-59  E    rpt_data[13]    output            sg13g2_IOPadOut16mA u_pad_rpt_data_13
-60  E    rpt_data[14]    output            sg13g2_IOPadOut16mA u_pad_rpt_data_14
-61  E    rpt_data[15]    output            sg13g2_IOPadOut16mA u_pad_rpt_data_15
-62  E    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_e1
-63  E    vss             core ground       sg13g2_IOPadVss     u_pad_vss_e1
-64  N    iovss           I/O ground        sg13g2_IOPadIOVss   u_pad_iovss_n0
-65  N    vss             core ground       sg13g2_IOPadVss     u_pad_vss_n1
-66  N    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_n1
-67  N    irq             output            sg13g2_IOPadOut16mA u_pad_irq
-68  N    core_clk        input             sg13g2_IOPadIn      u_pad_core_clk
-69  N    rst_n           input             sg13g2_IOPadIn      u_pad_rst_n
-70  N    vss             core ground       sg13g2_IOPadVss     u_pad_vss_n0
-71  N    vdd             core supply 1.2 V sg13g2_IOPadVdd     u_pad_vdd_n0
-72  N    iovdd           I/O supply 3.3 V  sg13g2_IOPadIOVdd   u_pad_iovdd_n0
-=== ==== =============== ================= =================== =====================
+.. pad-table begin
 
-Every side carries two core supply pairs and one or two I/O supply pairs,
-so each side's I/O cells are fed from their own side. The scan chains use
-pix_data[7:0] as inputs and rpt_data[7:0] as outputs while test_mode is
-high.
+=== =============== ==== =================== =========== =========== =========== =====================
+Pin Pad             Side Cell                Use         Bond x (um) Bond y (um) Instance
+=== =============== ==== =================== =========== =========== =========== =====================
+1   vss             W    sg13g2_IOPadVss     core ground 105.0       3320.0      u_pad_vss_w1
+2   vdd             W    sg13g2_IOPadVdd     core supply 105.0       3160.0      u_pad_vdd_w1
+3   pix_data[9]     W    sg13g2_IOPadIn      signal in   105.0       3000.0      u_pad_pix_data_9
+4   pix_data[8]     W    sg13g2_IOPadIn      signal in   105.0       2840.0      u_pad_pix_data_8
+5   pix_data[7]     W    sg13g2_IOPadIn      signal in   105.0       2680.0      u_pad_pix_data_7
+6   pix_data[6]     W    sg13g2_IOPadIn      signal in   105.0       2520.0      u_pad_pix_data_6
+7   pix_data[5]     W    sg13g2_IOPadIn      signal in   105.0       2360.0      u_pad_pix_data_5
+8   pix_frame_valid W    sg13g2_IOPadIn      signal in   105.0       2200.0      u_pad_pix_frame_valid
+9   iovss           W    sg13g2_IOPadIOVss   I/O ground  105.0       2040.0      u_pad_iovss_w0
+10  pix_clk         W    sg13g2_IOPadIn      signal in   105.0       1880.0      u_pad_pix_clk
+11  iovdd           W    sg13g2_IOPadIOVdd   I/O supply  105.0       1720.0      u_pad_iovdd_w0
+12  pix_line_valid  W    sg13g2_IOPadIn      signal in   105.0       1560.0      u_pad_pix_line_valid
+13  pix_data[4]     W    sg13g2_IOPadIn      signal in   105.0       1400.0      u_pad_pix_data_4
+14  pix_data[3]     W    sg13g2_IOPadIn      signal in   105.0       1240.0      u_pad_pix_data_3
+15  pix_data[2]     W    sg13g2_IOPadIn      signal in   105.0       1080.0      u_pad_pix_data_2
+16  pix_data[1]     W    sg13g2_IOPadIn      signal in   105.0       920.0       u_pad_pix_data_1
+17  pix_data[0]     W    sg13g2_IOPadIn      signal in   105.0       760.0       u_pad_pix_data_0
+18  vdd             W    sg13g2_IOPadVdd     core supply 105.0       600.0       u_pad_vdd_w0
+19  vss             W    sg13g2_IOPadVss     core ground 105.0       440.0       u_pad_vss_w0
+20  vss             S    sg13g2_IOPadVss     core ground 458.0       105.0       u_pad_vss_s0
+21  vdd             S    sg13g2_IOPadVdd     core supply 636.0       105.0       u_pad_vdd_s0
+22  bist_go         S    sg13g2_IOPadIn      signal in   814.0       105.0       u_pad_bist_go
+23  bist_done       S    sg13g2_IOPadOut16mA signal out  992.0       105.0       u_pad_bist_done
+24  bist_fail       S    sg13g2_IOPadOut16mA signal out  1170.0      105.0       u_pad_bist_fail
+25  iovdd           S    sg13g2_IOPadIOVdd   I/O supply  1348.0      105.0       u_pad_iovdd_s0
+26  iovss           S    sg13g2_IOPadIOVss   I/O ground  1526.0      105.0       u_pad_iovss_s0
+27  spi_cs_n        S    sg13g2_IOPadIn      signal in   1704.0      105.0       u_pad_spi_cs_n
+28  spi_sclk        S    sg13g2_IOPadIn      signal in   1882.0      105.0       u_pad_spi_sclk
+29  spi_mosi        S    sg13g2_IOPadIn      signal in   2060.0      105.0       u_pad_spi_mosi
+30  spi_miso        S    sg13g2_IOPadOut16mA signal out  2238.0      105.0       u_pad_spi_miso
+31  iovdd           S    sg13g2_IOPadIOVdd   I/O supply  2416.0      105.0       u_pad_iovdd_s1
+32  iovss           S    sg13g2_IOPadIOVss   I/O ground  2594.0      105.0       u_pad_iovss_s1
+33  scan_en         S    sg13g2_IOPadIn      signal in   2772.0      105.0       u_pad_scan_en
+34  test_mode       S    sg13g2_IOPadIn      signal in   2950.0      105.0       u_pad_test_mode
+35  vdd             S    sg13g2_IOPadVdd     core supply 3128.0      105.0       u_pad_vdd_s1
+36  vss             S    sg13g2_IOPadVss     core ground 3306.0      105.0       u_pad_vss_s1
+37  vss             E    sg13g2_IOPadVss     core ground 3659.0      394.0       u_pad_vss_e0
+38  vdd             E    sg13g2_IOPadVdd     core supply 3659.0      508.0       u_pad_vdd_e0
+39  rpt_data[0]     E    sg13g2_IOPadOut16mA signal out  3659.0      622.0       u_pad_rpt_data_0
+40  rpt_data[1]     E    sg13g2_IOPadOut16mA signal out  3659.0      736.0       u_pad_rpt_data_1
+41  rpt_data[2]     E    sg13g2_IOPadOut16mA signal out  3659.0      850.0       u_pad_rpt_data_2
+42  rpt_data[3]     E    sg13g2_IOPadOut16mA signal out  3659.0      964.0       u_pad_rpt_data_3
+43  iovdd           E    sg13g2_IOPadIOVdd   I/O supply  3659.0      1078.0      u_pad_iovdd_e0
+44  iovss           E    sg13g2_IOPadIOVss   I/O ground  3659.0      1192.0      u_pad_iovss_e0
+45  rpt_data[4]     E    sg13g2_IOPadOut16mA signal out  3659.0      1306.0      u_pad_rpt_data_4
+46  rpt_data[5]     E    sg13g2_IOPadOut16mA signal out  3659.0      1420.0      u_pad_rpt_data_5
+47  rpt_data[6]     E    sg13g2_IOPadOut16mA signal out  3659.0      1534.0      u_pad_rpt_data_6
+48  rpt_data[7]     E    sg13g2_IOPadOut16mA signal out  3659.0      1648.0      u_pad_rpt_data_7
+49  rpt_valid       E    sg13g2_IOPadOut16mA signal out  3659.0      1762.0      u_pad_rpt_valid
+50  rpt_clk         E    sg13g2_IOPadIn      signal in   3659.0      1876.0      u_pad_rpt_clk
+51  rpt_ready       E    sg13g2_IOPadIn      signal in   3659.0      1990.0      u_pad_rpt_ready
+52  rpt_data[8]     E    sg13g2_IOPadOut16mA signal out  3659.0      2104.0      u_pad_rpt_data_8
+53  rpt_data[9]     E    sg13g2_IOPadOut16mA signal out  3659.0      2218.0      u_pad_rpt_data_9
+54  rpt_data[10]    E    sg13g2_IOPadOut16mA signal out  3659.0      2332.0      u_pad_rpt_data_10
+55  rpt_data[11]    E    sg13g2_IOPadOut16mA signal out  3659.0      2446.0      u_pad_rpt_data_11
+56  iovdd           E    sg13g2_IOPadIOVdd   I/O supply  3659.0      2560.0      u_pad_iovdd_e1
+57  iovss           E    sg13g2_IOPadIOVss   I/O ground  3659.0      2674.0      u_pad_iovss_e1
+58  rpt_data[12]    E    sg13g2_IOPadOut16mA signal out  3659.0      2788.0      u_pad_rpt_data_12
+59  rpt_data[13]    E    sg13g2_IOPadOut16mA signal out  3659.0      2902.0      u_pad_rpt_data_13
+60  rpt_data[14]    E    sg13g2_IOPadOut16mA signal out  3659.0      3016.0      u_pad_rpt_data_14
+61  rpt_data[15]    E    sg13g2_IOPadOut16mA signal out  3659.0      3130.0      u_pad_rpt_data_15
+62  vdd             E    sg13g2_IOPadVdd     core supply 3659.0      3244.0      u_pad_vdd_e1
+63  vss             E    sg13g2_IOPadVss     core ground 3659.0      3358.0      u_pad_vss_e1
+64  iovss           N    sg13g2_IOPadIOVss   I/O ground  3160.0      3659.0      u_pad_iovss_n0
+65  vss             N    sg13g2_IOPadVss     core ground 2840.0      3659.0      u_pad_vss_n1
+66  vdd             N    sg13g2_IOPadVdd     core supply 2520.0      3659.0      u_pad_vdd_n1
+67  irq             N    sg13g2_IOPadOut16mA signal out  2200.0      3659.0      u_pad_irq
+68  core_clk        N    sg13g2_IOPadIn      signal in   1880.0      3659.0      u_pad_core_clk
+69  rst_n           N    sg13g2_IOPadIn      signal in   1560.0      3659.0      u_pad_rst_n
+70  vss             N    sg13g2_IOPadVss     core ground 1240.0      3659.0      u_pad_vss_n0
+71  vdd             N    sg13g2_IOPadVdd     core supply 920.0       3659.0      u_pad_vdd_n0
+72  iovdd           N    sg13g2_IOPadIOVdd   I/O supply  600.0       3659.0      u_pad_iovdd_n0
+=== =============== ==== =================== =========== =========== =========== =====================
 
-2 Board use
-===========
+.. pad-table end
 
-The report port and the SPI port are timed at the pads against their own
-clock pads, as the interface specification gives. The report outputs drive
-the 10 pF board load within 12 ns of the rpt_clk pad edge, and the clock
-insertion delay of every tree is held within 3.5 ns so that the receiver
-can time both chips of a redundant pair to one figure. test_mode and
-scan_en must be tied low on the flight board, and bist_go may be tied low
-where the host does not start BIST.
+Pin numbers follow the bond pad positions, so pin 19 (vss of the west side)
+and pins 55 to 63 (east side) are bonded to the next package side round the
+corner. The west side holds 19 pads, the south side 17, the east side 27 and
+the north side 9.
 
-3 Hand-off views
+The bonding diagram below is drawn by ``make bonding-diagram``
+(``scripts/bonding_diagram.py``) from the same pads. The package outline is
+schematic, 18 pins a side, and is not to scale with the die.
+
+.. image:: bonding.png
+   :width: 100%
+
+2 Supplies
+==========
+
+The core runs at 1.2 V and the I/O cells at 3.3 V, each with its own ground.
+The supply pads are given in the following table.
+
+======== ============= ======= ============================================
+Supply   Voltage       Pads    Sides
+======== ============= ======= ============================================
+vdd      1.2 V         8       two on every side
+vss      0 V, core     8       two on every side
+iovdd    3.3 V         6       one on north and west, two on east and south
+iovss    0 V, I/O      6       one on north and west, two on east and south
+======== ============= ======= ============================================
+
+Each side's I/O cells are fed from their own side. The sixteen core supply
+pads feed the core ring, from which TopMetal1 and TopMetal2 straps cross the
+core. Every supply pad must be bonded, because the IR drop figures of
+section 6 assume the current enters at all eight pads of each core rail.
+
+3 Power-up and reset
+====================
+
+The design sets no order between the 1.2 V and 3.3 V supplies. rst_n must be
+held low while the supplies come up and until the three clocks run. The
+resets and their minimum lengths are given in the following table.
+
+============== ====================================== ===================================
+Reset          Minimum length                         Effect
+============== ====================================== ===================================
+rst_n          200 ns, with core_clk, pix_clk and     every register of every domain
+               rpt_clk running
+soft reset     self-timed, 4 core_clk cycles          processing pipeline, stores
+                                                      invalid
+spi_cs_n high  one spi_sclk period                    SPI bit counter and shift register
+============== ====================================== ===================================
+
+The soft reset is COMMAND[1], written over SPI.
+
+The board must meet the following conditions when rst_n rises.
+
+1. test_mode and scan_en are low. On the flight board both are tied low.
+2. spi_sclk is low and spi_cs_n is high.
+3. core_clk, pix_clk and rpt_clk have run for the whole rst_n pulse.
+
+Each of core_clk, pix_clk and rpt_clk leaves reset on its own second rising
+edge after rst_n rises. A frame that starts before the second rising pix_clk
+edge is ignored up to its end, so the camera may run through reset. While
+the report domain is in reset rpt_valid is low. The host then writes
+CONTROL over SPI to enable capture.
+
+4 Board timing
+==============
+
+4.1 Method
+----------
+
+The figures of this section are taken from the final database of run
+signoff-drive (flow of 4aaed61 rebuilt at 09f139c). An OpenROAD session read
+``build/flow/final/pipestone.odb`` with its SPEF
+``build/flow/final/pipestone.spef``, the kit Liberty of the cells, SRAMs and
+I/O cells at the slow (1.08 V, 3.0 V, 125 C) and fast (1.32 V, 3.6 V, -40 C)
+corners of ``flow/settings.tcl`` (the same I/O Liberty files as the
+``extra_lib`` of ``signoff/pipestone.toml``), and ``constraints/func.sdc``
+with propagated clocks. The SPEF is extracted once, at the kit's nominal
+rules, and serves both corners.
+
+Every figure is at the package pin side of the bond pad and against the
+edge of the clock at its own pad. It includes the clock tree, the pad cell,
+the 5% on-chip derate and the clock uncertainty of the constraints (0.694 ns
+for setup on pix_clk and rpt_clk, 3.0 ns on spi_sclk, 0.05 ns for hold).
+Inputs are driven through sg13g2_buf_8 and outputs drive 10 pF. A setup
+figure is the time before the capturing edge from which the input must be
+stable, and a hold figure the time after that edge for which it must stay.
+A negative hold figure means that the input may change before the edge.
+Each figure is the worst over every pin of the group, both edges and both
+corners, with the pin and corner that set it.
+
+4.2 Inputs
+----------
+
+The following table gives the input window that the chip needs, against
+the window in which the interface specification lets the board change each
+input. The pixel group is pix_data[9:0], pix_line_valid and
+pix_frame_valid, and the SPI group is spi_mosi and spi_cs_n.
+
+========= ========= ==================== ======================= =====================
+Inputs    Clock     Setup (ns)           Hold (ns)               Board changes input
+========= ========= ==================== ======================= =====================
+pixel     pix_clk   2.95 (slow,          -0.06 (fast,            0 to 10.4 ns after
+                    pix_data[5])         pix_data[7])            the edge
+rpt_ready rpt_clk   4.23 (slow)          -0.30 (fast)            2 to 12 ns after the
+                                                                 edge
+SPI       spi_sclk  4.92 (slow,          -0.18 (fast,            0 to 40 ns after the
+                    spi_cs_n)            spi_cs_n)               rising edge
+========= ========= ==================== ======================= =====================
+
+With the 23.148 ns period the pixel inputs are stable for 12.75 ns before
+the next edge, against 2.95 ns needed. The hold margin of the pixel port is
+0.06 ns at the fast corner. Its worst path runs from pix_data[7] to the scan
+data pin of a pixel FIFO flip-flop, which the functional mode does not
+select. Paths into the functional capture registers come close to it
+(pix_data[5], -0.09 ns), so the margin is small either way. For rpt_ready
+the constraints take 2 ns to 12 ns after the rpt_clk edge as the window in
+which the receiver may change it. The spi_cs_n figures are the recovery and
+removal of the asynchronous clear that spi_cs_n applies to the SPI bit
+counter and shift register.
+
+4.3 Outputs
+-----------
+
+The following table gives the clock-to-out window at the pads into 10 pF,
+the minimum at the fast corner and the maximum at the slow corner. The
+report group is rpt_data[15:0] and rpt_valid, and spi_miso is launched by
+the rising spi_sclk edge.
+
+========= ========= ==================== ======================= =====================
+Outputs   Clock     Minimum (ns)         Maximum (ns)            Specified
+========= ========= ==================== ======================= =====================
+report    rpt_clk   2.01 (fast,          6.99 (slow,             valid 12 ns after the
+                    rpt_valid)           rpt_data[13])           edge
+spi_miso  spi_sclk  2.06 (fast)          6.27 (slow)             valid 50 ns after the
+                                                                 rising edge
+========= ========= ==================== ======================= =====================
+
+The report outputs are valid 5.0 ns ahead of the specified 12 ns and hold
+their old value for 2.01 ns after the edge, which the receiver's hold time
+must not exceed. irq, bist_done and bist_fail are levels that the host reads
+without a clock, and are not timed to a board edge.
+
+5 Test
+======
+
+5.1 Memory BIST
+---------------
+
+BIST runs one March C- on all eleven SRAMs at once and takes 20,503 core_clk
+cycles, about 237 us at 86.4 MHz (run signoff-drive, 09f139c, on the RTL and
+on the synthesized and final netlists). It is run on the board as follows.
+
+1. With rst_n high and core_clk running, raise bist_go. The rising edge
+   starts the run. A capture or a pair in process is stopped and both frame
+   stores become invalid.
+2. Wait for bist_done to rise, or for irq when CONTROL[10] is set
+   (IRQ_STATUS[2]). bist_go is ignored while the run lasts.
+3. Read bist_fail, which is valid while bist_done is high, or read
+   BIST_RESULT (address 0x09) over SPI.
+
+rst_n must stay high while BIST runs. Review row R3-1 records that a reset
+during the run breaks the kit's quiet-cycle rule at the SRAMs. While BIST
+runs, a record read returns 0xFFFFFFFF. After a passing run every record
+reads 0 until the next pair. The BIST_RESULT fields are given in the
+following table.
+
+======= ===================================================
+Bits    Content
+======= ===================================================
+[3:0]   fail, frame banks of store 0, bank 0 to 3
+[7:4]   fail, frame banks of store 1, bank 0 to 3
+[8]     fail, line buffer
+[9]     fail, template buffer
+[10]    fail, match records
+[16]    done
+[17]    fail, the OR of bits [10:0]
+======= ===================================================
+
+5.2 Scan
+--------
+
+The chip has eight scan chains of 995 to 996 flip-flops (check-scan,
+09f139c). The tester uses the pins in the following table. In shift mode all
+four clock pads (core_clk, pix_clk, rpt_clk and spi_sclk) are driven in
+phase at 40 ns (25 MHz). A full flush takes 1,060 shift cycles (scan-flush,
+09f139c).
+
+=============== ====================================================
+Pin             Use in test
+=============== ====================================================
+test_mode       high for the whole test; selects the chain outputs
+                at the pads and bypasses the reset synchronizers
+scan_en         high to shift, low to capture
+pix_data[7:0]   chain inputs, chain i on pix_data[i]
+rpt_data[7:0]   chain outputs, chain i on rpt_data[i]
+rst_n           resets every domain directly in test mode
+=============== ====================================================
+
+6 Power and IR drop
+===================
+
+The measured figures are given in the following table.
+
+=============================== ================= ===================================
+Figure                          Value             Source
+=============================== ================= ===================================
+Power, func workload, typical   51.75 mW          run signoff-drive, 09f139c
+Static IR drop, VDD             0.40% of 1.2 V    run signoff-drive, 09f139c
+Static IR drop, VSS             0.36% of 1.2 V    run signoff-drive, 09f139c
+=============================== ================= ===================================
+
+The IR drop limit is 3% on every core rail.
+
+7 Hand-off views
 ================
 
 ``make views`` writes the hand-off views of the routed chip under
 ``build/flow/views``: the GDS with seal ring and fill, a LEF abstract, a
 Liberty model for each corner, the final netlist, SPEF for each corner and
 the SDC of each mode. None of them is committed, because every one is
-rebuilt from the repository.
+rebuilt from the repository. The register map and the protocols are in the
+interface specification.
 
-The register map and the protocols are in the interface specification.
+8 Open items
+============
+
+The chip is not signed off. The sign-off status and its open items are kept
+in the README (see README). The following items concern integration.
+
+1. The package drawing with its bond finger positions is not in the
+   repository. Pins 19 and 55 to 63 are bonded round a corner of the
+   package, and their wire lengths must be checked against the real
+   package.
+2. The hold figure of the pixel port (-0.06 ns) leaves 0.06 ns against the
+   0 ns at which the camera may change its outputs. The board must not add
+   skew between pix_clk and the pixel data.
