@@ -65,6 +65,7 @@
   "bench": {
     "top": "pipestone_tb",
     "files": [
+      "tb/sram_fault_pkg.sv",
       "tb/pipestone_tb.sv"
     ],
     "inc": [],
@@ -79,6 +80,8 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
+      "+test=bistfault",
+      "+test=bistreset +seed=9",
       "+test=edges",
       "+test=binning",
       "+test=spi +seed=5",

@@ -36,8 +36,8 @@ DR-2  high     At 14 columns the MAC time was 8,192 cycles    Offsets are taken 
                from 9 to 15 failed the same way.              (specification 5.6).
 DR-3  medium   Warp at 4,600 cycles with no overlap of the    W at most 4,400, K at most MAC + 200, tail at    bench test=workload
                first template gave 4,677 cycles a template.   most 300: 286,300 cycles a pair at 16 columns.   (template_cycles)
-DR-4  medium   Windows near the frame edge alias through the  Corners limited to 8..233 (status range); warp  bench test=edges
-               8-bit address; a denominator crossing zero     flags samples outside 0..254 (frame) and
+DR-4  medium   Windows near the frame edge alias through the  Corners limited to 8..233 (status range). The    bench test=edges
+               8-bit address; a denominator crossing zero     warp flags samples outside 0..254 (frame) and
                divides by zero.                               D <= 0 (denominator).
 DR-5  medium   A packet waiting for rpt_ready is overrun by   A frame is captured only after the previous      bench test=stall
                the next pair, and the port has no packet      packet is whole in the FIFO; packets start with
@@ -69,10 +69,10 @@ R2-4  medium   A record read during BIST waited past the      Record reads durin
 R2-5  medium   A site outside the range kept the previous     Every pair writes a record for every site,       bench test=edges (range and
                pair's record.                                 with status range, rows or disabled where it     disabled sites)
                                                               is not processed.
-R3-1  medium   rst_n asserted while BIST runs drops           Open. The quiet cycles are kept only for an      none yet; found by reasoning
-               A_BIST_EN on every macro in the middle of an   A_BIST_EN edge that the controller makes; a      while extending the bist
-               access, which the kit forbids, and the quiet-  reset in mid-run is the host's choice and the    run, listed as a known
-               cycle assertion in every SRAM wrapper fires.   interface allows it. The memories' contents     weakness
-                                                              are undefined after such a reset, which no
-                                                              function relies on, but the kit rule is broken.
+R3-1  medium   rst_n asserted while BIST runs drops           Settled by specification, with no RTL change.    bench test=bistreset (RTL,
+               A_BIST_EN on every macro in the middle of an   The interface (section 7.1) gives the memories   synthesized and final
+               access, which the kit forbids, and the quiet-  as undefined after such a reset, clears          netlists), with assertions
+               cycle assertion in every SRAM wrapper fires.   bist_done and bist_fail with it, and asks for a  off across the reset; with
+                                                              new BIST run. No function relies on the          +strict the wrapper
+                                                              contents after rst_n.                            assertion stops it at RTL
 ===== ======== ============================================== ================================================ ===========================

@@ -13,30 +13,30 @@ Pipestone-DVP is packaged in a 72-pad ceramic quad flat pack. Every signal
 pad is a kit I/O cell (sg13g2_IOPadIn for inputs, sg13g2_IOPadOut16mA for
 outputs) at 3.3 V. The table below lists the signal pins by side.
 
-============== ====== ===== ===========================================================
-Pin            Dir    Side  Function
-============== ====== ===== ===========================================================
-core_clk       in     N     core clock, 86.4 MHz
-rst_n          in     N     chip reset, active low, asynchronous assertion
-irq            out    N     interrupt, active high level
-pix_clk        in     W     pixel clock, 43.2 MHz
-pix_data[9:0]  in     W     pixel value; scan chain inputs on [7:0] in test mode
-pix_line_valid in     W     line valid
-pix_frame_valid in    W     frame valid
-rpt_clk        in     E     report clock, 43.2 MHz
-rpt_data[15:0] out    E     report word; scan chain outputs on [7:0] in test mode
-rpt_valid      out    E     report word valid
-rpt_ready      in     E     report word accepted by the receiver
-spi_sclk       in     S     SPI clock, at most 10 MHz
-spi_cs_n       in     S     SPI chip select, active low
-spi_mosi       in     S     SPI data in
-spi_miso       out    S     SPI data out
-scan_en        in     S     scan shift enable
-test_mode      in     S     test mode (scan clocking, reset bypass, scan outputs)
-bist_go        in     S     memory BIST start, asynchronous, rising edge
-bist_done      out    S     memory BIST finished, level
-bist_fail      out    S     memory BIST failed, level, valid while bist_done is high
-============== ====== ===== ===========================================================
+=============== ====== ===== ===========================================================
+Pin             Dir    Side  Function
+=============== ====== ===== ===========================================================
+core_clk        in     N     core clock, 86.4 MHz
+rst_n           in     N     chip reset, active low, asynchronous assertion
+irq             out    N     interrupt, active high level
+pix_clk         in     W     pixel clock, 43.2 MHz
+pix_data[9:0]   in     W     pixel value; scan chain inputs on [7:0] in test mode
+pix_line_valid  in     W     line valid
+pix_frame_valid in     W     frame valid
+rpt_clk         in     E     report clock, 43.2 MHz
+rpt_data[15:0]  out    E     report word; scan chain outputs on [7:0] in test mode
+rpt_valid       out    E     report word valid
+rpt_ready       in     E     report word accepted by the receiver
+spi_sclk        in     S     SPI clock, at most 10 MHz
+spi_cs_n        in     S     SPI chip select, active low
+spi_mosi        in     S     SPI data in
+spi_miso        out    S     SPI data out
+scan_en         in     S     scan shift enable
+test_mode       in     S     test mode (scan clocking, reset bypass, scan outputs)
+bist_go         in     S     memory BIST start, asynchronous, rising edge
+bist_done       out    S     memory BIST finished, level
+bist_fail       out    S     memory BIST failed, level, valid while bist_done is high
+=============== ====== ===== ===========================================================
 
 The supply pads are eight core pairs (vdd, vss) and six I/O pairs (iovdd,
 iovss), at least two core pairs on every side.
@@ -299,3 +299,16 @@ end discards pixel words up to the next frame start, and words already in
 the report FIFO are still sent. A request toggle that the SPI side raised
 before rst_n is lost with the holding registers. An SPI transfer during a
 soft reset completes normally, because the register file is not cleared.
+
+7.1 Reset during BIST
+---------------------
+
+rst_n may be asserted while BIST runs. The March stops at once, bist_done
+and bist_fail go low with the reset and stay low until a later run ends,
+and BIST_RESULT reads 0. The contents of all eleven memories are undefined
+after such a reset, and record reads return undefined values until the
+next pair. A complete BIST run must be started with bist_go before its
+result, or the memories' zero contents, are relied on. Frames and pairs
+need no new run, because both stores are invalid after the reset and every
+word is written before it is read.
+

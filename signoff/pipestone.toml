@@ -55,8 +55,11 @@ reason = "the 10 pF board load on an output pad's outside pin gives a slew beyon
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
+# The frame bank and match-record macros simulate through fault models that
+# wrap the kit's behavioural core and can hold one read bit at 1
 [[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -65,7 +68,8 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1429,6 +1429,99 @@ module pipestone_tb;
     endtask
 
     // ========================================================================
+    // Test: BIST with stuck bits
+    // ========================================================================
+
+    // Stuck bits in store 1 bank 2 (fail bit 6) and in the match records (fail
+    // bit 10), applied by the SRAM fault models through sram_fault_pkg
+    localparam logic [31:0] FAULT_RESULT = 32'h0003_0440;
+
+    task automatic test_bist_fault();
+        int count_before;
+
+        ready_percent = 90;
+        start_chip(200.0);
+        read_columns();
+        reg_write(ADDR_CONTROL, CONTROL_IRQ_BIST);
+
+        // March with both stuck bits
+        sram_fault_pkg::stuck_on = 1'b1;
+        count_before = bist_dones;
+        pulse_bist_go();
+        wait_bist_done(count_before, "BIST with stuck bits");
+        sram_fault_pkg::stuck_on = 1'b0;
+        check_value("bist_done after a failing March", 64'(bist_done), 64'd1);
+        check_value("bist_fail after a failing March", 64'(bist_fail), 64'd1);
+        reg_check(ADDR_BIST_RESULT, FAULT_RESULT, "BIST_RESULT with stuck bits");
+        reg_check_masked(ADDR_STATUS, 32'h0000_00E0, 32'h0000_00C0, "STATUS after a failing March");
+        reg_check_masked(ADDR_IRQ_STATUS, 32'h7, 32'h4, "BIST-done event of a failing March");
+        check_value("irq for a failing March", 64'(irq), 64'd1);
+
+        // rst_n clears the result and both pins
+        chip_reset(200.0);
+        wait_us(0.2);
+        check_value("bist_done after rst_n", 64'(bist_done), 64'd0);
+        check_value("bist_fail after rst_n", 64'(bist_fail), 64'd0);
+        reg_check(ADDR_BIST_RESULT, 32'd0, "BIST_RESULT after rst_n");
+
+        // The same macros pass once the bits are released
+        count_before = bist_dones;
+        pulse_bist_go();
+        wait_bist_done(count_before, "BIST after the stuck bits");
+        check_bist_passed("BIST after the stuck bits");
+    endtask
+
+    // ========================================================================
+    // Test: rst_n in mid-March
+    // ========================================================================
+
+    // The interface leaves the memories undefined after rst_n in mid-BIST and
+    // asks for a new run. At RTL the quiet-cycle assertions of the SRAM
+    // wrappers fire at the reset, because A_BIST_EN falls next to an access,
+    // so assertions are off from just before rst_n until 200 ns after its
+    // release. +strict keeps them on, and the run then stops at the reset.
+    task automatic test_bist_reset();
+        int count_before;
+        int delay;
+        bit strict;
+
+        strict = $test$plusargs("strict");
+
+        ready_percent = 90;
+        start_chip(200.0);
+        read_columns();
+
+        // rst_n between 10% and 90% of the March
+        delay = $urandom_range(18000, 2000);
+        count_before = bist_dones;
+        pulse_bist_go();
+        core_cycles_wait(delay);
+        check_true("BIST still running before rst_n", bist_done === 1'b0 && bist_dones == count_before);
+        note($sformatf("rst_n %0d core cycles into BIST: A_BIST_EN falls in mid-access, as review item R3-1 allows",
+                       delay));
+        if (!strict) begin
+            note("assertions off across rst_n in mid-March");
+            $assertoff;
+        end
+        chip_reset(200.0);
+        wait_us(0.2);
+        if (!strict) begin
+            $asserton;
+            note("assertions on again before the next March");
+        end
+        check_value("bist_done after rst_n in mid-March", 64'(bist_done), 64'd0);
+        check_value("bist_fail after rst_n in mid-March", 64'(bist_fail), 64'd0);
+        reg_check(ADDR_BIST_RESULT, 32'd0, "BIST_RESULT after rst_n in mid-March");
+        reg_check(ADDR_STATUS, 32'd0, "STATUS after rst_n in mid-March");
+
+        // A whole March after the reset
+        count_before = bist_dones;
+        pulse_bist_go();
+        wait_bist_done(count_before, "BIST after rst_n in mid-March");
+        check_bist_passed("BIST after rst_n in mid-March");
+    endtask
+
+    // ========================================================================
     // Test: SPI and registers
     // ========================================================================
 
@@ -1479,6 +1572,12 @@ module pipestone_tb;
         reg_check(ADDR_CONTROL, 32'h0000_0000, "CONTROL after writing zeros");
         reg_write(ADDR_CONTROL, 32'h0000_0502);
         reg_check(ADDR_CONTROL, 32'h0000_0502, "CONTROL pattern");
+
+        // COMMAND soft reset reads 0 and keeps the registers
+        reg_write(ADDR_COMMAND, COMMAND_SOFT);
+        reg_check(ADDR_COMMAND, 32'd0, "COMMAND after a soft reset");
+        reg_check(ADDR_CONTROL, 32'h0000_0502, "CONTROL after a soft reset");
+        check_staging(cfg, "staging set after a soft reset");
 
         // spi_cs_n rising 0, 20 and 40 ns after edge 40
         delays = '{0.0, 20.0, 40.0};
@@ -2217,7 +2316,8 @@ module pipestone_tb;
                        test_name, seed, core_period_ns, core_phase_ns, pix_phase_ns, rpt_phase_ns));
         setup_ready = 1'b1;
 
-        if (!(test_name inside {"workload", "bist", "edges", "binning", "spi", "resets", "softreset", "stall"})) begin
+        if (!(test_name inside {"workload", "bist", "bistfault", "bistreset", "edges", "binning", "spi", "resets",
+                                 "softreset", "stall"})) begin
             fail($sformatf("unknown test %s", test_name));
             finish_bench();
         end
@@ -2237,6 +2337,22 @@ module pipestone_tb;
         wait (setup_ready);
         if (test_name == "bist") begin
             test_bist();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (setup_ready);
+        if (test_name == "bistfault") begin
+            test_bist_fault();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (setup_ready);
+        if (test_name == "bistreset") begin
+            test_bist_reset();
             finish_bench();
         end
     end

@@ -26,14 +26,15 @@ bench_top=$(read_design "d['bench']['top']")
 period=$(read_design "d['clocks'][0]['period_ns']")
 mapfile -t runs < <(read_design "'\n'.join(d['bench']['plusargs'])")
 
-# Kit models: the four SRAM macros, their behavioural cores, pads and cells
+# Kit models of the SRAM cores, pads and cells, and the fault models of the
+# 2048 x 64 and 64 x 64 macros, which sign-off also takes ([[macro]] model)
 models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
+    "tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+    "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     "$build/models/sg13g2_io.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -56,7 +57,7 @@ build_bench() {
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         --timescale 1ns/1ps -DFUNCTIONAL \
         --top-module "$bench_top" -Mdir "$build/obj" \
-        "${models[@]}" $rtl_files $bench_files \
+        $bench_files "${models[@]}" $rtl_files \
         > "$build/logs/build.log" 2>&1 || { tail -40 "$build/logs/build.log"; exit 1; }
 }
 
