@@ -325,10 +325,38 @@ The IR drop limit is 3% on every core rail.
 ================
 
 ``make views`` writes the hand-off views of the routed chip under
-``build/flow/views``: the GDS with seal ring and fill, a LEF abstract, a
-Liberty model for each corner, the final netlist, SPEF for each corner and
-the SDC of each mode. None of them is committed, because every one is
-rebuilt from the repository. The register map and the protocols are in the
+``build/flow/views`` from the final database, and ``make check-views`` reads
+every one of them back in OpenROAD. The small views are committed under
+``views/`` by ``make views-commit``, and sign-off compares them with the
+built ones. The following table lists the committed views.
+
+======================== ========== ===========================================
+File                     Bytes      Content
+======================== ========== ===========================================
+pipestone.lef            34,618     LEF abstract, pins and blockages
+pipestone_slow.lib       34,246     Liberty model, slow corner, slow SPEF
+pipestone_typ.lib        34,243     Liberty model, typical corner
+pipestone_fast.lib       34,246     Liberty model, fast corner, fast SPEF
+pipestone_func.sdc       14,926     constraints of the func mode
+pipestone_shift.sdc      2,241,959  constraints of the shift mode
+pipestone_bist.sdc       14,926     constraints of the bist mode
+======================== ========== ===========================================
+
+The large views are built and not committed. The following table gives
+their sizes at release commit RELEASE_COMMIT.
+
+==================================== =========== ===============================================
+File                                 Bytes       Content
+==================================== =========== ===============================================
+build/flow/final/pipestone.gds       190,680,334 GDS with seal ring and fill (``make gds``)
+build/flow/views/pipestone.v         8,081,428   final netlist
+build/flow/views/pipestone_pg.v      9,640,153   final netlist with supply pins
+build/flow/views/pipestone_slow.spef 59,909,381  parasitics, slow RC corner
+build/flow/views/pipestone_fast.spef 59,947,883  parasitics, fast RC corner
+==================================== =========== ===============================================
+
+The SPEF files carry the date of their extraction, so their bytes differ
+from build to build. The register map and the protocols are in the
 interface specification.
 
 8 Open items

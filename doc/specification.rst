@@ -296,6 +296,13 @@ on each side of every A_BIST_EN edge. An assertion in every SRAM wrapper
 checks these quiet cycles. BIST entry clears the pipeline as a soft reset
 does.
 
+rst_n resets the controller and the collars asynchronously, so a reset in
+mid-March drops A_BIST_EN in the middle of an access and the quiet cycles
+are not kept. This case is settled by the interface (section 7.1) and not
+by the RTL: the memories are undefined after the reset, bist_done and
+bist_fail are cleared with it, and BIST must be run again before its result
+is used. The wrapper assertions report the broken quiet cycles at RTL.
+
 8 Floorplan
 ===========
 
@@ -337,8 +344,26 @@ on Metal2, so the macros are placed R0 or MX only.
 Standard cells take Metal1 rails. Metal5 straps cross the SRAMs' Metal4
 supply pins (VDD, VDDARRAY and VSS), and TopMetal1 and TopMetal2 straps run
 over the whole core into a core ring, which the sixteen core supply pads
-feed. Signals route on Metal2 to Metal5, and over the banks only Metal5 is
-open. The static IR drop must stay within 3% of 1.2 V on every core rail.
+feed. The static IR drop must stay within 3% of 1.2 V on every core rail.
+
+The layers Metal1 to TopMetal2 may carry signals, and only the bond pads of
+the pad cells use TopMetal2 for them. The flow keeps signal routing on Metal2
+to Metal5, because Metal1 belongs to the cell rails and the two top metals to
+the supply straps. Over the banks only Metal5 is open. The last detailed
+route of the final database (ECO drive session, flow commit 4aaed61) gives the
+following wire lengths.
+
+========== ============== ==========
+Layer      Wire length    Share
+========== ============== ==========
+Metal2     1,082,540 um   23.9%
+Metal3     1,537,486 um   33.9%
+Metal4     1,119,639 um   24.7%
+Metal5       794,986 um   17.5%
+Total      4,534,652 um   100%
+========== ============== ==========
+
+Metal1, TopMetal1 and TopMetal2 carry no routed signal wire.
 
 10 Clock structure
 ==================
@@ -377,6 +402,6 @@ The RTL is frozen at commit dff6868, the last change to rtl/, after the
 first full pass from placement to a filled GDS and a whole sign-off run
 (runs/first_full_pass.rst, runs/signoff_full_pass.rst). That pass called
 for no RTL change: setup and hold were closed by the clock tree and ECO
-stages, and its open items lie in the layout. Review row R3-1 stays open as
-a known weakness. Any later change to rtl/ names the report, review row or
-failing test behind it.
+stages, and its open items lie in the layout. Review row R3-1 is settled by
+the interface specification, with no RTL change. Any later change to rtl/
+names the report, review row or failing test behind it.
