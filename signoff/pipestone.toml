@@ -5,10 +5,12 @@
 include = "signoff/pipestone.limits.toml"
 design  = "design.json"
 
-# The whole run shares the machine between its checks, and the comparison
-# with the RTL left its first reading at the time-out of patience 4 (about
-# 50 minutes) although it ends in under 4 minutes alone
-patience = 8
+# In the whole run the checks share one process, and while it prepares the
+# DRC of the 190 MB GDS (33 minutes alone, about 50 in the whole run) the
+# comparison with the RTL is held up after its reading has ended. With
+# patience 4 and 8 it then found its time-out passed and dropped the reading
+# as written, so every time-out is raised well past that preparation.
+patience = 100
 
 [files]
 synth = "build/flow/synth/pipestone.v"
