@@ -268,9 +268,11 @@ on the synthesized and final netlists). It is run on the board as follows.
 3. Read bist_fail, which is valid while bist_done is high, or read
    BIST_RESULT (address 0x09) over SPI.
 
-rst_n must stay high while BIST runs. Review row R3-1 records that a reset
-during the run breaks the kit's quiet-cycle rule at the SRAMs. While BIST
-runs, a record read returns 0xFFFFFFFF. After a passing run every record
+An rst_n pulse during the run stops it, clears bist_done and bist_fail,
+and leaves the contents of every SRAM undefined, because the reset breaks
+the kit's quiet cycles around A_BIST_EN (review row R3-1). The board must
+then start a new run before it relies on the result. While BIST runs, a
+record read returns 0xFFFFFFFF. After a passing run every record
 reads 0 until the next pair. The BIST_RESULT fields are given in the
 following table.
 
