@@ -154,49 +154,52 @@ port. A write that has reached edge 40 completes whatever spi_cs_n does.
 Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
 Fields not listed read 0. The configuration set (H0 to H8, SCALE,
 SITE_GRID, SITE_ENABLE_LOW, SITE_ENABLE_HIGH and THRESHOLD) is written to
-staging registers, which are read back as written.
+staging registers, which are read back as written. The reset column gives
+the value after rst_n. The ID gives 0x5053_0108 at eight correlator
+columns, and the records have no reset value (they read 0 after a passing
+BIST run).
 
-======== ================ ===== ==============================================
-Address  Name             Type  Fields
-======== ================ ===== ==============================================
-0x00     ID               R     [31:16] 0x5053, [15:8] version 0x01,
-                                [7:0] number of correlator columns
-0x01     CONTROL          RW    [0] capture enable, [2:1] binning
-                                (0: 1, 1: 2, 2 and 3: 4), [8] pair-done
-                                interrupt enable, [9] drop interrupt enable,
-                                [10] BIST-done interrupt enable
-0x02     COMMAND          W     [0] commit, [1] soft reset (both self-clearing,
-                                read 0)
-0x03     STATUS           R     [0] commit pending, [1] pair in process,
-                                [2] capture in progress, [3] store 0 valid,
-                                [4] store 1 valid, [5] BIST running,
-                                [6] BIST done, [7] BIST failed,
-                                [8] packet waiting for FIFO room,
-                                [9] newest store index
-0x04     IRQ_STATUS       R/W1C [0] pair done, [1] frame dropped,
-                                [2] BIST done
-0x05     FRAME_NUMBERS    R     [15:0] number of the newest stored frame,
-                                [31:16] number of the latest frame start
-0x06     PAIR_COUNT       R     [15:0] number of the latest pair started
-0x07     DROP_COUNT       R     [15:0] frames dropped, saturating
-0x08     SITE_COUNTS      R     [15:0] sites rejected by peak fit (weak,
-                                border), [31:16] sites flagged (frame,
-                                denominator, range, rows), both saturating
-0x09     BIST_RESULT      R     [10:0] fail bit per macro, [16] done,
-                                [17] fail
-0x0A     RECORD_HIGH      R     bits [63:32] of the last record read
-0x10-18  H0-H8            RW    homography coefficient, signed 32 bits
-0x19     SCALE            RW    [15:0] altimeter scale A, unsigned
-0x1A     SITE_GRID        RW    [7:0] x0, [15:8] y0, [23:16] step x,
-                                [31:24] step y
-0x1B     SITE_ENABLE_LOW  RW    enable of sites 0 to 31
-0x1C     SITE_ENABLE_HIGH RW    enable of sites 32 to 63
-0x1D     THRESHOLD        RW    [15:0] weak threshold t, NCC squared in
-                                units of 1/65536
-0x40-7F  RECORD           R     bits [31:0] of the match record of site
-                                (address - 0x40); bits [63:32] are copied
-                                into RECORD_HIGH by the same read
-======== ================ ===== ==============================================
+======== ================ ===== =========== ==============================================
+Address  Name             Type  Reset       Fields
+======== ================ ===== =========== ==============================================
+0x00     ID               R     0x5053_0108 [31:16] 0x5053, [15:8] version 0x01,
+                                            [7:0] number of correlator columns
+0x01     CONTROL          RW    0           [0] capture enable, [2:1] binning
+                                            (0: 1, 1: 2, 2 and 3: 4), [8] pair-done
+                                            interrupt enable, [9] drop interrupt enable,
+                                            [10] BIST-done interrupt enable
+0x02     COMMAND          W     0           [0] commit, [1] soft reset (both self-clearing,
+                                            read 0)
+0x03     STATUS           R     0           [0] commit pending, [1] pair in process,
+                                            [2] capture in progress, [3] store 0 valid,
+                                            [4] store 1 valid, [5] BIST running,
+                                            [6] BIST done, [7] BIST failed,
+                                            [8] packet waiting for FIFO room,
+                                            [9] newest store index
+0x04     IRQ_STATUS       R/W1C 0           [0] pair done, [1] frame dropped,
+                                            [2] BIST done
+0x05     FRAME_NUMBERS    R     0           [15:0] number of the newest stored frame,
+                                            [31:16] number of the latest frame start
+0x06     PAIR_COUNT       R     0           [15:0] number of the latest pair started
+0x07     DROP_COUNT       R     0           [15:0] frames dropped, saturating
+0x08     SITE_COUNTS      R     0           [15:0] sites rejected by peak fit (weak,
+                                            border), [31:16] sites flagged (frame,
+                                            denominator, range, rows), both saturating
+0x09     BIST_RESULT      R     0           [10:0] fail bit per macro, [16] done,
+                                            [17] fail
+0x0A     RECORD_HIGH      R     0           bits [63:32] of the last record read
+0x10-18  H0-H8            RW    0           homography coefficient, signed 32 bits
+0x19     SCALE            RW    0           [15:0] altimeter scale A, unsigned
+0x1A     SITE_GRID        RW    0           [7:0] x0, [15:8] y0, [23:16] step x,
+                                            [31:24] step y
+0x1B     SITE_ENABLE_LOW  RW    0           enable of sites 0 to 31
+0x1C     SITE_ENABLE_HIGH RW    0           enable of sites 32 to 63
+0x1D     THRESHOLD        RW    0           [15:0] weak threshold t, NCC squared in
+                                            units of 1/65536
+0x40-7F  RECORD           R     undefined   bits [31:0] of the match record of site
+                                            (address - 0x40); bits [63:32] are copied
+                                            into RECORD_HIGH by the same read
+======== ================ ===== =========== ==============================================
 
 The BIST fail bits are ordered as frame banks store 0 bank 0 to 3 (bits 0
 to 3), store 1 bank 0 to 3 (bits 4 to 7), line buffer (8), template buffer
