@@ -5,12 +5,10 @@
 include = "signoff/pipestone.limits.toml"
 design  = "design.json"
 
-# In the whole run the checks share one process, and while it prepares the
-# DRC of the 190 MB GDS (33 minutes alone, about 50 in the whole run) the
-# comparison with the RTL is held up after its reading has ended. With
-# patience 4 and 8 it then found its time-out passed and dropped the reading
-# as written, so every time-out is raised well past that preparation.
-patience = 100
+# Every tool's time-out at eight times the command's own. Patience 100 was
+# tried in the whole run signoff-closure and did not change the comparison
+# with the RTL (signoff/pending).
+patience = 8
 
 [files]
 synth = "build/flow/synth/pipestone.v"
