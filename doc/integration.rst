@@ -257,7 +257,7 @@ without a clock, and are not timed to a board edge.
 ---------------
 
 BIST runs one March C- on all eleven SRAMs at once and takes 20,503 core_clk
-cycles, about 237 us at 86.4 MHz (run signoff-drive, 09f139c, on the RTL and
+cycles, about 237 us at 86.4 MHz (run signoff-closure, 274134f, on the RTL and
 on the synthesized and final netlists). It is run on the board as follows.
 
 1. With rst_n high and core_clk running, raise bist_go. The rising edge
@@ -316,9 +316,9 @@ The measured figures are given in the following table.
 =============================== ================= ===================================
 Figure                          Value             Source
 =============================== ================= ===================================
-Power, func workload, typical   51.75 mW          run signoff-drive, 09f139c
-Static IR drop, VDD             0.40% of 1.2 V    run signoff-drive, 09f139c
-Static IR drop, VSS             0.36% of 1.2 V    run signoff-drive, 09f139c
+Power, func workload, typical   51.75 mW          run signoff-closure, 274134f
+Static IR drop, VDD             0.40% of 1.2 V    run signoff-closure, 274134f
+Static IR drop, VSS             0.36% of 1.2 V    run signoff-closure, 274134f
 =============================== ================= ===================================
 
 The IR drop limit is 3% on every core rail.
@@ -345,7 +345,8 @@ pipestone_bist.sdc       14,926     constraints of the bist mode
 ======================== ========== ===========================================
 
 The large views are built and not committed. The following table gives
-their sizes at release commit RELEASE_COMMIT.
+their sizes as built for the whole run signoff-closure (commit 274134f).
+No release commit is named yet, because the chip is not signed off.
 
 ==================================== =========== ===============================================
 File                                 Bytes       Content

@@ -32,6 +32,7 @@ eco-reorder         gds            -0.045    -0.045    +0.025    0 grt      0   
 signoff-reorder     gds, signoff   -0.006    -0.006    +0.066    0 grt      4     5.134
 eco-drive           gds            +0.003    0.000     +0.050    0 grt      0     5.134
 signoff-drive       gds, signoff   +0.008    0.000     +0.071    0 grt      829   5.134
+signoff-closure     gds, signoff   +0.008    0.000     +0.071    0 grt      0     5.134
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -80,3 +81,10 @@ timer figures as eco-drive, and its figures are written to
 runs/signoff.csv (``signoff_drive.rst``). Setup and hold are the sign-off
 command's own, the worst over every mode and corner. Its DRC count is 829 fill shape markers on
 the Metal2 and Metal3 tiles, with no density window short.
+
+The run signoff-closure is the whole sign-off run of the same database with
+the fill of commit 07f2cec, whose tile pieces meet the fill width and space
+rules, started from commit 274134f (``signoff_closure.rst``). Its DRC count
+is 0 counted markers (the kit's 989 Pad.fR markers inside the pad cells are
+not counted). The two results of the chip are in ``results.rst``, and the
+paths that bind setup in ``setup_margin.rst``.

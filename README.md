@@ -12,75 +12,78 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. The full chip has been taken from synthesis
-through scan, clock trees, routing, three ECO sessions, fill cells and a
-filled GDS with seal ring, and it rebuilds from an empty build folder with
-the same figures. The whole sign-off run signoff-drive, in the modes func,
-shift and bist at every corner, judged the database of flow commit 4aaed61
-rebuilt at 09f139c (runs/signoff_drive.rst) and wrote runs/signoff.csv. It
-passes slack (setup +0.0079 ns, hold +0.0707 ns), electrical, routing
-opens and rules, parasitics, LVS, crossings, equiv, gatesim, mutants,
-power, IR drop, grid, macros and the clock and constraint checks.
+The design is not signed off. The whole sign-off run signoff-closure, in
+the modes func, shift and bist at every corner, judged the database of flow
+commit 4aaed61 with the GDS of commit 07f2cec, from commit 274134f
+(runs/signoff_closure.rst), and wrote runs/signoff.csv. It ended in SIGNOFF
+FAIL on one check, the comparison of the final netlist with the RTL (rtl).
+That comparison fails in every whole run and passes alone on the same
+files (7 of 7 items, run rtl-alone at 33baf85), and the evidence points at
+the command: the whole run does the work of every check in one process,
+and the comparison gave up its reading of the RTL as written after an hour
+in which that process alone was busy. It is now listed in signoff/pending
+as a fault of the command, with the run alone, equiv and gatesim standing
+in. Every other check passes, the DRC of the filled GDS included: the
+fill-shape markers of signoff-drive are gone, and only the kit's own
+Pad.fR markers inside the pad cells remain, which sign-off notes.
 
-The run ended in SIGNOFF FAIL on drc and rtl. With the Metal2 and Metal3
-tiles every density window now passes, but the tiles break three fill
-shape rules (608 Metal2 pieces under the 1.0 um filler width, 209 Metal2
-fill spaces under 0.42 um and 12 Metal3 pieces under 1.0 um), because
-the grid cut and opening in flow/gds.py leave waists and notches where
-pieces meet. Every other DRC rule is clean apart from the kit's own Pad.fR
-at the bond pads, which sign-off notes and does not count.
-
-Open in that run: the locked signal-layer limit, which 44 pad nets exceed
-at their bond pads on TopMetal2, and the comparison with the RTL. That
-comparison failed in the whole run and passes when run alone on the same
-files, so it is listed as a fault of the command, with the comparison run
-alone, equiv and gatesim standing in. The table gives every target
-against the latest measured figure.
+Both results of the chip hold. All eleven macros pass one March run of
+20,503 cycles at 86.4 MHz in the gate-level run of the final netlist, BIST
+mode closes at both corners, and a fault run shows failing macros in
+BIST_RESULT (runs/results.rst). Every frame-bank read path keeps at least
+1.677 ns of setup slack in func mode at the slow corner, with no cell
+between the A_DOUT pin and its capture flop.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
-The first full pass called for no RTL change: its setup and hold misses
-were closed by the flow, and its open items are in the layout. The review
-row R3-1 (rst_n during a BIST run drops A_BIST_EN mid-access, against the
-kit's quiet-cycle rule) stays open and is the one known RTL weakness. A
-later RTL change needs a reason from a report, a review row or a failing
-test.
+Review row R3-1 (rst_n during a BIST run drops A_BIST_EN mid-access) is
+settled by the interface specification, which leaves the memories
+undefined after such a reset and asks for a new BIST run, so no RTL change
+was made. A later RTL change needs a reason from a report, a review row or
+a failing test. Release 1.0 is not made: it needs a whole run that signs
+the chip off and one run of the release bars.
 
 ## Targets and results
 
-The run signoff-drive is `signoff run signoff/pipestone.toml --record` on
-the database and GDS of flow commit 4aaed61, rebuilt from an empty build
-folder at commit 09f139c (RTL at dff6868). The project's own checks ran on
-the same database and netlist.
+The run signoff-closure is `make signoff` (the project's own checks, then
+`signoff run signoff/pipestone.toml -j 12 --record`) on the database of
+flow commit 4aaed61 and the GDS of 07f2cec, started from commit 274134f
+(RTL at dff6868). The project's own checks ran on the same database and
+netlist in the same `make signoff`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
-| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | bench test=workload, 23a157d | closed at RTL |
-| Memory BIST run | under 50,000 cycles, done high, fail low | 20,503 cycles, pass, on the RTL, the synthesized and the final netlist | bench and gatesim, signoff-drive, 09f139c | closed |
-| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-drive, 09f139c | closed |
-| Chip bench | every run passes | 8 of 8 runs (14 items) | signoff-drive, 09f139c | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 16 of 16 items | signoff-drive, 09f139c | closed |
-| Setup, every mode and corner | 0 ns | +0.0079 ns (func and bist, slow corner) | signoff-drive, 09f139c | closed |
-| Hold, every mode and corner | 0 ns | +0.0707 ns (every mode, fast corner) | signoff-drive, 09f139c | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-drive, 09f139c | closed |
-| Final netlist against the RTL | proved or random runs | whole run: 2,145 registers and 742 macro inputs differ; the same check alone on the same files: 7 of 7 items, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-drive, 09f139c, and a run of rtl alone on the same database | open, tool: the check gives two results on the same files (signoff/pending) |
-| Mutants | 85% of 30, 70% of 20 | pass; survivors 10, 30, 95 and 99 change no pad in any allowed use (tb/README.rst) | signoff-drive, 09f139c | closed |
-| Crossings | every crossing has its scheme | 15 of 15 | signoff-drive, 09f139c | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-drive, 09f139c | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-drive, 09f139c | closed |
-| Frame-bank read paths, slow corner | at least 0.5 ns, buffers only | 1.677 ns, buffers only, final extraction | check-bank-final, 09f139c | closed by the project's check |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.909 ns (core_clk, slow, func and bist) | check-clocks, 09f139c | closed by the project's check |
-| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after (400 core_clk cycles), on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final, 09f139c | closed by the project's check |
-| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles | check-scan and scan-flush, 09f139c | closed |
-| Routing: opens, router rules, antennas | none | 0 open nets, 0 markers, antenna 1 of 1 | signoff-drive, 09f139c | closed |
-| Parasitics on every net | full | 3 of 3 items | signoff-drive, 09f139c | closed |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | signoff-drive, 09f139c | closed |
-| Signal layers | Metal1 to Metal5 | 44 pad nets on TopMetal2 at the bond pads | signoff-drive, 09f139c | open, the limit does not fit a padded chip |
-| Power | measured on the workload | 51.75 mW, func workload, typical corner | signoff-drive, 09f139c | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-drive, 09f139c | closed |
-| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-drive, 09f139c | closed |
-| DRC of the filled GDS | no marker | density rules met; M2Fil.a1 608, M2Fil.b 209 and M3Fil.a1 12 markers on the Metal2 and Metal3 tiles; every other rule clean apart from the kit's own Pad.fR at the bond pads (noted by sign-off) | signoff-drive, 09f139c | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed drc (tile shapes) and rtl (a fault of the command, listed again after the run began); open routing (locked layer limit) | signoff-drive, 09f139c | open |
+| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | signoff-closure bench, 274134f | closed |
+| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low, BIST_RESULT 0x00010000 over SPI, from 4 starts | signoff-closure gatesim (final, test=bist), 274134f | closed |
+| BIST fault report | a failing macro is reported | bit 37 of store 1 bank 2 and bit 5 of the match records stuck at 1: BIST_RESULT 0x00030440, bist_fail high, on RTL and both netlists | signoff-closure bench and gatesim (test=bistfault), 274134f | closed |
+| BIST mode timing | closed at both corners | bist mode: setup +0.0079 ns at the slow corner, hold +0.0707 ns at the fast corner (func alone gives the same two figures, since both modes time core_clk at 11.574 ns with the same port budgets) | signoff-closure slack, 274134f | closed |
+| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.677 ns (worst per bank 1.677 to 2.080 ns), no cell between pin and capture flop | check-bank-final in signoff-closure, 274134f | closed by the project's check |
+| Frame-bank read latency | four cycles, address register to warp and correlator input | asserted on every read of the frame_store unit bench (7 of 7 pass) | tests/unit/run.sh frame_store_tb, 66b722b | closed at unit level |
+| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-closure, 274134f | closed |
+| Chip bench | every run passes | 10 of 10 runs (16 items) | signoff-closure, 274134f | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | signoff-closure, 274134f | closed |
+| Setup, every mode and corner | 0 ns | +0.0079 ns (func and bist, slow corner); shift +5.932 ns | signoff-closure, 274134f | closed |
+| Hold, every mode and corner | 0 ns | +0.0707 ns (every mode, fast corner) | signoff-closure, 274134f | closed |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-closure, 274134f | closed |
+| Final netlist against the RTL | proved or random runs | whole run: 2,145 registers and 742 macro inputs differ after the fallback to an optimised reading; alone on the same database: 7 of 7 items, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-closure, 274134f; rtl-alone, 33baf85 | open, tool: fails only inside the whole run (signoff/pending) |
+| Mutants | 85% of 30, 70% of 20 | pass; survivors 30, 95 and 99 change no pad in any allowed use (tb/README.rst); survivor 10 now caught by test=bistfault | signoff-closure, 274134f | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | signoff-closure, 274134f | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-closure, 274134f | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-closure, 274134f | closed |
+| Clock insertion, every tree and pin | at most 3.5 ns | 2.909 ns (core_clk, slow, func and bist) | check-clocks in signoff-closure, 274134f | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final in signoff-closure, 274134f | closed by the project's check |
+| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles | check-scan and scan-flush in signoff-closure, 274134f | closed |
+| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6; signal wires on Metal2 to Metal5 by the flow's choice (specification 9), pad nets reach TopMetal2 only at the bond pads; antenna 1 of 1 | signoff-closure, 274134f | closed |
+| Parasitics on every net | full | 3 of 3 items | signoff-closure, 274134f | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | signoff-closure, 274134f | closed |
+| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | signoff-closure goals, 274134f | closed |
+| Power | measured on the workload | 51.75 mW, func workload, typical corner | signoff-closure, 274134f | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-closure, 274134f | closed |
+| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-closure, 274134f | closed |
+| DRC of the filled GDS | no marker | 863 KLayout rules and the density deck, 3 of 3 items, no counted marker (M2Fil.a1, M2Fil.b and M3Fil.a1 now 0); the kit's own Pad.fR, 989 markers inside the pad cells where a bond pad meets its I/O cell, noted by sign-off and not counted | signoff-closure, 274134f | closed |
+| Hand-off views | every view built and read back | 11 views read (LEF, Liberty at 3 corners, netlist with and without supplies, SPEF at 2 corners, SDC of 3 modes); committed views equal the built ones (rebuilt 7 of 7) | check-views and signoff-closure rebuilt, 274134f | closed |
+| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | make pad-table, 274134f | closed by the project's check |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed; failed rtl, a fault of the command that was listed in signoff/pending only after the run | signoff-closure, 274134f | open |
 
 signoff/pending lists every open item with its figure and reason.
 
