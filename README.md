@@ -17,11 +17,11 @@ the modes func, shift and bist at every corner, judged the database of flow
 commit 4aaed61 with the GDS of commit 07f2cec, from commit 274134f
 (runs/signoff_closure.rst), and wrote runs/signoff.csv. It ended in SIGNOFF
 FAIL on one check, the comparison of the final netlist with the RTL (rtl).
-That comparison fails in every whole run and passes alone on the same
-files (7 of 7 items, run rtl-alone at 33baf85), and the evidence points at
-the command: the whole run does the work of every check in one process,
-and the comparison gave up its reading of the RTL as written after an hour
-in which that process alone was busy. It is now listed in signoff/pending
+That comparison failed in each of the last three whole runs and passes
+alone on the same files (7 of 7 items, run rtl-alone at 33baf85), and the
+evidence points at the command: the whole run does the work of every check
+in one process, and the comparison gave up its reading of the RTL as
+written after an hour in which that process alone was busy. It is now listed in signoff/pending
 as a fault of the command, with the run alone, equiv and gatesim standing
 in. Every other check passes, the DRC of the filled GDS included: the
 fill-shape markers of signoff-drive are gone, and only the kit's own
