@@ -161,15 +161,42 @@ The run was watched once a minute (build/monitor/machine.log, not
 committed: free memory, the largest processes, the busy threads of the
 sign-off process and every yosys process):
 
-- No out-of-memory kill is in the kernel log, and at least 14.8 GB of the
-  48 GB stayed available in every minute sampled. The run's own process
-  grew to 25 GB.
+- No out-of-memory kill is in the kernel log. At least 7.7 GB of the 48 GB
+  stayed available in every minute sampled up to the failure (the least at
+  21:34, with the drc-alone run still beside it), and at least 19.3 GB
+  from 21:38 to 21:53. The run's own process grew to 25 GB.
 - From 21:39 to 21:53 the load average was 1.00. The sign-off process was
   the only busy process, at 100% of one core, with no child process: the
   checks that it ran then (rtl, ir, mutants and the DRC preparation) were
   all threads of that one process.
 - Patience 100 instead of 8 changed nothing, so the fallback is not the
   time-out of the configuration.
+
+The machine log from the stop of drc-alone to the failure reads, one line
+a minute::
+
+    21:36:41  load  2.53  available  20224 MB
+    21:37:41  load  1.56  available  20220 MB
+    21:38:41  load  1.25  available  20227 MB
+    21:39:42  load  1.09  available  19348 MB
+    21:40:42  load  1.03  available  23560 MB
+    21:41:42  load  1.01  available  22374 MB
+    21:42:42  load  1.00  available  22112 MB
+    21:43:42  load  1.00  available  21329 MB
+    21:44:42  load  1.00  available  22941 MB
+    21:45:42  load  1.04  available  22933 MB
+    21:46:42  load  1.01  available  21160 MB
+    21:47:42  load  1.00  available  21502 MB
+    21:48:42  load  1.00  available  20986 MB
+    21:49:43  load  1.00  available  23530 MB
+    21:50:43  load  1.05  available  23456 MB
+    21:51:43  load  1.02  available  21363 MB
+    21:52:43  load  1.08  available  23387 MB
+    21:53:43  load  1.42  available  22491 MB
+    21:54:43  load  1.95  available  22882 MB
+    21:55:43  load  3.75  available  17353 MB
+    21:56:43  load  6.44  available  14826 MB
+    21:57:43  load  6.37  available  12755 MB
 
 Run alone on the same database, beside the whole run's DRC, the check
 passed::
