@@ -118,7 +118,8 @@ pad-table: final
 
 # Bonding diagram of the same pads
 bonding-diagram: final
-	python3 scripts/bonding_diagram.py --def $(BUILD_DIR)/final/$(TOP).def --output doc/bonding.png
+	python3 scripts/bonding_diagram.py --def $(BUILD_DIR)/final/$(TOP).def --output doc/bonding.png \
+	    --doc doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -14,10 +14,11 @@ working concrete cases through them: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan added the
 cases R2-1 to R2-5, and R3-1 was found while the bench was extended. L-1
-and L-2 are later corrections to the limits. Every finding below gives the
-failing case, its severity, the fix now in the specification or the reason
-for none, the testbench run or sign-off run that covers it, and its state. Bench runs are named by their
-plusargs (for example test=spi).
+and L-2 are later corrections to the limits. P-1 was found when the pads
+were drawn into the package. Every finding below gives the failing case,
+its severity, the fix now in the specification or the reason for none, the
+testbench run or sign-off run that covers it, and its state. Bench runs are
+named by their plusargs (for example test=spi).
 
 2 Findings
 ==========
@@ -81,4 +82,9 @@ L-1   medium   The locked signal-layer limit of Metal5 could  The limit is TopMe
                nets reach the bond pads on TopMetal2.         the flow's choice (specification 9).
 L-2   low      The outline was not held after the RTL freeze. A goal holds die_area_um2 at 14.10 to 14.25      signoff goals in every whole     closed
                                                               mm2 (53% starting utilization).                  run
+P-1   medium   The east side holds 27 pads for 18 package     None in this layout. The package drawing and     make bonding-diagram wire table  open
+               pins, so pins 55 to 63 are bonded round the    assembly rules decide; fewer wrapped wires need  (doc/integration.rst 1)
+               north-east corner, and the wires of pins 58 to fingers placed for this die or a new pad ring
+               63 leave their pads at 76 to 120 degrees from  (integration 1 and 8).
+               the outward normal.
 ===== ======== ============================================== ================================================ ================================ ============

@@ -120,6 +120,54 @@ schematic, 18 pins a side, and is not to scale with the die.
 .. image:: bonding.png
    :width: 100%
 
+The same target writes the wire estimates below. They are measured on the
+schematic outline (a 9.0 mm body with bond fingers 0.35 mm inside its
+edge), not on a package drawing, so they only mark the wires that the
+package review must look at.
+
+.. bond-wires begin
+
+All 72 wires run 2373 to 4292 um on the schematic outline. The table lists the 22 wires that go to another package side or leave their pad more than 45 degrees from its outward normal.
+
+=== ============ ======== ======== =========== ===========
+Pin Pad          Pad side Pin side Length (um) Angle (deg)
+=== ============ ======== ======== =========== ===========
+1   vss          west     west     3511        47
+17  pix_data[0]  west     west     3397        46
+18  vdd          west     west     3628        49
+19  vss          west     south    3520        50
+36  vss          south    south    3522        48
+37  vss          east     east     3475        47
+51  rpt_ready    east     east     3445        46
+52  rpt_data[8]  east     east     3714        50
+53  rpt_data[9]  east     east     3997        54
+54  rpt_data[10] east     east     4292        56
+55  rpt_data[11] east     north    4233        58
+56  iovdd        east     north    3900        63
+57  iovss        east     north    3602        69
+58  rpt_data[12] east     north    3348        76
+59  rpt_data[13] east     north    3150        84
+60  rpt_data[14] east     north    3018        92
+61  rpt_data[15] east     north    2962        102
+62  vdd          east     north    2985        111
+63  vss          east     north    3086        120
+70  vss          north    north    3401        46
+71  vdd          north    north    3513        48
+72  iovdd        north    north    3628        49
+=== ============ ======== ======== =========== ===========
+
+.. bond-wires end
+
+The wires of pins 58 to 63 leave their east bond pads at 76 to 120 degrees
+from the outward normal, so they run back along the ring towards the north
+fingers. Whether the package can take them is decided by its drawing and
+the assembly rules, which the project does not have. The cause is the pad
+count of the east side, 27 pads against 18 pins a package side: the 19
+report port signals with two core and two I/O supply pairs. Fewer wrapped
+wires need either bond fingers placed for this die or a pad ring with fewer
+east pads, and the second means a new layout. Section 8 lists it as an open
+item.
+
 2 Supplies
 ==========
 
@@ -370,8 +418,11 @@ in the README (see README). The following items concern integration.
 
 1. The package drawing with its bond finger positions is not in the
    repository. Pins 19 and 55 to 63 are bonded round a corner of the
-   package, and their wire lengths must be checked against the real
-   package.
+   package. On the schematic outline of section 1 the longest wire is
+   4.29 mm (pin 54), and the wires of pins 58 to 63 leave their pads at 76
+   to 120 degrees from the pad's outward normal. Both must be checked
+   against the real package and its assembly rules before the package is
+   ordered.
 2. The hold figure of the pixel port (-0.06 ns) leaves 0.06 ns against the
    0 ns at which the camera may change its outputs. The board must not add
    skew between pix_clk and the pixel data.

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import subprocess
 import sys
@@ -20,6 +21,10 @@ LEAD_LENGTH = 500.0
 LEAD_WIDTH = 180.0
 FINGER_INSET = 350.0
 MARGIN = 1500.0
+
+WIRE_BEGIN = ".. bond-wires begin"
+WIRE_END = ".. bond-wires end"
+WIRE_ANGLE_LISTED = 45.0
 
 COLOURS = {
     "signal in":   "#1f77b4",
@@ -57,6 +62,54 @@ def package_pins(count):
         pins[index + 1] = {"side": side, "edge": along, "finger": finger, "lead": lead,
                            "outward": outward}
     return pins
+
+
+# ----------------------------------------------------------------------------
+# Bond wires on the schematic outline
+# ----------------------------------------------------------------------------
+
+OUTWARD = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+
+
+def wires(die, pads):
+    """Length and departure angle of every wire, from bond pad to finger."""
+    offset_x = (die[0] + die[2]) / 2
+    offset_y = (die[1] + die[3]) / 2
+    pins = package_pins(len(pads))
+    result = []
+    for pad in pads:
+        bx, by = pad["bond"][0] - offset_x, pad["bond"][1] - offset_y
+        pin = pins[pad["pin"]]
+        dx, dy = pin["finger"][0] - bx, pin["finger"][1] - by
+        length = math.hypot(dx, dy)
+        normal = OUTWARD[pad["side"]]
+        # Angle between the wire and the pad's outward normal, seen from above
+        cosine = (dx * normal[0] + dy * normal[1]) / length
+        angle = math.degrees(math.acos(max(-1.0, min(1.0, cosine))))
+        result.append({"pin": pad["pin"], "name": pad["name"], "pad_side": pad["side"],
+                       "pin_side": pin["side"], "length": length, "angle": angle})
+    return result
+
+
+def wire_table(wire_list):
+    listed = [w for w in wire_list
+              if w["pin_side"] != w["pad_side"] or w["angle"] > WIRE_ANGLE_LISTED]
+    header = ("Pin", "Pad", "Pad side", "Pin side", "Length (um)", "Angle (deg)")
+    rows = [(str(w["pin"]), w["name"], w["pad_side"], w["pin_side"],
+             f"{w['length']:.0f}", f"{w['angle']:.0f}") for w in listed]
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+    rule = " ".join("=" * w for w in widths)
+
+    def line(row):
+        return " ".join(cell.ljust(w) for cell, w in zip(row, widths)).rstrip()
+
+    lengths = [w["length"] for w in wire_list]
+    summary = (f"All {len(wire_list)} wires run {min(lengths):.0f} to {max(lengths):.0f} um on "
+               f"the schematic outline. The table lists the {len(listed)} wires that go to "
+               f"another package side or leave their pad more than "
+               f"{WIRE_ANGLE_LISTED:.0f} degrees from its outward normal.")
+    return summary + "\n\n" + "\n".join([rule, line(header), rule]
+                                       + [line(row) for row in rows] + [rule])
 
 
 # ----------------------------------------------------------------------------
@@ -163,6 +216,7 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--interface", default=os.path.join(ROOT, "doc", "interface.rst"))
     parser.add_argument("--output", default=os.path.join(ROOT, "doc", "bonding.png"))
+    parser.add_argument("--doc", help="document to write the wire table into")
     args = parser.parse_args()
 
     report = pad_table.Report()
@@ -191,6 +245,16 @@ def main():
         print(f"FAIL  convert could not write {args.output}: {result.stderr.strip()[-400:]}")
         return 1
     print(f"bonding diagram of {len(pads)} pads written to {os.path.relpath(args.output, ROOT)}")
+
+    text = wire_table(wires(die, pads))
+    print(text)
+    if args.doc:
+        try:
+            pad_table.write_doc(args.doc, text, WIRE_BEGIN, WIRE_END)
+        except Exception as error:
+            print(f"FAIL  wire table not written: {error}")
+            return 1
+        print(f"wire table written into {os.path.relpath(args.doc, ROOT)}")
     return 0
 
 

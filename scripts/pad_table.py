@@ -363,13 +363,13 @@ def table(pads):
     return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
 
 
-def write_doc(path, text):
+def write_doc(path, text, begin_mark=BEGIN_MARK, end_mark=END_MARK):
     with open(path) as handle:
         document = handle.read()
-    begin = document.find(BEGIN_MARK)
-    end = document.find(END_MARK)
+    begin = document.find(begin_mark)
+    end = document.find(end_mark)
     if begin < 0 or end < begin:
-        raise RuntimeError(f"{path}: markers '{BEGIN_MARK}' and '{END_MARK}' not found")
+        raise RuntimeError(f"{path}: markers '{begin_mark}' and '{end_mark}' not found")
     begin_line_end = document.index("\n", begin) + 1
     updated = document[:begin_line_end] + "\n" + text + "\n\n" + document[end:]
     if updated != document:
