@@ -393,8 +393,9 @@ pipestone_bist.sdc       14,926     constraints of the bist mode
 ======================== ========== ===========================================
 
 The large views are built and not committed. The following table gives
-their sizes as built for the whole run signoff-closure (commit 274134f).
-No release commit is named yet, because the chip is not signed off.
+their sizes in the build that the run signoff-release judged. A clean
+checkout of the release commit a029f7f (release 1.0) builds the same bytes
+but for the dates in the GDS and SPEF.
 
 ==================================== =========== ===============================================
 File                                 Bytes       Content
@@ -406,15 +407,18 @@ build/flow/views/pipestone_slow.spef 59,909,381  parasitics, slow RC corner
 build/flow/views/pipestone_fast.spef 59,947,883  parasitics, fast RC corner
 ==================================== =========== ===============================================
 
-The SPEF files carry the date of their extraction, so their bytes differ
-from build to build. The register map and the protocols are in the
+The GDS and SPEF files carry the date of their writing, so their bytes
+differ from build to build in those fields alone. The register map and the protocols are in the
 interface specification.
 
 8 Open items
 ============
 
-The chip is not signed off. The sign-off status and its open items are kept
-in the README (see README). The following items concern integration.
+The chip is not signed off. Release 1.0 ends in SIGNOFF FAIL under the
+release bars on one check, the comparison with the RTL, which fails only
+inside a whole run of the sign-off command and is listed as its fault. The
+sign-off status and its open items are kept in the README. The following
+items concern integration.
 
 1. The package drawing with its bond finger positions is not in the
    repository. Pins 19 and 55 to 63 are bonded round a corner of the
