@@ -22,7 +22,7 @@ YOSYS        := yosys -q
 export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
-STAGES       := synth floorplan scan pdn place trunk cts route eco fill gds
+STAGES       := synth floorplan scan pdn place trunk cts route eco recheck fill gds
 .PHONY: image-final all clean check check-trunk check-xreset test image $(STAGES) synth-units \
         pad-table bonding-diagram check-bonding
 
@@ -100,7 +100,7 @@ trunk:       $(BUILD_DIR)/trunk/done
 ifneq ($(wildcard $(FLOW_DIR)/backend.mk),)
 include $(FLOW_DIR)/backend.mk
 else
-cts route eco fill gds: place
+cts route eco recheck fill gds: place
 	@echo "$@: stage not implemented yet"; exit 1
 endif
 
@@ -161,4 +161,4 @@ include ci.mk
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn \
 	    $(BUILD_DIR)/place $(BUILD_DIR)/trunk $(BUILD_DIR)/cts $(BUILD_DIR)/route \
-	    $(BUILD_DIR)/eco $(BUILD_DIR)/fill $(BUILD_DIR)/gds
+	    $(BUILD_DIR)/eco $(BUILD_DIR)/recheck $(BUILD_DIR)/fill $(BUILD_DIR)/gds

@@ -10,7 +10,7 @@ VIEW_MODES   := func shift bist
 SHIFT_SDC    := constraints/shift.sdc
 export SHIFT_SDC
 
-BACKEND_STAGES := stitch cts route eco fill final gds views
+BACKEND_STAGES := stitch cts route eco recheck fill final gds views
 .PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks check-bank-final check-xreset-final \
         views-commit check-views signoff clean-backend
 
@@ -23,7 +23,8 @@ STITCH_KEY := $(call key,stitch,$(FLOW_DIR)/stitch.tcl $(COMMON) $(SDC_FILES),$(
 CTS_KEY    := $(call key,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/capture_skew.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/hold_mend.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(STITCH_KEY))
 ROUTE_KEY  := $(call key,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(CTS_KEY))
 ECO_KEY    := $(call key,eco,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco_drive.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(ROUTE_KEY))
-FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(ECO_KEY))
+RECHECK_KEY := $(call key,recheck,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_recheck.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES),$(ECO_KEY))
+FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(RECHECK_KEY))
 FINAL_KEY  := $(call key,final,$(FLOW_DIR)/final.tcl $(COMMON),$(FILL_KEY))
 GDS_KEY    := $(call key,gds,$(FLOW_DIR)/gds.py,$(FINAL_KEY))
 VIEWS_KEY  := $(call key,views,$(FLOW_DIR)/views.tcl $(COMMON) $(wildcard constraints/*),$(FINAL_KEY) $(SDC_FILES))
@@ -61,7 +62,25 @@ $(BUILD_DIR)/eco/done: $(BUILD_DIR)/eco/inputs.sha256 $(BUILD_DIR)/route/done
 	    > $(@D)/eco_drive.out 2>&1 || { tail -20 $(@D)/eco_drive.out; exit 1; }
 	cp $< $@
 
-$(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/eco/done
+# Drive and slew judged again on the extraction of the ECO's final wires:
+# rounds of eco_recheck.tcl until one finds nothing to change, at most three
+RECHECK_ROUNDS := 1 2 3
+$(BUILD_DIR)/recheck/done: $(BUILD_DIR)/recheck/inputs.sha256 $(BUILD_DIR)/eco/done
+	rm -f $(@D)/*.odb $(@D)/*.spef $(@D)/*.log $(@D)/*.out $(@D)/*.rpt
+	cp $(BUILD_DIR)/eco/$(TOP).odb $(@D)/$(TOP).odb
+	for round in $(RECHECK_ROUNDS); do \
+	    STAGE_DIR=$(@D) EXTRACT_ODB=$(@D)/$(TOP).odb EXTRACT_SPEF=$(@D)/round_$$round.spef \
+	        $(OPENROAD) -log $(@D)/extract_$$round.log $(FLOW_DIR)/extract.tcl > /dev/null || exit 1; \
+	    STAGE_DIR=$(@D) RECHECK_ROUND=$$round ECO_ROUTER_OUT=$(@D)/round_$$round.out \
+	        $(OPENROAD) -log $(@D)/round_$$round.log $(FLOW_DIR)/eco_recheck.tcl \
+	        > $(@D)/round_$$round.out 2>&1 || { tail -20 $(@D)/round_$$round.out; exit 1; }; \
+	    if grep -q '^eco_recheck: nothing to change' $(@D)/round_$$round.log; then \
+	        cp $< $@; exit 0; \
+	    fi; \
+	done; \
+	echo "recheck: the last of $(words $(RECHECK_ROUNDS)) rounds still changed the database"; exit 1
+
+$(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/recheck/done
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/fill.log $(FLOW_DIR)/fill.tcl
 	cp $< $@
 
@@ -97,6 +116,7 @@ stitch: $(BUILD_DIR)/stitch/done
 cts:    $(BUILD_DIR)/cts/done
 route:  $(BUILD_DIR)/route/done
 eco:    $(BUILD_DIR)/eco/done
+recheck: $(BUILD_DIR)/recheck/done
 fill:   $(BUILD_DIR)/fill/done
 final:  $(BUILD_DIR)/final/done
 gds:    $(BUILD_DIR)/gds/done

@@ -156,7 +156,7 @@ point is `.ci/run`, which calls the test command `make ci`.
 |---|---|
 | `make ci` | lock, model and check tests, unit benches, chip bench with coverage and mutants, synthesis and early sign-off in every mode, placement with the floorplan checks |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the front stages, each from the previous checkpoint in build/flow |
-| `make stitch`, `cts`, `route`, `eco`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk) |
+| `make stitch`, `cts`, `route`, `eco`, `recheck`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk); recheck judges drive and slew again on the extraction of the ECO's final wires and repairs them, in rounds until one changes nothing |
 | `make views-commit` | copies the LEF, Liberty and SDC views into views/, where sign-off compares them with the built ones |
 | `make check-views` | reads every hand-off view back in OpenROAD |
 | `make check-bank-final`, `check-clocks`, `check-scan`, `scan-flush` | the frame-bank read paths, clock insertion and the scan chains on the final database |
