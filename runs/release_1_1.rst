@@ -11,9 +11,11 @@ ECO sessions of 110 minutes (``setup_margin.rst``). Its binding paths end
 on registers whose clock arrives 0.3 to 0.5 ns before that of the control
 registers that launch into them. Release 1.1 buys setup margin in the clock
 tree stage, with the RTL (dff6868), the bench and the constraints
-unchanged. This record holds the attempts and the first flow of the new
-stage scripts (flow-1.1, commit 1d4db05). The whole sign-off runs of the
-new database have not been made yet.
+unchanged. This record holds the attempts, the first flow of the new
+stage scripts (flow-1.1, commit 1d4db05), the recheck stage that mends its
+one capacitance pin (commit fab2717), and the whole recorded run of the
+candidate database (signoff-1.1, commit 3267cc8). The release bars have
+not been run on it yet.
 
 1 Attempts
 ==========
@@ -59,16 +61,18 @@ The sign-off command judged the final database of flow-1.1 with
 (run timing-1.1, from commit 548c052 on the database of flow commit
 1d4db05). It ended in SIGNOFF FAIL, on electrical, and every check that
 it left out was not run. The table compares its setup and hold by mode and corner with
-those of release 1.0 in signoff-quiet, in ns.
+those of release 1.0 in signoff-quiet, in ns. The 1.1 columns are those
+of the whole run signoff-1.1 on the recheck database (section 4); timing-1.1
+gave the same slow and fast figures, and typical figures within 1.1 ps.
 
 ========== ========== ========== ========== ========== ==========
 Mode       Corner     Setup 1.0  Setup 1.1  Hold 1.0   Hold 1.1
 ========== ========== ========== ========== ========== ==========
-func, bist slow       +0.0079    +0.3359    +0.1632    +0.1690
-func, bist typical    +4.3497    +4.5551    +0.1123    +0.1173
+func, bist slow       +0.0079    +0.3359    +0.1632    +0.1698
+func, bist typical    +4.3497    +4.5540    +0.1123    +0.1179
 func, bist fast       +5.2809    +5.2894    +0.0707    +0.0321
-shift      slow       +5.9323    +5.8045    +0.1632    +0.1690
-shift      typical    +8.2741    +8.1808    +0.1123    +0.1173
+shift      slow       +5.9323    +5.8045    +0.1632    +0.1698
+shift      typical    +8.2741    +8.1808    +0.1123    +0.1179
 shift      fast       +9.5551    +9.5134    +0.0707    +0.0321
 ========== ========== ========== ========== ========== ==========
 
@@ -89,7 +93,29 @@ wire, under the session's threshold of 0.255 pF. The session then routes
 extraction gives net12096 0.2804 pF, which sign-off scales by 1.12 to
 322.3 fF with the pin. The drive check therefore needs either a second
 pass on the extraction after its own reroute, or a threshold that leaves
-room for a change of about 20% in a rerouted net. It is the next fix.
+room for a change of about 20% in a rerouted net.
+
+The second pass was chosen, since it judges the wires that ship rather
+than a guess at their growth. A new stage, recheck (flow/eco_recheck.tcl,
+commit fab2717), follows the ECO: it extracts the ECO's database, applies
+the drive session's rules (85% of the capacitance limit on the nominal
+wires, 2.0 ns of input slew, case analysis on the scan ports lifted) and
+raises each driver over them to its next strength. A round that raises
+anything routes the changed nets and every wide-rule clock net again and
+writes the database, and the next round judges that database's own
+extraction, at most three rounds. Any driver that it cannot resize (no
+stronger twin, a clock net, a pad) stops the stage. On flow-1.1 (run
+recheck-1.1, 9 min 40 s at 8 threads):
+
+- round 1: place12096/X at 0.29 pF nominal, sg13g2_buf_1 raised to
+  sg13g2_buf_2, 15 nets rerouted, no router or antenna violation left;
+- round 2: nothing to change.
+
+The flow timer stays at setup +0.286 ns and hold +0.024 ns. The sign-off
+command's timing, layout and electrical checks on the recheck database
+(run recheck-timing, ``--only slack,electrical,parasitics,antenna,placement``)
+pass, 5 of 5, with setup +0.33586 ns and hold +0.032101 ns, the figures of
+timing-1.1.
 
 The worst 20 setup paths of the final database with their launch and
 capture clock arrival (slow corner, final SPEF, func.sdc, own timing
@@ -146,14 +172,14 @@ The project's own checks on the flow-1.1 final database passed. Clock
 insertion (check_clocks, earliest and latest pin, slow corner) is given
 in ns.
 
-========== ============= =============
-Tree       Release 1.0   flow-1.1
-========== ============= =============
-core_clk   1.329 - 2.909 1.303 - 3.051
-pix_clk    1.196 - 1.248 1.219 - 1.264
-rpt_clk    0.859 - 0.882 0.869 - 0.892
-spi_sclk   0.986 - 0.998 0.992 - 1.004
-========== ============= =============
+========== ============= ============= =============
+Tree       Release 1.0   flow-1.1      signoff-1.1
+========== ============= ============= =============
+core_clk   1.329 - 2.909 1.303 - 3.051 1.304 - 3.051
+pix_clk    1.196 - 1.248 1.219 - 1.264 1.219 - 1.264
+rpt_clk    0.859 - 0.882 0.869 - 0.892 0.869 - 0.892
+spi_sclk   0.986 - 0.998 0.992 - 1.004 0.992 - 1.004
+========== ============= ============= =============
 
 Every tree stays under 3.5 ns. The frame-bank read paths keep 1.710 ns at
 worst (1.677 ns in 1.0), with no cell between A_DOUT and its capture flop.
@@ -168,7 +194,8 @@ routed, before setup -0.19, hold -0.42 ns     setup +0.31, hold -0.21 ns
 eco (func)     2,405 cells, 5,399 nets        2,392 cells, 5,340 nets
 eco_shift      79 cells, 223 nets, DRT-0206   49 cells, 99 nets, DRT-0206
 eco_drive      49 cells, 144 nets             44 cells, 101 nets
-stage time     110 min, alone                 114 min, at the lowest priority beside other runs
+recheck        (no such stage)                1 cell, 15 nets; then nothing
+stage time     110 min, alone                 114 min, at the lowest priority beside other runs, and 10 min of recheck
 final timer    setup +0.003, hold +0.050 ns   setup +0.286, hold +0.024 ns
 ============== ============================== ==============================
 
@@ -196,21 +223,127 @@ had no DRT-0206 in either flow. Doing the same in the shift session would
 likely remove the retry, but it would route round the fault rather than
 remove its cause, so it was not made.
 
-4 Open
+The router's own report of the first attempt (build/flow/eco/eco_shift.out
+of flow-1.1, read after the flow) narrows the fault. It ends the
+attempt with 0 violations, then names for each net the objects that its
+connectivity walk did not reach:
+
+===================== ============ ============================== ==============================
+Net                   Pins missed  Objects not reached            Their extent (um)
+===================== ============ ============================== ==============================
+clock_trunk_1_net     1            23, on Metal4 and Metal5       x 1648 to 1893, y 1884 to 2632
+clock_trunk_2_net     7            37, on Metal3 to Metal5        x 1570 to 1986, y 1072 to 2690
+clock_channel_0_1_net 1            10, on Metal4 and Metal5       x 1071 to 1852, y 1071 to 1076
+clock_logic_1_1_net   1            15, on Metal3 to Metal5        x 1885 to 2470, y 1143 to 1257
+===================== ============ ============================== ==============================
+
+In clock_trunk_1_net the part not reached is a whole branch: a via stack
+from a pin at (1892.64, 1884.12) um up to Metal5, a Metal5 run to
+x 1659.36 um, and Metal4 and Metal5 wires on to y 2632 um. The branch is
+intact in itself, so the wire that joined it to the rest of the net was
+removed and not replaced. The trunk buffers do not move (above), so the
+router took a piece of the wide-rule wire away while it routed other nets
+and left the branch behind. In every net the count of objects not reached
+equals the count of route guides that the router gives (23, 37, 10, 15).
+Which rerouted net or which violation made the router remove the piece is
+not known yet (see section 5).
+
+4 Whole recorded run
+====================
+
+signoff-1.1 is ``make signoff`` from commit 3267cc8 (THREADS 8, the
+default), on the database of flow commit fab2717 with every stage input
+digest equal, so make rebuilt no stage. It started at 15:40:03 and ended
+at 18:49:57 (3 h 10 min). Nothing else ran on the machine but two
+sampling loops (machine load and memory every two minutes, the command's
+threads over 10 s every two minutes). The project's own checks took the
+first 7 minutes; the command then ran ``signoff run signoff/pipestone.toml
+-j 12 --record`` and ended in::
+
+    SIGNOFF OPEN pipestone (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
+
+Each check, with the command's own time from its start (s):
+
+============ ============================================ ======
+Check        Result                                       Time
+============ ============================================ ======
+lock         pass, 3 of 3                                 0
+rebuilt      pass, 7 of 7                                 0
+design       pass, 14 of 14                               2
+size         pass, 2 of 2                                 8
+structure    pass, 7 of 7                                 39
+bench        pass, 16 of 16                               96
+placement    pass, 3 of 3                                 302
+equiv        pass, 6 of 6                                 304
+antenna      pass, 1 of 1                                 305
+crossings    pass, 15 of 15                               379
+grid         pass, 11 of 11                               387
+coverage     pass, 3 of 3                                 406
+parasitics   pass, 3 of 3                                 458
+electrical   pass, 28 of 28                               470
+slack        pass, 63 of 63                               482
+corners      pass, 15 of 15                               485
+exceptions   pass, 3 of 3                                 812
+constrained  pass, 26 of 26                               812
+clocks       pass, 36 of 36                               815
+sdc          pass, 35 of 35                               817
+macros       pass, 19 of 19                               829
+gatesim      pass, 20 of 20                               1,095
+routing      pass, 6 of 6                                 1,453
+power        pass, 6 of 6, 51.94 mW                       2,977
+mutants      pass, 96.7% and 90.0%                        3,062
+ir           pass, VDD 0.398%, VSS 0.361%                 3,292
+rtl          open, 4 of 6                                 3,474
+lvs          pass, 27 of 27                               4,881
+drc          pass, 863 rules and density, 3 of 3          11,036
+goals        pass, 6 of 6                                 0
+frozen       n/a, the configuration freezes nothing
+levels       n/a, no hardened block
+faults       n/a, no [[fault]] listed
+record       n/a, 17 figures written to runs/signoff.csv
+============ ============================================ ======
+
+The project's own checks in the same ``make signoff`` passed: floorplan
+(20 items), frame-bank paths at placement (worst 1.417 ns, ideal clocks)
+and on the final database (worst 1.710 ns, 512 of 512 paths), views
+(11 read), scan (8 chains of 995 to 996 flops, flush in 1,060 cycles),
+clock insertion (above), the reset check on the synthesized and final
+netlists (5 of 5 outputs known), and the pad and bonding checks (72 pads,
+72 wires to their own side, 1.60 to 1.96 mm, up to 35.0 degrees).
+
+The comparison with the RTL behaved as in the whole runs of release 1.0.
+It read the RTL as written by 15:47:22 and wrote its first proof's cases
+at 15:59:25. It then wrote nothing until 16:37:02, while one thread of the
+command's process held 86 to 100% of a core in each sample and the rest
+of the command ran its other checks. It fell back to the optimised
+reading at 16:40:15 and ended at 16:45 with 807 of 7,935 registers and
+742 of 2,852 macro inputs differing and 250 RTL registers without a
+partner (1.0: 2,145, 742 and 250). Run alone on the same files right
+after the whole run (rtl-alone-1.1, ``signoff run signoff/pipestone.toml
+--only rtl --out build/signoff/rtl_alone_11``) it passed 7 of 7 in 218 s,
+with every compare point proved but u_core.u_peak_fit.remainder_q[28]
+(20,000 random cycles), and the command noted that nothing fails under
+the pending row there. The row stays, since the whole run fails under it.
+
+Machine use: the used memory of the whole machine peaked at 41.6 GB in
+the two-minute samples (17:12 to 17:14, during LVS and DRC), above the
+36 GB planned from release 1.0, on a machine of 47 GB. DRC took 3 h 04 min
+of the run, most of it in the density deck on one core, so a whole run
+takes about 3 h 10 min on this machine and not 2 h 10 min.
+
+5 Open
 ======
 
-Release 1.1 is not finished. Still to do, in this order:
+- The release bars (``make signoff SIGNOFF_FLAGS=--release``) on this
+  database, with nothing else on the machine. At 3 h 10 min a whole run,
+  it did not fit after signoff-1.1 in the same working day. That run also
+  compares the 17 recorded figures (record).
+- The rtl row of signoff/pending, a fault of the command (section 4).
+- DRT-0206 in the shift ECO session (section 3).
+- A build of the 1.1 candidate from a clean checkout, to show that the
+  committed files give the same database and views.
 
-- Raise place12096 and any driver like it. The drive session must judge
-  capacitance on the extraction after its own reroute, or with the 1.12
-  scaling in its threshold for every pin.
-- Find the cause of DRT-0206 on the wide-rule trunk nets in the shift
-  session.
-- GDS, views (the committed LEF, Liberty and SDC change with the new
-  timing), and a new routed picture.
-- A whole recorded run and one run of the release bars on the new
-  database, each with nothing else on the machine, and the comparison with
-  the RTL run alone on it.
-
-Not run on flow-1.1: GDS, DRC, LVS, IR drop, power, the benches, the
-equivalence and RTL comparisons, and the record check.
+Known weaknesses: hold at the fast corner is lower than in 1.0 (+0.0321
+against +0.0707 ns), though met; the recheck stage copies the drive rules
+of eco_drive.tcl rather than sharing them, so a change to one must be made
+in both.

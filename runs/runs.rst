@@ -39,6 +39,10 @@ signoff-quiet       gds, signoff   +0.008    0.000     +0.071    0 grt      0   
 cts-skew-trials     cts            +0.353    0.000     +0.100    \-         \-    \-
 flow-1.1            final          +0.286    0.000     +0.024    0 grt      0     5.136
 timing-1.1          final, signoff +0.336    0.000     +0.032    \-         \-    5.136
+recheck-1.1         recheck, final +0.286    0.000     +0.024    0 grt      0     5.136
+recheck-timing      final, signoff +0.336    0.000     +0.032    \-         \-    5.136
+signoff-1.1         gds, signoff   +0.336    0.000     +0.032    0 grt      0     5.136
+rtl-alone-1.1       signoff rtl    \-        \-        \-        \-         \-    \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -116,4 +120,11 @@ the stage's own timer on placement parasitics. flow-1.1 is the flow of
 commit 1d4db05 to the final stage, with the final stage's own timer, and
 timing-1.1 is the sign-off command's timing, layout and electrical checks
 on its final database (``release_1_1.rst``).
+
+recheck-1.1 is the recheck stage of commit fab2717 and the fill, final,
+GDS and views stages after it, with the final stage's own timer.
+recheck-timing repeats timing-1.1's partial sign-off run on its database.
+signoff-1.1 is the whole recorded run, ``make signoff`` from commit
+3267cc8 with nothing else on the machine, and rtl-alone-1.1 the comparison
+with the RTL alone on the same files (``release_1_1.rst``).
 

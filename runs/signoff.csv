@@ -2,17 +2,17 @@ name,figure,value
 pipestone,bench_bist_cycles,20503
 pipestone,bench_columns,8
 pipestone,bench_template_cycles,8451
-pipestone,cell_area_um2,1.06513e+06
+pipestone,cell_area_um2,1.06691e+06
 pipestone,core_area_um2,9.1317e+06
 pipestone,die_area_um2,1.41677e+07
-pipestone,excepted_endpoints,3948
+pipestone,excepted_endpoints,3940
 pipestone,exceptions,14
-pipestone,hold_slack_ns,0.070706
+pipestone,hold_slack_ns,0.032101
 pipestone,max_delays_ns,11.574
 pipestone,period_ns,11.574
-pipestone,power_mw,51.7539
-pipestone,setup_slack_ns,0.007913
+pipestone,power_mw,51.9427
+pipestone,setup_slack_ns,0.335862
 pipestone,synth_cells,32082
 pipestone,template_cycles_x_columns,67608
-pipestone,timed_endpoints,58783
-pipestone,wire_length_um,4.53456e+06
+pipestone,timed_endpoints,58779
+pipestone,wire_length_um,4.54145e+06

@@ -12,32 +12,39 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. Release 1.0 is handed over with one open
-item, the comparison of the final netlist with the RTL (rtl), which fails
-only inside a whole run of the sign-off command. The release bars were
-run twice on the database of flow commit 4aaed61 with the GDS of commit
-07f2cec, in the modes func, shift and bist at every corner: signoff-release
-from commit a029f7f beside a clean-checkout build (runs/signoff_release.rst)
-and signoff-quiet from commit 675f405 with nothing else on the machine
-while the comparison ran (runs/signoff_quiet.rst). Both ended in SIGNOFF
-FAIL with 30 checks passed and rtl failed, and both record checks found all
-19 main figures equal to runs/signoff.csv. In every failing run the
-comparison wrote nothing for about 40 to 50 minutes while one thread of the
-command's process held a core, also on the otherwise idle machine, and then
-fell back to a reading of the RTL in which registers have no partner. It
-passes alone on the same files (7 of 7 items, runs rtl-alone at 33baf85
-and rtl-alone-release at 4ac38cc). It is listed in signoff/pending as a
-fault of the command, with the run alone, equiv and gatesim standing in.
-Every other check passes, DRC and LVS of the filled GDS included, and only
-the kit's own Pad.fR markers inside the pad cells remain, which sign-off
-notes and does not count.
+The design is not signed off. The release 1.1 candidate is the database
+of flow commit fab2717 with the views and picture of commit 3267cc8, built
+at 8 threads. Its whole recorded run, signoff-1.1 (`make signoff` from
+3267cc8, nothing else on the machine), ended in SIGNOFF OPEN: 29 checks
+passed, and the one open item is the comparison of the final netlist with
+the RTL (rtl), a fault of the command listed in signoff/pending. Run alone
+on the same files the comparison passes, 7 of 7 (rtl-alone-1.1). Setup is
++0.336 ns at the slow corner in func and bist (release 1.0: +0.0079 ns),
+hold +0.032 ns at the fast corner. DRC and LVS of the filled GDS pass in
+func, shift and bist at every corner, and only the kit's own Pad.fR markers
+inside the pad cells remain, which sign-off notes and does not count. The
+release bars have not been run on this database yet: the whole run took
+3 h 10 min on the quiet machine, 3 h 04 min of it in DRC, so the second
+whole run did not fit the same working day (runs/release_1_1.rst).
+
+Release 1.0 (flow commit 4aaed61, GDS of commit 07f2cec) stays the
+released chip until 1.1 has run its release bars. Under the release bars
+it ended twice in SIGNOFF FAIL with 30 checks passed and rtl failed:
+signoff-release from commit a029f7f (runs/signoff_release.rst) and
+signoff-quiet from commit 675f405 with nothing else on the machine
+(runs/signoff_quiet.rst). In every whole run that failed it, the
+comparison wrote nothing for 37 to 50 minutes while one thread of the
+command's process held a core, also on the otherwise idle machine, and
+then fell back to a reading of the RTL in which registers have no partner.
+It is listed in signoff/pending as a fault of the command, with the run
+alone, equiv and gatesim standing in.
 
 Both results of the chip hold. All eleven macros pass one March run of
 20,503 cycles at 86.4 MHz in the gate-level run of the final netlist, BIST
 mode closes at both corners, and a fault run shows failing macros in
 BIST_RESULT (runs/results.rst). Every frame-bank read path keeps at least
-1.677 ns of setup slack in func mode at the slow corner, with no cell
-between the A_DOUT pin and its capture flop.
+1.710 ns of setup slack in func mode at the slow corner in 1.1 (1.677 ns
+in 1.0), with no cell between the A_DOUT pin and its capture flop.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
 Review row R3-1 (rst_n during a BIST run drops A_BIST_EN mid-access) is
@@ -48,54 +55,52 @@ a failing test.
 
 ## Targets and results
 
-The run signoff-closure is `make signoff` (the project's own checks, then
-`signoff run signoff/pipestone.toml -j 12 --record`) on the database of
-flow commit 4aaed61 and the GDS of 07f2cec, started from commit 274134f
-(RTL at dff6868), and it wrote runs/signoff.csv. The run signoff-release is
-`make signoff SIGNOFF_FLAGS=--release` on the same database and GDS from
-commit a029f7f, and signoff-quiet repeats it from commit 675f405 on a
-quiet machine. Each record check found every main figure equal to the
-recorded one, so the figures below hold for all three runs. The project's own
-checks ran on the same database and netlist in each `make signoff`.
+The run signoff-1.1 is `make signoff` (the project's own checks, then
+`signoff run signoff/pipestone.toml -j 12 --record`) from commit 3267cc8
+on the database of flow commit fab2717, built at 8 threads (RTL at
+dff6868), with nothing else on the machine. It wrote runs/signoff.csv. The
+project's own checks ran on the same database and netlist in the same
+`make signoff`. Figures of release 1.0 are in the runs named in its
+section below and in runs/release_1_1.rst.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
-| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | signoff-closure bench, 274134f | closed |
-| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low, BIST_RESULT 0x00010000 over SPI, from 4 starts | signoff-closure gatesim (final, test=bist), 274134f | closed |
-| BIST fault report | a failing macro is reported | bit 37 of store 1 bank 2 and bit 5 of the match records stuck at 1: BIST_RESULT 0x00030440, bist_fail high, on RTL and both netlists | signoff-closure bench and gatesim (test=bistfault), 274134f | closed |
-| BIST mode timing | closed at both corners | bist mode: setup +0.0079 ns at the slow corner, hold +0.0707 ns at the fast corner (func alone gives the same two figures, since both modes time core_clk at 11.574 ns with the same port budgets) | signoff-closure slack, 274134f | closed |
-| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.677 ns (worst per bank 1.677 to 2.080 ns), no cell between pin and capture flop | check-bank-final in signoff-closure, 274134f | closed by the project's check |
+| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | signoff-1.1, 3267cc8 bench | closed |
+| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low, BIST_RESULT 0x00010000 over SPI, from 4 starts | signoff-1.1, 3267cc8 gatesim (final, test=bist) | closed |
+| BIST fault report | a failing macro is reported | bit 37 of store 1 bank 2 and bit 5 of the match records stuck at 1: BIST_RESULT 0x00030440, bist_fail high, on RTL and both netlists | signoff-1.1, 3267cc8 bench and gatesim (test=bistfault) | closed |
+| BIST mode timing | closed at both corners | bist mode: setup +0.3359 ns at the slow corner, hold +0.0321 ns at the fast corner (func gives the same two figures, since both modes time core_clk at 11.574 ns with the same port budgets) | signoff-1.1, 3267cc8 slack | closed |
+| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.710 ns (worst per bank 1.710 to 2.093 ns), no cell between pin and capture flop | check-bank-final in signoff-1.1, 3267cc8 | closed by the project's check |
 | Frame-bank read latency | four cycles, address register to warp and correlator input | asserted on every read of the frame_store unit bench (7 of 7 pass) | tests/unit/run.sh frame_store_tb, 66b722b | closed at unit level |
-| Coverage | 90% of lines and branches | check passes, 3 of 3 | signoff-closure, 274134f | closed |
-| Chip bench | every run passes | 10 of 10 runs (16 items) | signoff-closure, 274134f | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | signoff-closure, 274134f | closed |
-| Setup, every mode and corner | 0 ns | +0.0079 ns (func and bist, slow corner); shift +5.932 ns | signoff-closure, 274134f | closed |
-| Hold, every mode and corner | 0 ns | +0.0707 ns (every mode, fast corner) | signoff-closure, 274134f | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-closure, 274134f | closed |
-| Final netlist against the RTL | proved or random runs | whole runs: 2,145 registers and 742 macro inputs differ after the fallback to an optimised reading, with or without other work on the machine; alone on the same database: 7 of 7 items, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-release, a029f7f; signoff-quiet, 675f405; rtl-alone, 33baf85 | open, tool: fails only inside the whole run (signoff/pending) |
-| Mutants | 85% of 30, 70% of 20 | pass; survivors 30, 95 and 99 change no pad in any allowed use (tb/README.rst); survivor 10 now caught by test=bistfault | signoff-closure, 274134f | closed |
-| Crossings | every crossing has its scheme | 15 of 15 | signoff-closure, 274134f | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-closure, 274134f | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-closure, 274134f | closed |
-| Clock insertion, every tree and pin | at most 3.5 ns | 2.909 ns (core_clk, slow, func and bist) | check-clocks in signoff-closure, 274134f | closed by the project's check |
-| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final in signoff-closure, 274134f | closed by the project's check |
-| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles | check-scan and scan-flush in signoff-closure, 274134f | closed |
-| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6; signal wires on Metal2 to Metal5 by the flow's choice (specification 9), pad nets reach TopMetal2 only at the bond pads; antenna 1 of 1 | signoff-closure, 274134f | closed |
-| Parasitics on every net | full | 3 of 3 items | signoff-closure, 274134f | closed |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | signoff-closure, 274134f | closed |
-| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | signoff-closure goals, 274134f | closed |
-| Power | measured on the workload | 51.75 mW, func workload, typical corner | signoff-closure, 274134f | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.40%, VSS 0.36% (fed at the 8 supply pads each) | signoff-closure, 274134f | closed |
-| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-closure, 274134f | closed |
-| DRC of the filled GDS | no marker | 863 KLayout rules and the density deck, 3 of 3 items, no counted marker; under the release bars 591 rules and the density deck, no counted marker; the kit's own Pad.fR, 989 markers inside the pad cells where a bond pad meets its I/O cell, noted by sign-off and not counted | signoff-closure, 274134f; signoff-release, a029f7f | closed |
-| Hand-off views | every view built and read back | 11 views read (LEF, Liberty at 3 corners, netlist with and without supplies, SPEF at 2 corners, SDC of 3 modes); committed views equal the built ones (rebuilt 7 of 7) | check-views and rebuilt in signoff-release, a029f7f | closed |
-| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | make pad-table, 274134f | closed by the project's check |
-| Bond wires | every pad bonded on its own package side | proposed 72-lead CQFP with the pad ring's lead counts (W 19, S 17, E 27, N 9), 0.50 mm lead pitch, 15.0 mm body: 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal (limits 3.00 mm and 45 degrees); BONDING CHECK PASS on the final DEF of release 1.0 | check-bonding on the release 1.0 DEF, 9fa59fa | closed by the project's check (design review P-1); the package maker must confirm the package |
-| Record of the figures | within 2% of runs/signoff.csv | 19 of 19 figures equal to the recorded ones | signoff-release, a029f7f; signoff-quiet, 675f405 | closed |
-| Build from a clean checkout | the same database and views | make gds views from an empty build folder: database, DEF, netlists, LEF, Liberty and SDC equal byte for byte, GDS and SPEF equal but for their dates | clean-build, a029f7f | closed |
-| Setup margin, release 1.1 | at least +0.10 ns, slow corner, func and bist | +0.336 ns (hold +0.032 ns, fast corner); one capacitance pin at 322.3 fF against 300 fF | timing-1.1 on the database of 1d4db05, from 548c052 | open: partial run only, electrical fails |
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL twice: 30 passed; failed rtl, a fault of the command listed in signoff/pending, on a loaded and on a quiet machine | signoff-release, a029f7f; signoff-quiet, 675f405 | open |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches, 3 of 3 | signoff-1.1, 3267cc8 | closed |
+| Chip bench | every run passes | 10 of 10 runs (16 items) | signoff-1.1, 3267cc8 | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | signoff-1.1, 3267cc8 | closed |
+| Setup, every mode and corner | 0 ns | +0.3359 ns (func and bist, slow corner); shift +5.805 ns | signoff-1.1, 3267cc8 | closed |
+| Setup margin, release 1.1 | at least +0.10 ns, slow corner, func and bist | +0.3359 ns (1.0: +0.0079 ns) | signoff-1.1, 3267cc8 | closed |
+| Hold, every mode and corner | 0 ns | +0.0321 ns (every mode, fast corner; 1.0: +0.0707 ns) | signoff-1.1, 3267cc8 | closed |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-1.1, 3267cc8 | closed |
+| Final netlist against the RTL | proved or random runs | whole run: 807 registers and 742 macro inputs differ after the fallback to an optimised reading (1.0: 2,145 and 742); alone on the same database: 7 of 7 items in 218 s, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-1.1, 3267cc8; rtl-alone-1.1, 3267cc8 | open, tool: fails only inside the whole run (signoff/pending) |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 90.0%; survivors 30, 95 and 99 change no pad in any allowed use (tb/README.rst); survivor 10 now caught by test=bistfault | signoff-1.1, 3267cc8 | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | signoff-1.1, 3267cc8 | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-1.1, 3267cc8 | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-1.1, 3267cc8 | closed |
+| Clock insertion, every tree and pin | at most 3.5 ns | 3.051 ns (core_clk, slow, func and bist; earliest pin 1.304 ns); pix_clk 1.264, spi_sclk 1.004, rpt_clk 0.892 ns | check-clocks in signoff-1.1, 3267cc8 | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final in signoff-1.1, 3267cc8 | closed by the project's check |
+| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles | check-scan and scan-flush in signoff-1.1, 3267cc8 | closed |
+| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6; signal wires on Metal2 to Metal5 by the flow's choice (specification 9), pad nets reach TopMetal2 only at the bond pads; antenna 1 of 1 | signoff-1.1, 3267cc8 | closed |
+| Parasitics on every net | full | 3 of 3 items | signoff-1.1, 3267cc8 | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items (the one pin over in the partial run timing-1.1 was raised by the recheck stage) | signoff-1.1, 3267cc8 | closed |
+| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | signoff-1.1, 3267cc8 goals | closed |
+| Power | measured on the workload | 51.94 mW, func workload, typical corner (1.0: 51.75 mW) | signoff-1.1, 3267cc8 | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.398%, VSS 0.361% (fed at the 8 supply pads each) | signoff-1.1, 3267cc8 | closed |
+| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-1.1, 3267cc8 | closed |
+| DRC of the filled GDS | no marker | 863 KLayout rules and the density deck, 3 of 3 items, no counted marker; the kit's own Pad.fR, 989 markers inside the pad cells where a bond pad meets its I/O cell, noted by sign-off and not counted; the release bars' 591-rule set has not run on 1.1 | signoff-1.1, 3267cc8 | closed |
+| Hand-off views | every view built and read back | 11 views read (LEF, Liberty at 3 corners, netlist with and without supplies, SPEF at 2 corners, SDC of 3 modes); committed views equal the built ones (rebuilt 7 of 7) | check-views and rebuilt in signoff-1.1, 3267cc8 | closed |
+| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding in signoff-1.1, 3267cc8 | closed by the project's check |
+| Bond wires | every pad bonded on its own package side | proposed 72-lead CQFP with the pad ring's lead counts (W 19, S 17, E 27, N 9), 0.50 mm lead pitch, 15.0 mm body: 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal (limits 3.00 mm and 45 degrees); BONDING CHECK PASS on the final DEF | check-bonding in signoff-1.1, 3267cc8 | closed by the project's check (design review P-1); the package maker must confirm the package |
+| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by signoff-1.1, not compared (the record check compares in the next run); 1.0: 19 of 19 equal in signoff-release and signoff-quiet | signoff-1.1, 3267cc8 | open: to be compared in the release bars run |
+| Build from a clean checkout | the same database and views | 1.0: make gds views from an empty build folder gave the same database, DEF, netlists, LEF, Liberty and SDC byte for byte (clean-build, a029f7f); not repeated for 1.1 | clean-build, a029f7f | closed for 1.0, open for 1.1 |
+| Sign-off, release bars | SIGNOFF PASS | 1.1: not run yet. 1.0: SIGNOFF FAIL twice, 30 passed, failed rtl, a fault of the command listed in signoff/pending | signoff-release, a029f7f; signoff-quiet, 675f405 | open |
 
 signoff/pending lists every open item with its figure and reason.
 
@@ -130,19 +135,47 @@ is the rtl row of signoff/pending. The bond wires of design review row
 P-1 were closed after the release by a package drawn with the pad ring's
 lead count on each side (c823b80), which changes no file of the build.
 
-## Release 1.1, in progress
+## Release 1.1, candidate
 
-Release 1.1 keeps the RTL, bench and constraints of 1.0 and buys setup
-margin in the clock tree stage (runs/release_1_1.rst). Registers that end
-a tight path while their own launches have slack get a later clock behind
-buffers of their own (useful skew), and setup is repaired to a 0.5 ns
-margin before routing. On the final database of flow commit 1d4db05 the
-sign-off command's timing gives setup +0.336 ns at the slow corner in func
-and bist (1.0: +0.0079 ns) and hold +0.032 ns at the fast corner (1.0:
-+0.0707 ns), run timing-1.1. One capacitance pin is over its limit
-(322.3 fF against 300 fF), and the GDS, views and whole sign-off runs of
-the new database are still to come. Since this flow change, `make
-signoff` builds the 1.1 candidate and not release 1.0.
+Release 1.1 keeps the RTL (dff6868), bench and constraints of 1.0 and buys
+setup margin in the clock tree stage (runs/release_1_1.rst). Registers
+that end a tight path while their own launches have slack get a later
+clock behind buffers of their own (useful skew), and setup is repaired to
+a 0.5 ns margin before routing. A recheck stage after the ECO judges drive
+and slew again on the extraction of the ECO's final wires. The candidate
+is the database of flow commit fab2717, built at 8 threads, with the
+views and routed picture of commit 3267cc8; later commits change only
+records and documents. Since commit 1d4db05, `make signoff` builds the 1.1
+candidate, and release 1.0 is rebuilt from commit a029f7f.
+
+| Run | Command, commit | Verdict |
+|---|---|---|
+| signoff-1.1 | `make signoff` (own checks, then `signoff run ... --record`), 3267cc8, nothing else on the machine, 3 h 10 min | SIGNOFF OPEN: 29 passed, rtl open (tool: row), frozen, levels, faults and record not applicable |
+| rtl-alone-1.1 | `signoff run signoff/pipestone.toml --only rtl --out build/signoff/rtl_alone_11`, 3267cc8 | 7 of 7, 218 s |
+| recheck-timing | `signoff run ... --only slack,electrical,parasitics,antenna,placement` on the database of fab2717 | 5 of 5 |
+| release bars | `make signoff SIGNOFF_FLAGS=--release` | not run yet |
+
+Closed in 1.1: setup margin (+0.3359 ns against the +0.10 ns asked),
+the thread count of sign-off builds (8, refused otherwise), the bond
+wires of design review P-1, and the capacitance pin of timing-1.1. Open:
+the release bars and the record comparison on this database, a build of
+1.1 from a clean checkout, the rtl row (a fault of the command), and the
+DRT-0206 retry on the wide-rule clock nets in the shift ECO session,
+whose cause is narrowed but not removed (runs/release_1_1.rst, section 3).
+Hold at the fast corner is lower than in 1.0 (+0.0321 against +0.0707 ns),
+though met.
+
+The hand-off views are built by `make gds views`, and the committed ones
+equal the built ones (rebuilt 7 of 7 in signoff-1.1):
+
+| View | Where | Size (bytes) |
+|---|---|---|
+| GDS with seal ring and fill | build/flow/final/pipestone.gds | 190,897,522 |
+| LEF abstract | views/pipestone.lef | 34,618 |
+| Liberty, slow, typical and fast corners, each written in a session of its own | views/pipestone_{slow,typ,fast}.lib | 34,246, 34,243, 34,246 |
+| SDC, func, shift and bist | views/pipestone_{func,shift,bist}.sdc | 14,926, 2,241,959, 14,926 |
+| Final netlist, without and with supply pins | build/flow/views/pipestone.v, pipestone_pg.v | 8,099,401, 9,664,096 |
+| SPEF, slow and fast RC corners | build/flow/views/pipestone_{slow,fast}.spef | 59,978,638, 60,017,140 |
 
 ## Use
 
