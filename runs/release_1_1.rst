@@ -246,7 +246,58 @@ router took a piece of the wide-rule wire away while it routed other nets
 and left the branch behind. In every net the count of objects not reached
 equals the count of route guides that the router gives (23, 37, 10, 15).
 Which rerouted net or which violation made the router remove the piece is
-not known yet (see section 5).
+not shown by this report alone.
+
+A trial (drt-0206-trial, commit 66c5fb6) ran the func and shift sessions
+of the ECO again from the routing stage's database of fab2717, at 8
+threads, with a copy of eco_route.tcl that writes a DEF before and after
+each detailed route attempt; nothing else in the copy differs. The func
+session changed 2,392 cells and rerouted 5,340 nets, and the shift
+session's first attempt stopped with DRT-0206 on the same four nets, so
+the fault repeats exactly. scripts/ndr_wiring_diff.py and a few lines
+of Python over its reader compared the wiring of the 13 wide-rule nets
+in three DEFs: after the routing stage, before the shift
+session's first route (that is, after the func session), and after it.
+
+===================== ================================ ====================================
+Net                   Rewritten by the func session    Changed in the shift session's route
+===================== ================================ ====================================
+clock_channel_0_1_net yes                              yes, open
+clock_channel_0_2_net yes                              no
+clock_logic_1_1_net   yes                              yes, open
+clock_trunk_1_net     yes                              yes, open
+clock_trunk_2_net     yes                              yes, open
+8 other nets          no                               no
+===================== ================================ ====================================
+
+None of the 13 nets was on the func session's list of nets to reroute:
+their pins and the masters and locations of every trunk buffer are the
+same in the three DEFs. Its router still rewrote parts of five of them while it routed the 5,340
+others (14 of 17 segments of clock_trunk_1_net, for example). The shift
+session's router then removed, in each of the four broken nets, the via
+stack from Metal1 to Metal5 at one sg13g2_buf_16 pin of the trunk
+(clock_trunk_1 X at (1881.12, 2631.72) um, clock_trunk_2 X, clock_channel_2_1 A,
+clock_logic_0_1 A, clock_channel_0_2 A, clock_logic_1_2 A) and the
+Metal4 and Metal5 pieces next to it, and did not replace them. No
+rerouted net has a wire on the same layer within 2 um of a removed piece,
+and no new cell stands next to those pins, so it is not a spacing repair
+against the shift session's changes. The eight nets that still carry the
+routing stage's whole-net wires were read back intact. The drive session
+and the recheck stage route every wide-rule net whole, and neither has
+DRT-0206.
+
+The cause is therefore this: the ECO router partly rewrites wide-rule
+nets that it was not asked to route, and the next ECO route does not read
+such partly rewritten wires back intact at the trunk buffers' pins. The
+fault is inside the router. The remedy in the flow is to hand no partly
+rewritten wide-rule net from one ECO session to the next: the func
+session, like the drive session, routes every wide-rule net whole again
+at its end (eco_reroute_nets in eco.tcl). The shift session then reads
+only whole-net wires, which is the state that was read back intact in
+every session so far, and its retry should not be needed. The change
+moves the ECO stage's database, so it takes a new ECO stage (about 2 h),
+a new whole run and the release bars, and was not made in this release
+candidate; the retry stays in until then.
 
 4 Whole recorded run
 ====================
@@ -339,7 +390,9 @@ takes about 3 h 10 min on this machine and not 2 h 10 min.
   it did not fit after signoff-1.1 in the same working day. That run also
   compares the 17 recorded figures (record).
 - The rtl row of signoff/pending, a fault of the command (section 4).
-- DRT-0206 in the shift ECO session (section 3).
+- DRT-0206 in the shift ECO session: cause found (section 3), remedy
+  (whole reroute of the wide-rule nets at the end of the func session) not
+  yet made, since it moves the database.
 - A build of the 1.1 candidate from a clean checkout, to show that the
   committed files give the same database and views.
 

@@ -43,6 +43,7 @@ recheck-1.1         recheck, final +0.286    0.000     +0.024    0 grt      0   
 recheck-timing      final, signoff +0.336    0.000     +0.032    \-         \-    5.136
 signoff-1.1         gds, signoff   +0.336    0.000     +0.032    0 grt      0     5.136
 rtl-alone-1.1       signoff rtl    \-        \-        \-        \-         \-    \-
+drt-0206-trial      eco (shift)    \-        \-        \-        \-         \-    \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -127,4 +128,7 @@ recheck-timing repeats timing-1.1's partial sign-off run on its database.
 signoff-1.1 is the whole recorded run, ``make signoff`` from commit
 3267cc8 with nothing else on the machine, and rtl-alone-1.1 the comparison
 with the RTL alone on the same files (``release_1_1.rst``).
+drt-0206-trial repeats the func and shift ECO sessions of fab2717 with a
+DEF written around each route attempt, to find the cause of DRT-0206; its
+database is not used (``release_1_1.rst``, section 3).
 
