@@ -299,6 +299,22 @@ moves the ECO stage's database, so it takes a new ECO stage (about 2 h),
 a new whole run and the release bars, and was not made in this release
 candidate; the retry stays in until then.
 
+A second trial (drt-0206-whole) tested the remedy's effect on the same
+run. It took the func session's database of the first trial, cleared the
+wires of all 13 wide-rule nets, routed them whole (global route, then
+detailed route, 6 min 45 s, no violation), extracted it and ran the shift
+session as before, with the DEF hook. The shift session's first route
+attempt ended clean, with no DRT-0206 and no retry, although its repair
+was larger this time (114 new or resized cells, 169 cells moved, 529 nets
+rerouted, against 49, 2 and 99), since the rerouted trunk changed the
+clock arrival that the hold repair sees. That route again rewrote parts
+of four wide-rule nets (clock_logic_0_1_net, clock_logic_1_1_net,
+clock_trunk_1_net, clock_trunk_2_net) that it was not asked to route, so
+the remedy belongs at the end of every ECO session that routes, the shift
+session included, and not in the func session alone. This is one trial
+on one database; the remedy is proved only by a whole ECO stage that
+routes without a retry.
+
 4 Whole recorded run
 ====================
 
@@ -390,9 +406,10 @@ takes about 3 h 10 min on this machine and not 2 h 10 min.
   it did not fit after signoff-1.1 in the same working day. That run also
   compares the 17 recorded figures (record).
 - The rtl row of signoff/pending, a fault of the command (section 4).
-- DRT-0206 in the shift ECO session: cause found (section 3), remedy
-  (whole reroute of the wide-rule nets at the end of the func session) not
-  yet made, since it moves the database.
+- DRT-0206 in the shift ECO session: cause found (section 3), and a trial
+  of the remedy routed the shift session without a retry. The remedy (a
+  whole reroute of the wide-rule nets at the end of the func and shift
+  sessions) is not yet made, since it moves the database.
 - A build of the 1.1 candidate from a clean checkout, to show that the
   committed files give the same database and views.
 

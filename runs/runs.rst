@@ -44,6 +44,7 @@ recheck-timing      final, signoff +0.336    0.000     +0.032    \-         \-  
 signoff-1.1         gds, signoff   +0.336    0.000     +0.032    0 grt      0     5.136
 rtl-alone-1.1       signoff rtl    \-        \-        \-        \-         \-    \-
 drt-0206-trial      eco (shift)    \-        \-        \-        \-         \-    \-
+drt-0206-whole      eco (shift)    \-        \-        \-        \-         \-    \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -130,5 +131,6 @@ signoff-1.1 is the whole recorded run, ``make signoff`` from commit
 with the RTL alone on the same files (``release_1_1.rst``).
 drt-0206-trial repeats the func and shift ECO sessions of fab2717 with a
 DEF written around each route attempt, to find the cause of DRT-0206; its
-database is not used (``release_1_1.rst``, section 3).
+database is not used, and drt-0206-whole repeats its shift session after
+a whole reroute of the wide-rule nets (``release_1_1.rst``, section 3).
 

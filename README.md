@@ -164,9 +164,9 @@ DRT-0206 retry on the wide-rule clock nets in the shift ECO session. Its
 cause is found: the func session's router partly rewrites wide-rule nets
 that it was not asked to route, and the shift session's router does not
 read those wires back intact at the trunk buffers' pins. The remedy, a
-whole reroute of the wide-rule nets at the end of the func session, moves
-the database and is not made in this candidate (runs/release_1_1.rst,
-section 3).
+whole reroute of the wide-rule nets at the end of each ECO session, moves
+the database and is not made in this candidate; in one trial it let the
+shift session route without a retry (runs/release_1_1.rst, section 3).
 Hold at the fast corner is lower than in 1.0 (+0.0321 against +0.0707 ns),
 though met.
 
