@@ -20,9 +20,10 @@ passed, and the one open item is the comparison of the final netlist with
 the RTL (rtl), a fault of the command listed in signoff/pending. Run alone
 on the same files the comparison passes, 7 of 7 (rtl-alone-1.1). Setup is
 +0.336 ns at the slow corner in func and bist (release 1.0: +0.0079 ns),
-hold +0.032 ns at the fast corner. DRC and LVS of the filled GDS pass in
-func, shift and bist at every corner, and only the kit's own Pad.fR markers
-inside the pad cells remain, which sign-off notes and does not count. The
+hold +0.032 ns at the fast corner, with func, shift and bist timed at every
+corner. DRC and LVS of the filled GDS pass, and only the kit's own Pad.fR
+markers inside the pad cells remain, which sign-off notes and does not
+count. The
 release bars have not been run on this database yet: the whole run took
 3 h 10 min on the quiet machine, 3 h 04 min of it in DRC, so the second
 whole run did not fit the same working day (runs/release_1_1.rst).
