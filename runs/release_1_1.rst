@@ -14,8 +14,9 @@ tree stage, with the RTL (dff6868), the bench and the constraints
 unchanged. This record holds the attempts, the first flow of the new
 stage scripts (flow-1.1, commit 1d4db05), the recheck stage that mends its
 one capacitance pin (commit fab2717), and the whole recorded run of the
-candidate database (signoff-1.1, commit 3267cc8). The release bars have
-not been run on it yet.
+candidate database (signoff-1.1, commit 3267cc8), and the run of the
+release bars on the same database (signoff-1.1-release, commit 9408045),
+which makes it release 1.1.
 
 1 Attempts
 ==========
@@ -398,19 +399,72 @@ the two-minute samples (17:12 to 17:14, during LVS and DRC), above the
 of the run, most of it in the density deck on one core, so a whole run
 takes about 3 h 10 min on this machine and not 2 h 10 min.
 
-5 Open
+5 Release bars
+==============
+
+signoff-1.1-release is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+from commit 9408045 on the same build as signoff-1.1. Commits after
+3267cc8 change only records, documents and a report script, so every
+stage input digest matched and make rebuilt no stage. It started at
+21:17:50 and ended at 00:39:00 (3 h 21 min). The project's own checks took
+the first 7 minutes. Beside them, and before the command started, ran
+about 25 s of one-thread OpenROAD sessions of the project's tests and a
+4 s copy of the flow folder; after 21:25 nothing else ran on the machine.
+The used memory of the machine was 24 to 27 GB at each half-hourly look
+from 22:20 to 00:20. The command ran ``signoff run
+signoff/pipestone.toml -j 12 --release`` and ended in::
+
+    SIGNOFF FAIL pipestone (not signed off): 30 passed; failed: rtl; not applicable: frozen, levels, faults
+
+The verdict is that of release 1.0 under the release bars (signoff-release
+and signoff-quiet). Under the release bars the rtl row of signoff/pending
+changes no verdict, and it was left in, since the item fails under it.
+The checks that differ from the whole recorded run are the following,
+with the command's own time from its start (s):
+
+============ ============================================ ======
+Check        Result                                       Time
+============ ============================================ ======
+record       pass, 19 of 19: the 17 figures of            0
+             runs/signoff.csv equal the measured ones,
+             none missing either way
+rtl          fail, 4 of 6                                 3,709
+lvs          pass, 27 of 27                               5,176
+drc          pass, 591 rules and density, 3 of 3          11,621
+============ ============================================ ======
+
+Every other check passed with the figures of signoff-1.1: setup
++0.33586 ns and hold +0.032101 ns (slack 63 of 63), power 51.943 mW, IR
+drop (2 of 2), routing (6 of 6), mutants (2 of 2), gatesim (20 of 20),
+bench (16 of 16) and rebuilt (7 of 7). Under the release bars DRC ran the
+591 rules of the main deck and the density deck and left out the kit's
+extra rules, as the command does for a design of over 10,000 cells; no
+marker was counted, and the kit's 989 Pad.fR markers inside the pad cells
+were noted as before. The 863-rule set, extra rules included, passed in
+signoff-1.1 on the same GDS. The project's own checks gave the figures of
+signoff-1.1: clock insertion of core_clk 1.304 to 3.051 ns, frame-bank
+paths at least 1.710 ns, 8 scan chains of 995 to 996 flops flushed in
+1,060 cycles, 5 of 5 control outputs known through reset, and the pad and
+bonding checks.
+
+The comparison with the RTL failed as in every whole run before it. It
+read the RTL as written by 21:27:01, then wrote nothing until it began the
+optimised reading at 22:22:30, and failed at 22:26:55 with the figures of
+signoff-1.1: 807 of 7,935 registers and 742 of 2,852 macro inputs
+differing, and 250 RTL registers without a partner. The run alone on the
+same files passes 7 of 7 (rtl-alone-1.1), and the row stays in
+signoff/pending as a fault of the command.
+
+6 Open
 ======
 
-- The release bars (``make signoff SIGNOFF_FLAGS=--release``) on this
-  database, with nothing else on the machine. At 3 h 10 min a whole run,
-  it did not fit after signoff-1.1 in the same working day. That run also
-  compares the 17 recorded figures (record).
-- The rtl row of signoff/pending, a fault of the command (section 4).
+- The rtl row of signoff/pending, a fault of the command (sections 4
+  and 5). Release 1.1 is not signed off on that item alone.
 - DRT-0206 in the shift ECO session: cause found (section 3), and a trial
   of the remedy routed the shift session without a retry. The remedy (a
   whole reroute of the wide-rule nets at the end of the func and shift
   sessions) is not yet made, since it moves the database.
-- A build of the 1.1 candidate from a clean checkout, to show that the
+- A build of release 1.1 from a clean checkout, to show that the
   committed files give the same database and views.
 
 Known weaknesses: hold at the fast corner is lower than in 1.0 (+0.0321

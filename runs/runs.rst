@@ -43,6 +43,7 @@ recheck-1.1         recheck, final +0.286    0.000     +0.024    0 grt      0   
 recheck-timing      final, signoff +0.336    0.000     +0.032    \-         \-    5.136
 signoff-1.1         gds, signoff   +0.336    0.000     +0.032    0 grt      0     5.136
 rtl-alone-1.1       signoff rtl    \-        \-        \-        \-         \-    \-
+signoff-1.1-release gds, signoff   +0.336    0.000     +0.032    0 grt      0     5.136
 drt-0206-trial      eco (shift)    \-        \-        \-        \-         \-    \-
 drt-0206-whole      eco (shift)    \-        \-        \-        \-         \-    \-
 =================== ============== ========= ========= ========= ========== ===== ===============
@@ -133,4 +134,9 @@ drt-0206-trial repeats the func and shift ECO sessions of fab2717 with a
 DEF written around each route attempt, to find the cause of DRT-0206; its
 database is not used, and drt-0206-whole repeats its shift session after
 a whole reroute of the wide-rule nets (``release_1_1.rst``, section 3).
-
+signoff-1.1-release is the run of the release bars on the signoff-1.1
+database, ``make signoff SIGNOFF_FLAGS=--release`` from commit 9408045
+(``release_1_1.rst``, section 5). It ends as the release bars of 1.0 did,
+in SIGNOFF FAIL on rtl alone, and its record check finds the 17 figures
+of runs/signoff.csv equal. Its DRC count is 0 on the 591 rules that the
+release bars run.

@@ -12,33 +12,32 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. The release 1.1 candidate is the database
-of flow commit fab2717 with the views and picture of commit 3267cc8, built
-at 8 threads. Its whole recorded run, signoff-1.1 (`make signoff` from
-3267cc8, nothing else on the machine), ended in SIGNOFF OPEN: 29 checks
-passed, and the one open item is the comparison of the final netlist with
-the RTL (rtl), a fault of the command listed in signoff/pending. Run alone
-on the same files the comparison passes, 7 of 7 (rtl-alone-1.1). Setup is
-+0.336 ns at the slow corner in func and bist (release 1.0: +0.0079 ns),
-hold +0.032 ns at the fast corner, with func, shift and bist timed at every
-corner. DRC and LVS of the filled GDS pass, and only the kit's own Pad.fR
-markers inside the pad cells remain, which sign-off notes and does not
-count. The
-release bars have not been run on this database yet: the whole run took
-3 h 10 min on the quiet machine, 3 h 04 min of it in DRC, so the second
-whole run did not fit the same working day (runs/release_1_1.rst).
+The design is not signed off. Release 1.1 is the database of flow commit
+fab2717 with the views and picture of commit 3267cc8, built at 8 threads
+and judged from commit 9408045. Its whole recorded run, signoff-1.1, ended
+in SIGNOFF OPEN with 29 checks passed, and the run of the release bars,
+signoff-1.1-release (`make signoff SIGNOFF_FLAGS=--release`, nothing else
+on the machine), ended in SIGNOFF FAIL with 30 checks passed and rtl
+failed. In both, the one item short is the comparison of the final netlist
+with the RTL (rtl), a fault of the command listed in signoff/pending. Run
+alone on the same files the comparison passes, 7 of 7 (rtl-alone-1.1).
+Setup is +0.336 ns at the slow corner in func and bist (release 1.0:
++0.0079 ns), hold +0.032 ns at the fast corner, with func, shift and bist
+timed at every corner. The record check finds every recorded figure equal.
+DRC and LVS of the filled GDS pass, and only the kit's own Pad.fR markers
+inside the pad cells remain, which sign-off notes and does not count
+(runs/release_1_1.rst).
 
-Release 1.0 (flow commit 4aaed61, GDS of commit 07f2cec) stays the
-released chip until 1.1 has run its release bars. Under the release bars
-it ended twice in SIGNOFF FAIL with 30 checks passed and rtl failed:
-signoff-release from commit a029f7f (runs/signoff_release.rst) and
-signoff-quiet from commit 675f405 with nothing else on the machine
-(runs/signoff_quiet.rst). In every whole run that failed it, the
-comparison wrote nothing for 37 to 50 minutes while one thread of the
-command's process held a core, also on the otherwise idle machine, and
-then fell back to a reading of the RTL in which registers have no partner.
-It is listed in signoff/pending as a fault of the command, with the run
-alone, equiv and gatesim standing in.
+Release 1.0 (flow commit 4aaed61, GDS of commit 07f2cec) ended the same
+way under the release bars, twice in SIGNOFF FAIL with 30 checks passed
+and rtl failed: signoff-release from commit a029f7f
+(runs/signoff_release.rst) and signoff-quiet from commit 675f405 with
+nothing else on the machine (runs/signoff_quiet.rst). In every whole run
+that failed it, the comparison wrote nothing for 37 to 55 minutes and then
+fell back to a reading of the RTL in which registers have no partner. In
+the runs where the command's threads were sampled, one thread held a core
+through that stretch, also on the otherwise idle machine. It is listed in signoff/pending as a fault of
+the command, with the run alone, equiv and gatesim standing in.
 
 Both results of the chip hold. All eleven macros pass one March run of
 20,503 cycles at 86.4 MHz in the gate-level run of the final netlist, BIST
@@ -61,7 +60,9 @@ The run signoff-1.1 is `make signoff` (the project's own checks, then
 on the database of flow commit fab2717, built at 8 threads (RTL at
 dff6868), with nothing else on the machine. It wrote runs/signoff.csv. The
 project's own checks ran on the same database and netlist in the same
-`make signoff`. Figures of release 1.0 are in the runs named in its
+`make signoff`. The run of the release bars, signoff-1.1-release from
+commit 9408045, judged the same build and gave the same figures in every
+check; the rows name it where it adds to signoff-1.1. Figures of release 1.0 are in the runs named in its
 section below and in runs/release_1_1.rst.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -80,7 +81,7 @@ section below and in runs/release_1_1.rst.
 | Setup margin, release 1.1 | at least +0.10 ns, slow corner, func and bist | +0.3359 ns (1.0: +0.0079 ns) | signoff-1.1, 3267cc8 | closed |
 | Hold, every mode and corner | 0 ns | +0.0321 ns (every mode, fast corner; 1.0: +0.0707 ns) | signoff-1.1, 3267cc8 | closed |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-1.1, 3267cc8 | closed |
-| Final netlist against the RTL | proved or random runs | whole run: 807 registers and 742 macro inputs differ after the fallback to an optimised reading (1.0: 2,145 and 742); alone on the same database: 7 of 7 items in 218 s, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-1.1, 3267cc8; rtl-alone-1.1, 3267cc8 | open, tool: fails only inside the whole run (signoff/pending) |
+| Final netlist against the RTL | proved or random runs | whole runs: 807 registers and 742 macro inputs differ after the fallback to an optimised reading, in signoff-1.1 and again in signoff-1.1-release (1.0: 2,145 and 742); alone on the same database: 7 of 7 items in 218 s, every compare point proved but one (u_core.u_peak_fit.remainder_q[28], 20,000 random cycles) | signoff-1.1, 3267cc8; signoff-1.1-release, 9408045; rtl-alone-1.1, 3267cc8 | open, tool: fails only inside the whole run (signoff/pending) |
 | Mutants | 85% of 30, 70% of 20 | 96.7% and 90.0%; survivors 30, 95 and 99 change no pad in any allowed use (tb/README.rst); survivor 10 now caught by test=bistfault | signoff-1.1, 3267cc8 | closed |
 | Crossings | every crossing has its scheme | 15 of 15 | signoff-1.1, 3267cc8 | closed |
 | Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-1.1, 3267cc8 | closed |
@@ -95,13 +96,13 @@ section below and in runs/release_1_1.rst.
 | Power | measured on the workload | 51.94 mW, func workload, typical corner (1.0: 51.75 mW) | signoff-1.1, 3267cc8 | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.398%, VSS 0.361% (fed at the 8 supply pads each) | signoff-1.1, 3267cc8 | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-1.1, 3267cc8 | closed |
-| DRC of the filled GDS | no marker | 863 KLayout rules and the density deck, 3 of 3 items, no counted marker; the kit's own Pad.fR, 989 markers inside the pad cells where a bond pad meets its I/O cell, noted by sign-off and not counted; the release bars' 591-rule set has not run on 1.1 | signoff-1.1, 3267cc8 | closed |
+| DRC of the filled GDS | no marker | 863 KLayout rules and the density deck in signoff-1.1, and under the release bars the 591 rules of the main deck and the density deck in signoff-1.1-release (the command leaves the kit's extra rules out of a release of over 10,000 cells), 3 of 3 items each, no counted marker; the kit's own Pad.fR, 989 markers inside the pad cells where a bond pad meets its I/O cell, noted by sign-off and not counted | signoff-1.1, 3267cc8; signoff-1.1-release, 9408045 | closed |
 | Hand-off views | every view built and read back | 11 views read (LEF, Liberty at 3 corners, netlist with and without supplies, SPEF at 2 corners, SDC of 3 modes); committed views equal the built ones (rebuilt 7 of 7) | check-views and rebuilt in signoff-1.1, 3267cc8 | closed |
 | Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding in signoff-1.1, 3267cc8 | closed by the project's check |
 | Bond wires | every pad bonded on its own package side | proposed 72-lead CQFP with the pad ring's lead counts (W 19, S 17, E 27, N 9), 0.50 mm lead pitch, 15.0 mm body: 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal (limits 3.00 mm and 45 degrees); BONDING CHECK PASS on the final DEF | check-bonding in signoff-1.1, 3267cc8 | closed by the project's check (design review P-1); the package maker must confirm the package |
-| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by signoff-1.1, not compared (the record check compares in the next run); 1.0: 19 of 19 equal in signoff-release and signoff-quiet | signoff-1.1, 3267cc8 | open: to be compared in the release bars run |
+| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by signoff-1.1 and compared by signoff-1.1-release: 19 of 19 items, every figure equal, none missing either way | signoff-1.1, 3267cc8; signoff-1.1-release, 9408045 | closed |
 | Build from a clean checkout | the same database and views | 1.0: make gds views from an empty build folder gave the same database, DEF, netlists, LEF, Liberty and SDC byte for byte (clean-build, a029f7f); not repeated for 1.1 | clean-build, a029f7f | closed for 1.0, open for 1.1 |
-| Sign-off, release bars | SIGNOFF PASS | 1.1: not run yet. 1.0: SIGNOFF FAIL twice, 30 passed, failed rtl, a fault of the command listed in signoff/pending | signoff-release, a029f7f; signoff-quiet, 675f405 | open |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, failed rtl, a fault of the command listed in signoff/pending (1.0: the same, twice) | signoff-1.1-release, 9408045 (1.0: signoff-release, a029f7f; signoff-quiet, 675f405) | open, tool: rtl |
 
 signoff/pending lists every open item with its figure and reason.
 
@@ -136,40 +137,39 @@ is the rtl row of signoff/pending. The bond wires of design review row
 P-1 were closed after the release by a package drawn with the pad ring's
 lead count on each side (c823b80), which changes no file of the build.
 
-## Release 1.1, candidate
+## Release 1.1
 
 Release 1.1 keeps the RTL (dff6868), bench and constraints of 1.0 and buys
 setup margin in the clock tree stage (runs/release_1_1.rst). Registers
 that end a tight path while their own launches have slack get a later
 clock behind buffers of their own (useful skew), and setup is repaired to
 a 0.5 ns margin before routing. A recheck stage after the ECO judges drive
-and slew again on the extraction of the ECO's final wires. The candidate
-is the database of flow commit fab2717, built at 8 threads, with the
-views and routed picture of commit 3267cc8; later commits change only
-records and documents. Since commit 1d4db05, `make signoff` builds the 1.1
-candidate, and release 1.0 is rebuilt from commit a029f7f.
+and slew again on the extraction of the ECO's final wires. Release 1.1 is
+the database of flow commit fab2717, built at 8 threads, with the views
+and routed picture of commit 3267cc8, as built by commit 9408045 and
+judged by the runs below. Commits from 3267cc8 to 9408045 change only
+records, documents and a report script, none of which enters the build.
+Later commits that change the flow are listed below, so release 1.1 is
+rebuilt from commit 9408045, and release 1.0 from commit a029f7f.
 
 | Run | Command, commit | Verdict |
 |---|---|---|
 | signoff-1.1 | `make signoff` (own checks, then `signoff run ... --record`), 3267cc8, nothing else on the machine, 3 h 10 min | SIGNOFF OPEN: 29 passed, rtl open (tool: row), frozen, levels, faults and record not applicable |
+| signoff-1.1-release | `make signoff SIGNOFF_FLAGS=--release`, 9408045, nothing else on the machine after the first 7 minutes, 3 h 21 min | SIGNOFF FAIL: 30 passed, failed rtl (tool: row), record 19 of 19 |
 | rtl-alone-1.1 | `signoff run signoff/pipestone.toml --only rtl --out build/signoff/rtl_alone_11`, 3267cc8 | 7 of 7, 218 s |
 | recheck-timing | `signoff run ... --only slack,electrical,parasitics,antenna,placement` on the database of fab2717 | 5 of 5 |
-| release bars | `make signoff SIGNOFF_FLAGS=--release` | not run yet |
 
 Closed in 1.1: setup margin (+0.3359 ns against the +0.10 ns asked),
 the thread count of sign-off builds (8, refused otherwise), the bond
-wires of design review P-1, and the capacitance pin of timing-1.1. Open:
-the release bars and the record comparison on this database, a build of
-1.1 from a clean checkout, the rtl row (a fault of the command), and the
-DRT-0206 retry on the wide-rule clock nets in the shift ECO session. Its
-cause is found: the func session's router partly rewrites wide-rule nets
-that it was not asked to route, and the shift session's router does not
-read those wires back intact at the trunk buffers' pins. The remedy, a
-whole reroute of the wide-rule nets at the end of each ECO session, moves
-the database and is not made in this candidate; in one trial it let the
-shift session route without a retry (runs/release_1_1.rst, section 3).
-Hold at the fast corner is lower than in 1.0 (+0.0321 against +0.0707 ns),
-though met.
+wires of design review P-1, the capacitance pin of timing-1.1, and the
+record of figures. Open: the rtl row (a fault of the command), a build of
+1.1 from a clean checkout, and the DRT-0206 retry on the wide-rule clock
+nets in the shift ECO session, which the release database still took.
+Its cause is found: the func session's router partly rewrites wide-rule
+nets that it was not asked to route, and the shift session's router does
+not read those wires back intact at the trunk buffers' pins
+(runs/release_1_1.rst, section 3). Hold at the fast corner is lower than
+in 1.0 (+0.0321 against +0.0707 ns), though met.
 
 The hand-off views are built by `make gds views`, and the committed ones
 equal the built ones (rebuilt 7 of 7 in signoff-1.1):
