@@ -443,6 +443,26 @@ package_even_split.toml   18 leads a side, fails lead_counts, wire_sides,
 package_near_fingers.toml fingers 0.60 mm from the die, fails wire_angle
 package_far_fingers.toml  fingers 2.85 mm from the die, fails wire_length
 ========================= ==================================================
+
+Clock check cases
+=================
+
+The clock insertion check (``scripts/check_clocks.tcl``) is tested on the
+files in the following table, in the func mode at every corner and with no
+wire parasitics. In ``clock_insertion_case`` the register u_late is clocked
+through five sg13g2_buf_1 cells (0.422 ns at the slow corner), so it fails a
+limit of 0.35 ns and passes one of 10 ns. In ``clock_unclocked_case`` the
+clock pin of u_unclocked is on the data input strobe, which no clock reaches,
+so it fails as unclocked. ``clock_empty_case`` has no register at all and
+fails for want of a clock pin to judge.
+
+========================= ==================================================
+File                      Content
+========================= ==================================================
+clock_insertion_bad.v     top modules clock_insertion_case,
+                          clock_unclocked_case and clock_empty_case
+clock_insertion_bad.sdc   core_clk on clk, propagated
+========================= ==================================================
 """
 
 

@@ -16,6 +16,8 @@ proc setting {name default} {
 }
 
 set odb_file    [setting CLOCK_CHECK_ODB build/flow/final/pipestone.odb]
+set netlist     [setting CLOCK_CHECK_NETLIST ""]
+set top_name    [setting CLOCK_CHECK_TOP ""]
 set spef_dir    [setting CLOCK_CHECK_SPEF ""]
 set limit       [setting CLOCK_CHECK_LIMIT $insertion_limit]
 set modes       [setting CLOCK_CHECK_MODES {func bist}]
@@ -30,9 +32,22 @@ if {[info exists ::env(CLOCK_CHECK_MODE)]} {
     set mode   $::env(CLOCK_CHECK_MODE)
     set corner $::env(CLOCK_CHECK_CORNER)
 
-    read_db $odb_file
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
+    if {$netlist ne ""} {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef [concat $pad_lefs $macro_lefs] {
+            read_lef $lef
+        }
+        foreach lib [corner_libs $corner] {
+            read_liberty $lib
+        }
+        read_verilog $netlist
+        link_design $top_name
+    } else {
+        read_db $odb_file
+        foreach lib [corner_libs $corner] {
+            read_liberty $lib
+        }
     }
     set ::clock_tree_built 1
     if {$sdc_file ne ""} {
@@ -40,17 +55,20 @@ if {[info exists ::env(CLOCK_CHECK_MODE)]} {
     } else {
         read_sdc constraints/$mode.sdc
     }
-    # One SPEF for every corner, or a folder of CORNER.spef
-    set spef $spef_dir
-    if {[file isdirectory $spef_dir]} {
-        set spef $spef_dir/$corner.spef
-    }
-    if {$spef ne "" && [file isfile $spef]} {
-        read_spef $spef
-    } else {
-        source $platform_dir/setRC.tcl
-        set_wire_rc -clock -layer Metal5
-        estimate_parasitics -placement
+    # A netlist has no placement, so it is timed with no wire parasitics
+    if {$netlist eq ""} {
+        # One SPEF for every corner, or a folder of CORNER.spef
+        set spef $spef_dir
+        if {[file isdirectory $spef_dir]} {
+            set spef $spef_dir/$corner.spef
+        }
+        if {$spef ne "" && [file isfile $spef]} {
+            read_spef $spef
+        } else {
+            source $platform_dir/setRC.tcl
+            set_wire_rc -clock -layer Metal5
+            estimate_parasitics -placement
+        }
     }
     report_worst_slack -max
 
@@ -92,8 +110,16 @@ if {[info exists ::env(CLOCK_CHECK_MODE)]} {
 # ----------------------------------------------------------------------------
 
 file mkdir $report_dir
-if {![file exists $odb_file]} {
-    puts "check_clocks: FAIL, $odb_file is missing"
+set input_file $odb_file
+if {$netlist ne ""} {
+    set input_file $netlist
+}
+if {![file exists $input_file]} {
+    puts "check_clocks: FAIL, $input_file is missing"
+    exit 1
+}
+if {$netlist ne "" && $top_name eq ""} {
+    puts "check_clocks: FAIL, no CLOCK_CHECK_TOP for $netlist"
     exit 1
 }
 
@@ -124,6 +150,10 @@ foreach mode $modes {
             }
         }
         close $input
+        if {[array size latest] == 0} {
+            puts "check_clocks: FAIL, $mode $corner has no clocked register or macro pin"
+            set failed 1
+        }
         foreach clock [lsort [array names latest]] {
             lassign $latest($clock) arrival pin
             set flag ""

@@ -63,6 +63,76 @@ class BankPathCheck(unittest.TestCase):
         self.assertIn("BANK PATH CHECK FAIL", text)
 
 
+class ClockInsertionCheck(unittest.TestCase):
+
+    def run_check(self, folder, limit, **inputs):
+        environment = dict(os.environ, CLOCK_CHECK_MODES="func",
+                           CLOCK_CHECK_SDC=os.path.join(CASES, "clock_insertion_bad.sdc"),
+                           CLOCK_CHECK_REPORTS=folder, CLOCK_CHECK_LIMIT=limit, **inputs)
+        return subprocess.run(
+            ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1",
+             os.path.join(ROOT, "scripts", "check_clocks.tcl")],
+            capture_output=True, text=True, cwd=ROOT, env=environment, timeout=600)
+
+    def netlist(self, top):
+        return {"CLOCK_CHECK_NETLIST": os.path.join(CASES, "clock_insertion_bad.v"),
+                "CLOCK_CHECK_TOP": top}
+
+    def test_buffered_register_over_limit_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(folder, "0.35", **self.netlist("clock_insertion_case"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout,
+                         r"func +slow +core_clk +2 +0\.000 +[0-9.]+  u_late/CLK  over 0\.35\n")
+        for corner in ("fast", "typ"):
+            self.assertRegex(result.stdout, rf"func +{corner} +core_clk +2 +0\.000 .* u_late/CLK\n")
+        self.assertNotIn("u_early/CLK", result.stdout)
+        self.assertIn("check_clocks: limit 0.35 ns, FAIL", result.stdout)
+
+    def test_raised_limit_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(folder, "10", **self.netlist("clock_insertion_case"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(result.stdout.count("u_late/CLK\n"), 3, result.stdout)
+        self.assertNotIn("over", result.stdout)
+        self.assertIn("check_clocks: limit 10 ns, PASS", result.stdout)
+
+    def test_unclocked_register_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(folder, "10", **self.netlist("clock_unclocked_case"))
+            with open(os.path.join(folder, "func.slow.rpt")) as handle:
+                text = handle.read()
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        for corner in ("slow", "fast", "typ"):
+            self.assertIn(f"check_clocks: FAIL, func {corner} session stopped", result.stdout)
+        self.assertIn("check_clocks: limit 10 ns, FAIL", result.stdout)
+        self.assertIn("unclocked u_unclocked/CLK", text)
+        self.assertRegex(text, r"core_clk +0\.000 u_clocked/CLK")
+
+    def test_no_clock_pin_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(folder, "10", **self.netlist("clock_empty_case"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        for corner in ("slow", "fast", "typ"):
+            self.assertIn(f"check_clocks: FAIL, func {corner} has no clocked register", result.stdout)
+        self.assertIn("check_clocks: limit 10 ns, FAIL", result.stdout)
+
+    def test_missing_input_fails(self):
+        netlist = self.netlist("clock_insertion_case")
+        cases = [({"CLOCK_CHECK_ODB": os.path.join(CASES, "no_such_layout.odb")},
+                  "no_such_layout.odb is missing"),
+                 (dict(netlist, CLOCK_CHECK_NETLIST=os.path.join(CASES, "no_such_netlist.v")),
+                  "no_such_netlist.v is missing"),
+                 (dict(netlist, CLOCK_CHECK_TOP=""), "no CLOCK_CHECK_TOP for")]
+        for inputs, message in cases:
+            with tempfile.TemporaryDirectory() as folder:
+                result = self.run_check(folder, "10", **inputs)
+            self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+            self.assertIn("check_clocks: FAIL, ", result.stdout)
+            self.assertIn(message, result.stdout)
+            self.assertNotIn("PASS", result.stdout)
+
+
 class XResetCheck(unittest.TestCase):
 
     def run_check(self, netlist, folder):
