@@ -10,6 +10,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/drive_rules.tcl
 
 read_db $stage_dir/$::top_module.odb
 read_libs
@@ -43,53 +44,9 @@ repair_timing -setup -setup_margin 0.08 -max_utilization 80
 # Drive
 # ----------------------------------------------------------------------------
 
-# Sign-off takes the extraction's capacitance times 1.12 at the slow
-# corner. The kit's limit is 0.3 pF times the drive strength in the cell's
-# name, so a driver is raised to the next strength from 85% of its limit,
-# and an input slew over 2.0 ns (limit 2.507 ns) raises its net's driver:
-# sign-off read 2.562 ns at one input of the scan_en tree where this
-# session's timer reads under 2.2. The checker is run against a flat
-# 0.255 pF, the lowest such threshold, and each pin is then held to its own.
-set drive_cap_share  0.85
-set drive_slew_limit 2.0
-set_max_capacitance [expr {0.3 * $drive_cap_share}] [current_design]
-set_max_transition $drive_slew_limit [current_design]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-
-# Pins that break the lowered limits, with their values, from the
-# checker's own report
-proc drive_violators {kind} {
-    set report $::stage_dir/drive_${kind}.rpt
-    report_check_types -max_$kind -violators > $report
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set found {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name value]
-            && [string first / $name] > 0 && ![regexp {^(u_pad_|IO_BOND_)} $name]} {
-            lappend found $name $value
-        }
-    }
-    return $found
-}
-
-# The same cell at the next drive strength that the library holds
-proc stronger_cell {master} {
-    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
-        return ""
-    }
-    set best ""
-    foreach cell [get_lib_cells ${family}_*] {
-        set name [get_name $cell]
-        if {[regexp "^${family}_(\\d+)\$" $name -> size] && $size > $strength
-            && ($best eq "" || $size < [lindex $best 0])} {
-            set best [list $size $name]
-        }
-    }
-    return [lindex $best 1]
-}
+# The rules of drive_rules.tcl: a driver is raised from 85% of its
+# capacitance limit, and an input slew over 2.0 ns raises its net's driver
+drive_limits
 
 # A cell without a stronger twin (a delay cell) gets a buffer on its
 # output that takes over the whole net
@@ -123,10 +80,9 @@ proc raise_driver {driver reason} {
     lappend ::resized [get_full_name $cell]
 }
 
-foreach {name value} [drive_violators capacitance] {
+foreach {name value} [drive_violators capacitance $stage_dir/drive_capacitance.rpt] {
     set driver [get_pins $name]
-    set master [get_property [get_cells -of_objects $driver] ref_name]
-    if {![regexp {_(\d+)$} $master -> strength] || $value <= 0.3 * $strength * $drive_cap_share} {
+    if {![drive_cap_over [get_property [get_cells -of_objects $driver] ref_name] $value]} {
         continue
     }
     if {[[sta::sta_to_db_net [get_nets -of_objects $driver]] getSigType] eq "CLOCK"} {
@@ -136,7 +92,7 @@ foreach {name value} [drive_violators capacitance] {
     raise_driver $driver "$value pF"
 }
 
-foreach {name value} [drive_violators slew] {
+foreach {name value} [drive_violators slew $stage_dir/drive_slew.rpt] {
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
     if {[llength $driver] != 1} {
         puts "eco_drive: $name slew $value ns, no cell drives its net"
@@ -158,18 +114,6 @@ set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 report_worst_slack -max
 report_worst_slack -min
-
-# The detailed router moves the wires of the clock trunk's nets, which
-# carry a non-default rule, while it routes their neighbours. In this
-# session it left clock_trunk_1_net, clock_trunk_2_net and
-# clock_channel_0_1_net open, with no DRT-0206 to name them (sign-off's
-# routing check found the opens), so those nets are routed whole again.
-set eco_reroute_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend eco_reroute_nets [$net getName]
-    }
-}
 
 eco_commit eco_drive 1
 eco_antennas eco_drive

@@ -4,7 +4,8 @@
 # An ECO session takes a snapshot of cell masters and net pins, edits the
 # netlist (repair, delay cells), and then calls eco_commit: only new and
 # resized cells move, and only the nets whose pins changed or that touch a
-# changed cell lose their wires and are routed again.
+# changed cell lose their wires and are routed again, and with them every
+# wide-rule net of the clock tree (see clear_wide_rule_wires).
 
 source $::env(FLOW_DIR)/detail_route.tcl
 
@@ -43,6 +44,38 @@ proc router_broken_nets {} {
     return [lsort -unique $names]
 }
 
+# Nets with a non-default rule: the wide wires of the clock trunk, its
+# channels and taps
+proc wide_rule_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The ECO router rewrites parts of wide-rule nets that it was not asked to
+# route while it routes their neighbours, and a later ECO route does not
+# read such a partly rewritten net back intact: it drops the Metal1 to
+# Metal5 via stack at a trunk buffer's pin and leaves the net open
+# (DRT-0206 on four trunk nets in the shift session of flow 1.1; trials
+# drt-0206-trial and drt-0206-whole in runs/release_1_1.rst). Wires that one
+# route wrote whole were read back intact every time. So every ECO route
+# clears the wires of all wide-rule nets first and routes them whole from
+# their guides, and no ECO route hands a partly rewritten one on.
+proc clear_wide_rule_wires {} {
+    set cleared 0
+    foreach net [wide_rule_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
 # Detailed routing of an ECO: the router's whole output goes to a log beside
 # the report, where a failure can be read. A net that the router refuses to
 # read back (DRT-1010) loses its wires, and the run is repeated.
@@ -60,6 +93,7 @@ proc eco_detail_route {report} {
     set before [wire_snapshot]
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         set log [file rootname $report]_$attempt.log
+        puts "eco_detail_route: attempt $attempt, wires of [clear_wide_rule_wires] wide-rule nets cleared"
         if {![catch {tee -file $log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} message]} {
             # Nets with violations left in the report lose their wires and
             # are routed again on their own
@@ -207,11 +241,10 @@ proc eco_commit {label {incremental 0}} {
             }
         }
     }
-    # Nets that a session names in eco_reroute_nets are routed whole again
-    if {[info exists ::eco_reroute_nets]} {
-        foreach name $::eco_reroute_nets {
-            dict set touched $name [$block findNet $name]
-        }
+    # Wide-rule nets are routed whole in every ECO route (see
+    # clear_wide_rule_wires), so the global router gives them fresh guides
+    foreach net [wide_rule_nets] {
+        dict set touched [$net getName] $net
     }
     foreach net [dict values $touched] {
         set wire [$net getWire]
