@@ -11,11 +11,13 @@
 # finds nothing to raise says "eco_recheck: nothing to change" and writes
 # nothing; one that raises drivers routes them and writes the database, and
 # the Makefile extracts it and runs another round, at most three in all.
-# Both scripts take their rules from drive_rules.tcl.
+# Both scripts take their rules from drive_rules.tcl. A hold miss left by
+# the ECO is repaired here too.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/drive_rules.tcl
+source $::env(FLOW_DIR)/hold_mend.tcl
 
 set round $::env(RECHECK_ROUND)
 read_db $stage_dir/$::top_module.odb
@@ -79,23 +81,26 @@ foreach {name value} [drive_violators slew $stage_dir/round_${round}_slew.rpt] {
     raise_driver $driver "slew $value ns at $name"
 }
 
-if {[llength $raised] == 0} {
-    puts "eco_recheck: nothing to change"
-    exit
-}
-puts "eco_recheck: round $round, [llength $raised] drivers raised"
-
 # ----------------------------------------------------------------------------
-# Timing after the resize, and the reroute
+# Hold after the resize, and the reroute
 # ----------------------------------------------------------------------------
 
+# A hold miss on the extracted wires is a change for this stage as well.
+# The drive session plans its hold repair on estimated wires for the nets
+# that it changes: in eco-wide-rule it stopped at -0.036 ns (RSZ-0064),
+# and the extraction after its reroute read +0.016 ns.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco_recheck: round %d, setup %.3f ns, hold %.3f ns after the resize" $round \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] $hold]
+if {[llength $raised] == 0 && $hold >= 0} {
+    puts "eco_recheck: nothing to change"
+    exit
+}
+puts [format "eco_recheck: round %d, %d drivers raised, setup %.3f ns, hold %.3f ns" $round \
+    [llength $raised] [sta::time_sta_ui [sta::worst_slack_cmd max]] $hold]
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.05 -max_utilization 80
+    puts "eco_recheck: [mend_min_paths recheck_mend_$round 3 40 0] delay cells on the misses left"
 }
 
 eco_commit recheck_$round 1
