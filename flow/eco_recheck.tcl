@@ -41,8 +41,7 @@ global_route -start_incremental
 eco_begin
 drive_limits
 
-# A driver without a stronger twin, or on a clock net, or outside the
-# standard cells stops the round: this stage only resizes
+# A driver on a clock net or outside the standard cells stops the round
 set raised {}
 proc raise_driver {driver reason} {
     set cell [get_cells -of_objects $driver]
@@ -57,9 +56,19 @@ proc raise_driver {driver reason} {
     if {[[sta::sta_to_db_net [get_nets -of_objects $driver]] getSigType] eq "CLOCK"} {
         error "eco_recheck: [get_full_name $driver] ($master), $reason, drives a clock net"
     }
+    # A delay cell has no stronger twin, so a buffer on its output takes
+    # over the whole net, as in eco_drive.tcl
     set twin [stronger_cell $master]
     if {$twin eq ""} {
-        error "eco_recheck: [get_full_name $driver] ($master), $reason, has no stronger twin"
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        set buffer recheck_${::round}_[llength $::raised]
+        puts "eco_recheck: [get_full_name $driver] ($master), $reason, buffered by $buffer"
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $driver] -location $location \
+            -buffer_name $buffer -net_name ${buffer}_net
+        lappend ::raised $name
+        return
     }
     puts "eco_recheck: [get_full_name $driver] $master to $twin, $reason"
     replace_cell $cell $twin
