@@ -460,14 +460,16 @@ signoff/pending as a fault of the command.
 
 - The rtl row of signoff/pending, a fault of the command (sections 4
   and 5). Release 1.1 is not signed off on that item alone.
-- DRT-0206 in the shift ECO session: cause found (section 3), and a trial
-  of the remedy routed the shift session without a retry. The remedy (a
-  whole reroute of the wide-rule nets at the end of the func and shift
-  sessions) is not yet made, since it moves the database.
+- DRT-0206 in the shift ECO session: cause found (section 3). The release
+  database keeps the retry. The remedy, every ECO route with the wide-rule
+  nets routed whole, is in the flow after the release (commit b0937c9),
+  and its first build routed the shift session without DRT-0206 or a
+  retry (eco-wide-rule, ``eco_wide_rule.rst``); that database has not
+  been judged by a whole run.
 - A build of release 1.1 from a clean checkout, to show that the
   committed files give the same database and views.
 
 Known weaknesses: hold at the fast corner is lower than in 1.0 (+0.0321
-against +0.0707 ns), though met; the recheck stage copies the drive rules
-of eco_drive.tcl rather than sharing them, so a change to one must be made
-in both.
+against +0.0707 ns), though met. In the release flow the recheck stage
+copies the drive rules of eco_drive.tcl rather than sharing them; after
+the release both take them from drive_rules.tcl (commit b0937c9).

@@ -46,6 +46,7 @@ rtl-alone-1.1       signoff rtl    \-        \-        \-        \-         \-  
 signoff-1.1-release gds, signoff   +0.336    0.000     +0.032    0 grt      0     5.136
 drt-0206-trial      eco (shift)    \-        \-        \-        \-         \-    \-
 drt-0206-whole      eco (shift)    \-        \-        \-        \-         \-    \-
+eco-wide-rule       recheck        +0.201    \-        +0.016    \-         0     \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -140,3 +141,9 @@ database, ``make signoff SIGNOFF_FLAGS=--release`` from commit 9408045
 in SIGNOFF FAIL on rtl alone, and its record check finds the 17 figures
 of runs/signoff.csv equal. Its DRC count is 0 on the 591 rules that the
 release bars run.
+eco-wide-rule builds the ECO stage and the stages after it again with
+every wide-rule clock net routed whole in each ECO route (commits b0937c9
+to 3c6c764), from the routing stage of release 1.1
+(``eco_wide_rule.rst``). Its figures are the recheck stage's own timer on the extraction of the
+ECO's database, before its first round, with the ECO routes' violations.
+The stages after recheck had not finished when it was recorded.

@@ -26,7 +26,9 @@ Setup is +0.336 ns at the slow corner in func and bist (release 1.0:
 timed at every corner. The record check finds every recorded figure equal.
 DRC and LVS of the filled GDS pass, and only the kit's own Pad.fR markers
 inside the pad cells remain, which sign-off notes and does not count
-(runs/release_1_1.rst).
+(runs/release_1_1.rst). Main has since changed the ECO and recheck stages,
+and its database has not been built through or judged (section After
+release 1.1), so release 1.1 is rebuilt from commit 9408045.
 
 Release 1.0 (flow commit 4aaed61, GDS of commit 07f2cec) ended the same
 way under the release bars, twice in SIGNOFF FAIL with 30 checks passed
@@ -149,8 +151,9 @@ the database of flow commit fab2717, built at 8 threads, with the views
 and routed picture of commit 3267cc8, as built by commit 9408045 and
 judged by the runs below. Commits from 3267cc8 to 9408045 change only
 records, documents and a report script, none of which enters the build.
-Later commits that change the flow are listed below, so release 1.1 is
-rebuilt from commit 9408045, and release 1.0 from commit a029f7f.
+Later commits change the ECO and recheck stages (section After release
+1.1), so release 1.1 is rebuilt from commit 9408045, and release 1.0 from
+commit a029f7f.
 
 | Run | Command, commit | Verdict |
 |---|---|---|
@@ -168,7 +171,8 @@ nets in the shift ECO session, which the release database still took.
 Its cause is found: the func session's router partly rewrites wide-rule
 nets that it was not asked to route, and the shift session's router does
 not read those wires back intact at the trunk buffers' pins
-(runs/release_1_1.rst, section 3). Hold at the fast corner is lower than
+(runs/release_1_1.rst, section 3). The remedy is in the flow after the
+release. Hold at the fast corner is lower than
 in 1.0 (+0.0321 against +0.0707 ns), though met.
 
 The hand-off views are built by `make gds views`, and the committed ones
@@ -182,6 +186,32 @@ equal the built ones (rebuilt 7 of 7 in signoff-1.1):
 | SDC, func, shift and bist | views/pipestone_{func,shift,bist}.sdc | 14,926, 2,241,959, 14,926 |
 | Final netlist, without and with supply pins | build/flow/views/pipestone.v, pipestone_pg.v | 8,099,401, 9,664,096 |
 | SPEF, slow and fast RC corners | build/flow/views/pipestone_{slow,fast}.spef | 59,978,638, 60,017,140 |
+
+## After release 1.1
+
+Main has moved on from release 1.1 in the ECO and recheck stages. The
+table lists the commits that change the build.
+
+| Commit | Change |
+|---|---|
+| b0937c9 | every ECO detailed route (a session's reroute, each antenna round, each retry) clears the wires of the 13 wide-rule clock nets and routes them whole, the remedy for DRT-0206; the drive session and the recheck stage take their drive rules from one file, drive_rules.tcl |
+| 4e79ecb | a recheck round also counts a hold miss on the extracted wires as a change, and repairs and mends it |
+| 3c6c764 | the recheck stage buffers a delay cell over its capacitance limit, as the drive session does, instead of stopping |
+
+The first build of these changes, eco-wide-rule (runs/eco_wide_rule.rst),
+rebuilt the ECO stage and the stages after it from the routing stage of
+release 1.1. Its shift session routed with no DRT-0206 and no retry, and
+every other ECO route ended clean at its first attempt. On the extraction
+of its ECO database the recheck stage read setup +0.201 ns and hold
++0.016 ns (release 1.1 at the same point: +0.286 and +0.024 ns), so the
+remedy costs setup margin that is still above the +0.10 ns target; the
+paths have not been read yet. The build had not passed the recheck stage
+when recorded, so no final database, views or sign-off figures of main
+exist yet. The committed views are those of release 1.1, and until main
+is built through and its views committed, `make signoff` on main builds
+a database that no run has judged. It needs the ECO stage and those after
+it (about 2 h 10 min at 8 threads), a whole recorded run and the release
+bars.
 
 ## Use
 
