@@ -79,11 +79,30 @@ The drive session already started from +0.21 ns (release 1.1: +0.28), so
 the loss comes before it, from the shift session's larger repair or the
 whole reroute of the clock nets; its paths have not been read yet.
 
-The recheck stage's first round was still in its antenna round when this
-record was written, so the fill, final and view stages of eco-wide-rule
-had not run and the sign-off command has not judged its database. Each
-antenna round now routes the 13 wide-rule nets again, which took about
-10 minutes in that round.
+Its first round's antenna round routed the 13 wide-rule nets again, which
+took about 10 minutes, and its second round found nothing to change, with
+setup +0.201 ns and hold +0.016 ns, at 02:57 (23 minutes for the stage).
+The fill, final and view stages followed by 03:01. The final stage's own
+timer reads setup +0.201 ns, TNS 0 and hold +0.016 ns. The GDS stage was
+not run again.
+
+The sign-off command judged the final database of eco-wide-rule with
+``signoff run signoff/pipestone.toml --only
+slack,electrical,parasitics,antenna,placement,routing --out
+build/signoff/eco_wide_rule`` (03:02 to 03:09, 7 min). It passed the six
+checks that it ran, and every other check was not run:
+
+=========== ================================= =================================
+Check       Release 1.1 (signoff-1.1)         eco-wide-rule
+=========== ================================= =================================
+slack       63 of 63, setup +0.3359 ns,       63 of 63, setup +0.2311 ns,
+            hold +0.0321 ns                   hold +0.0538 ns
+electrical  28 of 28                          28 of 28
+routing     6 of 6                            6 of 6, no open net
+antenna     1 of 1                            1 of 1
+parasitics  3 of 3                            3 of 3
+placement   3 of 3                            3 of 3
+=========== ================================= =================================
 
 3 State
 =======

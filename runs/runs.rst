@@ -46,7 +46,7 @@ rtl-alone-1.1       signoff rtl    \-        \-        \-        \-         \-  
 signoff-1.1-release gds, signoff   +0.336    0.000     +0.032    0 grt      0     5.136
 drt-0206-trial      eco (shift)    \-        \-        \-        \-         \-    \-
 drt-0206-whole      eco (shift)    \-        \-        \-        \-         \-    \-
-eco-wide-rule       recheck        +0.201    \-        +0.016    \-         0     \-
+eco-wide-rule       final          +0.201    0.000     +0.016    \-         0     \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -146,4 +146,8 @@ every wide-rule clock net routed whole in each ECO route (commits b0937c9
 to 3c6c764), from the routing stage of release 1.1
 (``eco_wide_rule.rst``). Its figures are the recheck stage's own timer on the extraction of the
 ECO's database, before its first round, with the ECO routes' violations.
-The stages after recheck had not finished when it was recorded.
+The recheck stage ended after two rounds with the same figures, and the
+final stage's own timer gives them again (TNS 0). The sign-off command's
+timing, electrical, routing, antenna, parasitics and placement checks
+alone pass on its final database, with setup +0.2311 ns and hold
++0.0538 ns.

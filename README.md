@@ -205,10 +205,12 @@ every other ECO route ended clean at its first attempt. On the extraction
 of its ECO database the recheck stage read setup +0.201 ns and hold
 +0.016 ns (release 1.1 at the same point: +0.286 and +0.024 ns), so the
 remedy costs setup margin that is still above the +0.10 ns target; the
-paths have not been read yet. The build had not passed the recheck stage
-when recorded, so no final database, views or sign-off figures of main
-exist yet. The committed views are those of release 1.1, and until main
-is built through and its views committed, `make signoff` on main builds
+paths have not been read yet. The recheck stage ended after two rounds
+with the same figures. The sign-off command's timing, electrical, routing,
+antenna, parasitics and placement checks alone pass on its final database,
+with setup +0.2311 ns and hold +0.0538 ns (release 1.1: +0.3359 and
++0.0321 ns); DRC, LVS and the other checks were not run on it. The committed views
+are those of release 1.1, and until main's views are committed and judged, `make signoff` on main builds
 a database that no run has judged. It needs the ECO stage and those after
 it (about 2 h 10 min at 8 threads), a whole recorded run and the release
 bars.
