@@ -22,9 +22,9 @@ YOSYS        := yosys -q
 export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
-STAGES       := synth floorplan scan pdn place trunk cts route eco recheck fill gds
+STAGES       := synth floorplan scan pdn place trunk cts route eco recheck spares fill gds
 .PHONY: image-final all clean check check-trunk check-xreset test image $(STAGES) synth-units \
-        pad-table bonding-diagram check-bonding decap-capacitance spare-map
+        pad-table bonding-diagram check-bonding decap-capacitance spare-map check-spares
 
 all: place
 
@@ -100,7 +100,7 @@ trunk:       $(BUILD_DIR)/trunk/done
 ifneq ($(wildcard $(FLOW_DIR)/backend.mk),)
 include $(FLOW_DIR)/backend.mk
 else
-cts route eco recheck fill gds: place
+cts route eco recheck spares fill gds: place
 	@echo "$@: stage not implemented yet"; exit 1
 endif
 
@@ -120,6 +120,11 @@ image-final: final
 spare-map: final
 	python3 scripts/spare_map.py --def $(BUILD_DIR)/final/$(TOP).def \
 	    --report $(BUILD_DIR)/final/spare_map.rpt --image runs/spares.png
+
+# The same reach check, writing nothing into runs/
+check-spares: final
+	python3 scripts/spare_map.py --def $(BUILD_DIR)/final/$(TOP).def \
+	    --report $(BUILD_DIR)/final/spare_map.rpt
 
 # VDD to VSS capacitance of the decap cells at each corner, from ngspice
 decap-capacitance:
@@ -170,4 +175,4 @@ include ci.mk
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn \
 	    $(BUILD_DIR)/place $(BUILD_DIR)/trunk $(BUILD_DIR)/cts $(BUILD_DIR)/route \
-	    $(BUILD_DIR)/eco $(BUILD_DIR)/recheck $(BUILD_DIR)/fill $(BUILD_DIR)/gds
+	    $(BUILD_DIR)/eco $(BUILD_DIR)/recheck $(BUILD_DIR)/spares $(BUILD_DIR)/fill $(BUILD_DIR)/gds

@@ -89,10 +89,11 @@ P-1   medium   In an even frame of 18 pins a side the east    A package with the
                the wires of pins 58 to 63 leave their pads at proposed 72-lead CQFP is in flow/package.toml    wire_angle and four more rules),
                76 to 120 degrees from the outward normal.     (integration 1) and must be confirmed by the     with the BondingCheck test in
                                                               package maker (integration 8).                   tests/test_checks.py
-E-1   high     A fix after tape-out needs a cell, and the     Placement adds 96 spare clusters of nine types   make spare-map on flow-1.2, the  open
-               base layers of release 1.1 hold no spare cell, (specification 8.3), aimed at every logic cell   SpareMap tests; 99 cells added
-               so every mask is made again.                   within 150 um of each type.                      after the spares lie up to 920
-                                                                                                               um away (signoff/pending)
+E-1   high     A fix after tape-out needs a cell, and the     Placement adds 96 spare clusters of nine types   make check-spares on flow-1.2b:  closed
+               base layers of release 1.1 hold no spare cell, (specification 8.3), aimed at every logic cell   117 clusters, every logic cell
+               so every mask is made again.                   within 150 um of each type. A spares stage after within 147.7 um of each type;
+                                                              the ECO covers the cells placed later (99 in     SpareMap and EcoSpares tests
+                                                              flow-1.2, up to 920 um away) with 21 more.
 E-2   medium   The core has no decoupling cells: the flow     The routing stage places 1.25 nF of decap        flow-1.2 (36,765 cells, 1,250    open
                fills with plain fillers only, because decap   before detailed routing (specification 9).       pF); DRC of its filled GDS not
                placed after routing breaks rule M1.b.                                                          yet run

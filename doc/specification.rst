@@ -385,11 +385,18 @@ dont_touch cells, the fill stage joins their supply pins with the flag
 lifted.
 
 The cover is made before the clock tree, so it does not see the cells that
-the tree and the later repairs add. In flow-1.2 the 36,366 cells placed
-with the spares lie within 148 um of every type, but 99 later cells (wire
-repeaters, hold delay cells and clock buffers in stretches that held no
-logic at placement) lie up to 920 um away. That miss is listed in
-signoff/pending.
+the tree and the later repairs add in stretches that held no logic at
+placement (the core_clk trunk in the north channel, repeaters and hold delay
+cells in the channels beside the SRAM columns). A spares stage after the
+last ECO change and before fill therefore measures every logic cell against
+the spares of every type, covers the cells beyond 150 um with further
+clusters of the same mix (cover radius 120 um, which leaves 15 um for
+legalization), routes their tie nets as an ECO, and fails if any logic cell
+is still out of reach. On the release 1.2 database (flow-1.2b) that stage
+met 99 such cells, up to 920 um away, and added 21 clusters. The final
+layout holds 117 clusters, or 1,053 spare cells and 351 tie cells (2.5% of
+its 42,258 logic cells), and its farthest logic cell lies 147.7 um from the
+nearest spare of a type.
 
 9 Power grid
 ============

@@ -10,7 +10,7 @@ VIEW_MODES   := func shift bist
 SHIFT_SDC    := constraints/shift.sdc
 export SHIFT_SDC
 
-BACKEND_STAGES := stitch cts route eco recheck fill final gds views
+BACKEND_STAGES := stitch cts route eco recheck spares fill final gds views
 .PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks check-bank-final check-xreset-final \
         views-commit check-views signoff clean-backend
 
@@ -24,7 +24,8 @@ CTS_KEY    := $(call key,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/capture_skew.tcl $(
 ROUTE_KEY  := $(call key,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(CTS_KEY))
 ECO_KEY    := $(call key,eco,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco_drive.tcl $(FLOW_DIR)/drive_rules.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(ROUTE_KEY))
 RECHECK_KEY := $(call key,recheck,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_recheck.tcl $(FLOW_DIR)/drive_rules.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES),$(ECO_KEY))
-FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(RECHECK_KEY))
+SPARES_KEY := $(call key,spares,$(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(RECHECK_KEY))
+FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(SPARES_KEY))
 FINAL_KEY  := $(call key,final,$(FLOW_DIR)/final.tcl $(COMMON),$(FILL_KEY))
 GDS_KEY    := $(call key,gds,$(FLOW_DIR)/gds.py,$(FINAL_KEY))
 VIEWS_KEY  := $(call key,views,$(FLOW_DIR)/views.tcl $(COMMON) $(wildcard constraints/*),$(FINAL_KEY) $(SDC_FILES))
@@ -80,7 +81,14 @@ $(BUILD_DIR)/recheck/done: $(BUILD_DIR)/recheck/inputs.sha256 $(BUILD_DIR)/eco/d
 	done; \
 	echo "recheck: the last of $(words $(RECHECK_ROUNDS)) rounds still changed the database"; exit 1
 
-$(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/recheck/done
+# Spare clusters for the cells that the tree, routing and ECO placed beyond
+# the reach of the placement stage's spares, with their tie nets routed
+$(BUILD_DIR)/spares/done: $(BUILD_DIR)/spares/inputs.sha256 $(BUILD_DIR)/recheck/done
+	STAGE_DIR=$(@D) ECO_ROUTER_OUT=$(@D)/spares.out $(OPENROAD) -log $(@D)/spares.log $(FLOW_DIR)/eco_spares.tcl \
+	    > $(@D)/spares.out 2>&1 || { tail -20 $(@D)/spares.out; exit 1; }
+	cp $< $@
+
+$(BUILD_DIR)/fill/done: $(BUILD_DIR)/fill/inputs.sha256 $(BUILD_DIR)/spares/done
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/fill.log $(FLOW_DIR)/fill.tcl
 	cp $< $@
 
@@ -117,6 +125,7 @@ cts:    $(BUILD_DIR)/cts/done
 route:  $(BUILD_DIR)/route/done
 eco:    $(BUILD_DIR)/eco/done
 recheck: $(BUILD_DIR)/recheck/done
+spares: $(BUILD_DIR)/spares/done
 fill:   $(BUILD_DIR)/fill/done
 final:  $(BUILD_DIR)/final/done
 gds:    $(BUILD_DIR)/gds/done
@@ -175,7 +184,7 @@ endif
 endif
 
 signoff: gds views check check-views check-scan scan-flush check-clocks check-bank-final check-xreset \
-         check-xreset-final check-bonding
+         check-xreset-final check-bonding check-spares
 	signoff run signoff/pipestone.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean-backend:

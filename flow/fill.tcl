@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_checkpoint recheck
+load_checkpoint spares
 
 # Plain fillers only: the kit's decap cells break rule M1.b beside routed
 # Metal1.

@@ -557,5 +557,74 @@ write_db {cls.layout}
         self.assertIn("eco_metal: FAIL, METAL_ECO_CHANGES does not name a file", result.stdout)
 
 
+class EcoSpares(unittest.TestCase):
+
+    # eco_spares.tcl on a routed case: one cluster at the left end, u_near
+    # within its reach, u_far 330 um away
+    def run_stage(self, case, folder):
+        checkpoint = os.path.join(folder, "flow", "recheck")
+        stage = os.path.join(folder, "flow", "spares")
+        os.makedirs(checkpoint)
+        os.makedirs(stage)
+        script = os.path.join(folder, "route_case.tcl")
+        with open(script, "w") as handle:
+            handle.write(f"""source {os.path.join(ROOT, "flow", "settings.tcl")}
+read_lef $tech_lef
+read_lef $cell_lef
+read_def {os.path.join(CASES, case)}
+foreach inst [[ord::get_db_block] getInsts] {{
+    set name [$inst getName]
+    if {{[string match spare_*_tie_* $name]}} {{
+        [[$inst findITerm L_LO] getNet] setDoNotTouch 1
+    }}
+    if {{[string match spare_* $name] && ![string match *_flop $name]}} {{
+        $inst setDoNotTouch 1
+    }}
+}}
+set_routing_layers -signal Metal2-Metal5
+global_route
+detailed_route -droute_end_iter 10
+write_db {os.path.join(checkpoint, "pipestone.odb")}
+""")
+        result = subprocess.run(
+            ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", script],
+            capture_output=True, text=True, cwd=ROOT, timeout=600)
+        if result.returncode != 0:
+            raise RuntimeError(f"{case} not routed: " + result.stdout[-2000:])
+        environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"),
+                           BUILD_DIR=os.path.join(folder, "flow"), STAGE_DIR=stage,
+                           THREADS="1", SDC_FILES="",
+                           ECO_ROUTER_OUT=os.path.join(folder, "spares.out"))
+        result = subprocess.run(
+            ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1",
+             os.path.join(ROOT, "flow", "eco_spares.tcl")],
+            capture_output=True, text=True, cwd=ROOT, env=environment, timeout=900)
+        report = os.path.join(stage, "reach.rpt")
+        text = open(report).read() if os.path.exists(report) else ""
+        return result, text, sorted(os.listdir(stage))
+
+    def test_far_cell_gets_a_cluster(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result, report, written = self.run_stage("eco_spares.def", folder)
+        self.assertEqual(result.returncode, 0, result.stdout[-3000:] + result.stderr)
+        self.assertIn("eco_spares: 1 logic cells beyond 150.0 um of a spare of some type\n",
+                      result.stdout)
+        self.assertIn("eco_spares: 1 clusters, cover radius 120 um\n", result.stdout)
+        self.assertIn("eco_spares: 12 cells added, ties included\n", result.stdout)
+        self.assertIn("eco_spares: every logic cell within 150.0 um of a spare of every type\n",
+                      result.stdout)
+        self.assertRegex(report, r"before this stage: 1\n  u_far ")
+        self.assertIn("Cluster 1 added at", report)
+        self.assertIn("after this stage: 0\n", report)
+        self.assertIn("pipestone.odb", written)
+
+    def test_core_too_low_for_a_cluster_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result, report, written = self.run_stage("eco_spares_bad.def", folder)
+        self.assertEqual(result.returncode, 1, result.stdout[-3000:] + result.stderr)
+        self.assertIn("eco_spares: no free site within 120 um of u_far", result.stdout)
+        self.assertNotIn("pipestone.odb", written)
+
+
 if __name__ == "__main__":
     unittest.main()
