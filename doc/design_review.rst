@@ -94,11 +94,13 @@ E-1   high     A fix after tape-out needs a cell, and the     Placement adds 96 
                so every mask is made again.                   within 150 um of each type. A spares stage after within 147.7 um of each type;
                                                               the ECO covers the cells placed later (99 in     SpareMap and EcoSpares tests
                                                               flow-1.2, up to 920 um away) with 21 more.
-E-2   medium   The core has no decoupling cells: the flow     The routing stage places 1.25 nF of decap        flow-1.2 (36,765 cells, 1,250    open
-               fills with plain fillers only, because decap   before detailed routing (specification 9).       pF); DRC of its filled GDS not
-               placed after routing breaks rule M1.b.                                                          yet run
-E-3   medium   After the ECO stage changed for the wide-rule  The wide-rule nets keep the routing stage's      flow-1.2 and record-1.2; the     open
-               nets, make signoff on main builds a database   guides (the 0.085 ns lost in eco-wide-rule came  release bars from a clean clone
-               that no run has judged.                        from a fresh, longer guide), and release 1.2 is  not yet run
-                                                              judged from main.
+E-2   medium   The core has no decoupling cells: the flow     The routing stage places 1.25 nF of decap        DRC in rest-1.2b on flow-1.2b:   closed
+               fills with plain fillers only, because decap   before detailed routing (specification 9).       863 rules and density, 3 of 3,
+               placed after routing breaks rule M1.b.                                                          no M1.b marker (36,765 cells,
+                                                                                                               1,250 pF)
+E-3   medium   After the ECO stage changed for the wide-rule  The wide-rule nets keep the routing stage's      record-1.2b and rest-1.2b from   closed
+               nets, make signoff on main builds a database   guides (the 0.085 ns lost in eco-wide-rule came  c7ef3fd pass every check; a
+               that no run has judged.                        from a fresh, longer guide), and release 1.2 is  clean clone builds the same
+                                                              judged from main.                                database byte for byte (dates
+                                                                                                               aside)
 ===== ======== ============================================== ================================================ ================================ ============

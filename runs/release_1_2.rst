@@ -13,7 +13,8 @@ and decap cells in the routing stage, keeps main's ECO flow (wide-rule
 clock nets routed whole, hold repaired on the extracted wires) with the
 cause of its setup loss removed, and is built from placement on with the
 RTL (dff6868), bench and constraints of 1.1. This record holds the build
-flow-1.2 and the runs that judged it.
+flow-1.2, its completion flow-1.2b with the spares stage that covers the
+cells placed after the spares, and the runs that judged them.
 
 1 Runs
 ======
@@ -35,6 +36,20 @@ record-1.2    ``signoff run signoff/pipestone.toml -j 12 --record --only  SIGNOF
               on the machine
 rtl-alone-1.2 ``signoff run ... --only rtl --out                          7 of 7 in 262 s, every compare point proved but
               build/signoff/rtl_alone_12``, d7ad4d9, 09:23 to 09:28       remainder_q[28] (20,000 random cycles)
+flow-1.2b     ``make gds views`` at 8 threads on a copy of flow-1.2 with  spares stage: 21 clusters added, 63 nets routed
+              the flow files of c7ef3fd; stages from recheck back kept    clean at the first attempt, no antenna fault;
+              their keys, so spares, fill, final, gds and views ran,      final stage: setup +0.249 ns, TNS 0, hold
+              10:26 to 10:51                                              +0.022 ns on its own timer
+record-1.2b   ``signoff run signoff/pipestone.toml -j 12 --record --only  SIGNOFF PARTIAL, 25 of 25 passed, 17 figures
+              ...`` over the 24 checks of record-1.2 and rtl, c7ef3fd,    written to runs/signoff.csv
+              11:00 to 11:15, nothing else on the machine
+rest-1.2b     ``signoff run signoff/pipestone.toml -j 6 --only            SIGNOFF PARTIAL, 6 of 6 passed: DRC (863 rules
+              drc,lvs,ir,rtl,coverage,mutants --out                       and density), LVS 27 of 27, IR drop, rtl 7 of 7,
+              build/signoff/rest_1_2b``, c7ef3fd, 11:18 to 14:44, beside  coverage, mutants
+              the clean-clone build
+build-1.2     ``make recheck``, then ``make gds views``, at 8 threads in  DEF, netlists, LEF, Liberty, SDC and every stage
+              a fresh clone of main with an empty build folder, 10:22 to  database equal to flow-1.2b byte for byte; SPEF
+              14:49 (stopped 11:00 to 11:18 for record-1.2b)              and GDS equal but for their dates
 ============= =========================================================== ================================================
 
 record-1.2 ran lock, design, bench, gatesim, size, equiv, structure,
@@ -59,6 +74,19 @@ and final netlists, pads and bonding pass; the views check failed on the
 two problems fixed in ce0a914 and 1680754 and passed after them at 09:04,
 and spare-map fails as section 2 says (run again at 09:25 with the same
 figures).
+
+record-1.2b ran the checks of record-1.2 and rtl on flow-1.2b, the
+database that release 1.2 ships. Every one passed, rtl with 7 of 7 in
+572 s beside the 24 others, and the command noted that nothing fails
+under the rtl row of signoff/pending. For the record run the clean-clone
+build of section 8 was stopped (SIGSTOP) from 11:00 to 11:18, so nothing
+else ran on the machine. The project's own checks ran on flow-1.2b just
+before it, one after another, and all passed: floorplan, frame-bank read
+paths at placement (1.417 ns) and on the final database (1.688 ns),
+views (11 read), scan (8 chains of 995 to 996 flops, the 117 spare flops
+in none), scan flush (1,060 cycles), clock insertion (3.048 ns), reset
+levels on both netlists, pads, bonding and the spare reach
+(``make check-spares``).
 
 2 Spare cells
 =============
@@ -97,18 +125,48 @@ flop  913.4             138.9               clock_trunk_root
 ===== ================= =================== ===========================
 
 So the cover holds for every cell placed with the spares, and
-spare-map fails on 99 cells that came later: 59 wire repeaters, 34 hold
-delay cells and 6 clock buffers, most along the core_clk trunk in the
-north of the middle band, which held no logic at placement. The farthest,
-clock_trunk_root, stands beside the core_clk pad. The miss is listed in
-signoff/pending (spare_map). A cover that also reaches the trunk's path,
-or a few clusters added after the ECO where late cells stand alone, would
-close it.
+spare-map failed on flow-1.2 for 99 cells that came later: wire
+repeaters, hold delay cells, two fanout buffers and four clock buffers,
+along the core_clk trunk in the north channel and in the channels beside
+the SRAM columns, which held no logic at placement. The farthest,
+clock_trunk_root, stands beside the core_clk pad.
+
+The spares stage (flow/eco_spares.tcl, commit c7ef3fd) runs after the
+recheck stage and before fill. It measures every logic cell against the
+spares of every type, covers those beyond 150 um with clusters of the
+same mix at a cover radius of 120 um, which leaves 15 um for
+legalization, legalizes them with every other cell locked, and routes
+their tie nets as an ECO. On flow-1.2's recheck database it met the 99
+cells, added 21 clusters (numbers 96 to 116, 252 cells with their ties),
+and rerouted 63 nets, the new tie nets and the 13 wide-rule clock nets
+that every ECO route clears, clean at its first attempt and with no
+antenna fault, in 12 minutes. The stage fails if any logic cell is still
+out of reach after legalization. The next table gives the final reach of
+flow-1.2b.
+
+===== ====== ============= ===================================
+Type  Spares Farthest (um) Logic cell
+===== ====== ============= ===================================
+inv   117    147.7         place13353 (2347.9, 1396.7)
+nand2 117    145.2         place13353 (2347.9, 1396.7)
+nor2  117    143.4         _38556_ (1672.1, 897.8)
+aoi21 117    144.7         wire24465 (1418.2, 1332.5)
+mux2  117    143.3         place13257 (2347.9, 1358.9)
+xor2  117    140.9         _54264_ (2342.2, 1483.7)
+buf2  117    141.1         hold22160 (385.2, 1336.2)
+buf8  117    144.7         hold22160 (385.2, 1336.2)
+flop  117    140.2         wire24465 (1418.2, 1332.5)
+===== ====== ============= ===================================
+
+Every logic cell lies within 147.7 um of a spare of each type, and the
+final layout holds 1,053 spare cells and 351 tie cells, 2.5% of its
+42,258 logic cells. The spare_map row of signoff/pending is removed.
 
 .. image:: spares.png
 
-The picture shows the clusters (marks) over the logic cells (grey) and the
-macros (outlines) of the final layout.
+The picture shows the clusters of flow-1.2b (marks) over the logic cells
+(grey) and the macros (outlines) of the final layout, with the farthest
+cell marked by a cross.
 
 3 Decap cells
 =============
@@ -131,26 +189,26 @@ Total          36,765 248,112 1,250.0       1,190.1       3.0 x target
 ============== ====== ======= ============= ============= ===========
 
 The ratio to the switched charge is 3.0 at the typical corner and 2.85 at
-the slow one. The row sites of the final layout divide as the next table
-shows.
+the slow one. The row sites of the final layout of flow-1.2b divide as the
+next table shows.
 
 =============================== ========= =========
 Use                             Sites     Share
 =============================== ========= =========
 Logic cells                       553,413     20.9%
-Spare cells and their ties          9,888      0.4%
+Spare cells and their ties         12,051      0.5%
 Decap                             248,112      9.4%
 Ties, diodes and other cells       33,928      1.3%
-Plain fill                      1,807,710     68.1%
+Plain fill                      1,805,547     68.1%
 Row sites                       2,653,051    100.0%
 =============================== ========= =========
 
 The ECO stages of release 1.1 added 2,904 cells on 24,684 sites. In
 flow-1.2 the ECO and recheck stages placed their 2,435 new or resized
 cells with 1.8 million sites still free, so the decap left about 70 times
-the room that 1.1's ECO used. The filled GDS has not yet been through DRC,
-so rule M1.b beside the decap cells is not yet shown clean on this
-database.
+the room that 1.1's ECO used. The DRC of the filled GDS of flow-1.2b in
+rest-1.2b ran the kit's 863 rules and the density deck and counted no
+marker, so rule M1.b holds beside every decap cell (section 8).
 
 4 ECO sessions against release 1.1
 ==================================
@@ -204,30 +262,34 @@ about 13, and each ECO route 13 to 20 minutes, so the ECO stage took
 5 Timing
 ========
 
-The sign-off command timed the final database in record-1.2 with the
-extracted parasitics and 5% OCV. The table gives setup and hold by mode and
-corner against signoff-1.1, the recorded run of release 1.1.
+The sign-off command timed the final database of flow-1.2b in record-1.2b
+with the extracted parasitics and 5% OCV. The table gives setup and hold by
+mode and corner against signoff-1.1, the recorded run of release 1.1.
 
-===== ======= ============== ============== ============== ==============
-Mode  Corner  Setup 1.1 (ns) Setup 1.2 (ns) Hold 1.1 (ns)  Hold 1.2 (ns)
-===== ======= ============== ============== ============== ==============
-func  slow    +0.3359        +0.2569        +0.1698        +0.1820
-func  typical +4.5540        +4.5411        +0.1179        +0.1261
-func  fast    +5.2894        +5.2606        +0.0321        +0.0513
-shift slow    +5.8045        +5.9266        +0.1698        +0.1820
-shift typical +8.1808        +8.2526        +0.1179        +0.1261
-shift fast    +9.5134        +9.5532        +0.0321        +0.0401
-bist  slow    +0.3359        +0.2569        +0.1698        +0.1820
-bist  typical +4.5540        +4.5411        +0.1179        +0.1261
-bist  fast    +5.2894        +5.2606        +0.0321        +0.0513
-===== ======= ============== ============== ============== ==============
+===== ======= =============== =============== =============== ===============
+Mode  Corner  Setup 1.1 (ns)  Setup 1.2b (ns) Hold 1.1 (ns)   Hold 1.2b (ns)
+===== ======= =============== =============== =============== ===============
+func  slow    +0.3359         +0.2569         +0.1698         +0.1824
+func  typical +4.5540         +4.5411         +0.1179         +0.1264
+func  fast    +5.2894         +5.2606         +0.0321         +0.0506
+shift slow    +5.8045         +5.9266         +0.1698         +0.1824
+shift typical +8.1808         +8.2526         +0.1179         +0.1264
+shift fast    +9.5134         +9.5532         +0.0321         +0.0411
+bist  slow    +0.3359         +0.2569         +0.1698         +0.1824
+bist  typical +4.5540         +4.5411         +0.1179         +0.1264
+bist  fast    +5.2894         +5.2606         +0.0321         +0.0506
+===== ======= =============== =============== =============== ===============
 
 Setup at the slow corner in func and bist is +0.2569 ns against the target
-of +0.10 ns, and hold is +0.0401 ns at its worst (shift, fast corner),
-above 1.1's +0.0321 ns. The worst 20 setup paths of the final database,
-with the flow's derate at the slow corner on the final extraction
-(scripts/worst_paths.tcl), are listed below with the clock arrival at the
-launching and capturing register. The worst path is the same as in 1.1
+of +0.10 ns, and hold is +0.0411 ns at its worst (shift, fast corner),
+above 1.1's +0.0321 ns. The spares stage changed no setup figure of
+record-1.2 and moved hold by at most 1 ps (shift fast +0.0401 ns, func and
+bist fast +0.0513 ns in record-1.2).
+
+The worst 20 setup paths of the final database, with the flow's derate at
+the slow corner on the final extraction (scripts/worst_paths.tcl), are
+listed below with the clock arrival at the launching and capturing
+register. The report of flow-1.2b equals that of flow-1.2 line for line. The worst path is the same as in 1.1
 (launch 2.658 ns, capture 2.445 ns there): its launch arrives 0.011 ns
 later and its capture 0.009 ns earlier, and the rest of the 0.037 ns lost
 against 1.1 at the recheck stage is in the data path.
@@ -271,14 +333,15 @@ where the limit of 3.5 ns binds; func and bist give the same figures.
 ========= ====== ================= ================= ==============
 Clock     Pins   Earliest (ns)     Latest 1.2 (ns)   Latest 1.1 (ns)
 ========= ====== ================= ================= ==============
-core_clk  7,716  1.320             3.048             3.051
+core_clk  7,716  1.321             3.048             3.051
 pix_clk   150    1.175             1.224             1.264
 rpt_clk   38     0.879             0.905             0.892
 spi_sclk  82     0.993             1.006             1.004
 ========= ====== ================= ================= ==============
 
-The 96 spare flops are passed over by name, since their clock is tied.
-The sign-off command's clock check passed 36 of 36, with a clock slew of
+The figures are those of flow-1.2b. flow-1.2 gave the same but for the
+earliest core_clk pin (1.320 ns). The 117 spare flops are passed over by
+name, since their clock is tied. The sign-off command's clock check passed 36 of 36, with a clock slew of
 111.7 ps at the typical corner (1.1: 141.0 ps).
 
 7 Trials
@@ -316,35 +379,72 @@ metal-eco-trial    flow/eco_metal.tcl on a copy of flow-1.2's        a spare buf
                                                                      not yet in the make flow
 ================== ================================================= ==============================================
 
-8 Open
+8 DRC, LVS, IR drop and the clean-clone build
+=============================================
+
+rest-1.2b ran the checks that record-1.2b left out on the same database
+from the same commit. The table gives each with the command's time from
+its start. Beside it ran the clean-clone build below at 8 threads and,
+from 11:20 to 11:45, a CI rehearsal.
+
+============ ================================================= ======
+Check        Result                                            Time (s)
+============ ================================================= ======
+coverage     pass, 99.37% of lines, 98.66% of branches         311
+mutants      pass, 96.7% of 30 and 90.0% of 20                 3,218
+rtl          pass, 7 of 7, 8,029 of 8,030 registers proved,    3,367
+             remainder_q[28] in 64 random runs of 20,000 cycles
+ir           pass, VDD 0.391%, VSS 0.355% (1.1: 0.398%,        3,371
+             0.361%)
+lvs          pass, 27 of 27, 345,786 instances and 59,622 nets 4,925
+drc          pass, 863 rules and density, 3 of 3               12,388
+============ ================================================= ======
+
+The DRC's only markers are the kit's 989 Pad.fR markers inside the pad
+cells, which the command notes and does not count, as in 1.1. The
+comparison with the RTL wrote nothing from 11:31:44 to 12:14:04 while the
+command's process was busy with the IR drop check (one thread at a whole
+core, 23 GB), as in the whole runs of 1.0 and 1.1 that it failed, but
+this time it then passed. With record-1.2b, where it passed in 572 s, the
+command notes that nothing fails under the rtl row of signoff/pending,
+so the row is removed. Its memory peaked at 44.9 GB used on the machine
+of 47 GB at 12:24, with the clean-clone build's ECO session beside it,
+whose processes were given an OOM score of 1000 so that the kernel would
+take them first.
+
+build-1.2 is a fresh clone of main (65d805c, whose flow files for every
+stage up to recheck equal those of c7ef3fd) built with an empty build
+folder by ``make recheck`` at 8 threads from 10:22 to 14:24, and then,
+fast-forwarded to 13ccb6f, by ``make gds views``, which ran only the
+spares stage and the stages after it. Every stage key of the two commits
+up to recheck is equal, and make rebuilt none of those stages. Its files
+were compared with flow-1.2b: the final DEF and netlist, both view
+netlists, the LEF, the three Liberty views, the three SDC views and the
+databases of the synthesis, floorplan, placement, clock tree, routing,
+ECO, recheck, spares, fill and final stages are equal byte for byte. The
+three SPEF files differ only in their ``*DATE`` line, and the GDS only in
+the dates of its 534 library and structure headers (compared with those
+dates zeroed, which tells flow-1.2's GDS from flow-1.2b's). The clean
+build took 4 h 09 min of run time from an empty folder to the views.
+
+9 Open
 ======
 
 The items below are open for release 1.2.
 
-- DRC of the filled GDS has not run on flow-1.2, so rule M1.b beside the
-  decap cells and the spare clusters is not yet shown clean. The kit's deck
-  took over three hours on release 1.1.
-- LVS and IR drop of flow-1.2 were started at 09:23 with
-  ``signoff run ... --only lvs,ir --out build/signoff/lvs_ir_12`` and had
-  not ended when this record was written, so neither is judged.
-- The release bars have not run from a clean clone of the release commit,
-  and the byte comparison of that build with flow-1.2 (DEF, netlists, LEF,
-  Liberty, SDC) is not made. From placement on, the stages of flow-1.2
-  ran for about 4 h 15 min at 8 threads (release 1.1: about 4 h), because
-  every detailed route works over the 36,765 decap cells and the routing
-  stage took one more antenna round. With synthesis and a whole sign-off
-  run of about 3 h 20 min, a clean-clone release run would take close to
-  eight hours, more than a session holds.
-  Fewer antenna rounds (for example diodes with a larger margin before
-  the first detailed route) or fewer, larger decap cells would shorten it.
-- The spare reach fails for 99 cells that were placed after the spares
-  (section 2, signoff/pending).
+- The release bars (``make signoff SIGNOFF_FLAGS=--release`` from the
+  release commit, with nothing else on the machine) have not run on 1.2.
+  They take about 3 h 20 min on top of build-1.2, which the session of
+  this record could not hold after the build. build-1.2 is kept for that
+  run, which will rebuild no stage, since its keys equal those of the
+  release commit.
+- The verdict of one whole run is still to come. The checks passed in two
+  runs (record-1.2b and rest-1.2b), which between them ran every check
+  that applies, and no single run has yet ended in SIGNOFF PASS.
 - spares.tcl calls global_connect after it marks the spares dont_touch,
   so that call connects only the spare flops; the fill stage connects the
   rest. Moving the call ahead of the flags changes the placement stage's
   key and so waits for the next build from placement.
-- The comparison with the RTL in a whole run stays a fault of the command
-  (signoff/pending); it was run alone here.
 - The 0.037 ns of setup that flow-1.2 gives up against release 1.1 at the
   recheck stage was not traced beyond the worst path.
 - Known weaknesses carried from 1.1: the bistreset assertions are off

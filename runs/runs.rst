@@ -50,6 +50,10 @@ eco-wide-rule       final          +0.201    0.000     +0.016    \-         0   
 flow-1.2            final          +0.249    0.000     +0.023    0 grt      0     5.153
 record-1.2          final, signoff +0.257    0.000     +0.040    \-         \-    5.153
 rtl-alone-1.2       signoff rtl    \-        \-        \-        \-         \-    \-
+flow-1.2b           final          +0.249    0.000     +0.022    0 grt      0     5.157
+record-1.2b         final, signoff +0.257    0.000     +0.041    \-         \-    5.157
+rest-1.2b           gds, signoff   \-        \-        \-        \-         0     5.157
+build-1.2           gds, views     +0.249    0.000     +0.022    0 grt      0     5.157
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -160,3 +164,11 @@ spare cells, the decap cells and main's ECO flow (``release_1_2.rst``).
 Its figures are the final stage's own timer; its DRC count is the
 router's. record-1.2 gives the sign-off command's figures of the same
 database over 24 checks, without DRC, so its DRC column is empty.
+flow-1.2b is flow-1.2 with the spares stage after the recheck stage and
+the fill, final, GDS and views stages run again, the release 1.2 database.
+record-1.2b judged it over the checks of record-1.2 and rtl, and
+rest-1.2b over DRC, LVS, IR drop, coverage, mutants and rtl; its DRC count
+is 0 on the kit's 863 rules and the density deck. build-1.2 is the build
+of the same flow files from a fresh clone with an empty build folder. Its
+databases, DEF, netlists and views equal those of flow-1.2b byte for byte
+(SPEF and GDS but for their dates), so its figures are flow-1.2b's.

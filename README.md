@@ -12,19 +12,23 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. Main now builds the release 1.2 candidate,
-flow-1.2: the flow of release 1.1 with 96 spare-cell clusters for
-metal-only fixes, 1.25 nF of decap placed before detailed routing, and
-main's ECO flow with the cause of its setup loss removed (section Release
-1.2 candidate). Its recorded run, record-1.2, judged the database of flow
-commit ce0a914 from commit d7ad4d9 with every check but rtl, DRC, LVS, IR
-drop, coverage and mutants. All 24 checks that it ran pass, with setup
-+0.2569 ns at the slow corner in func and bist and hold +0.0401 ns, and
-the comparison with the RTL alone passes 7 of 7 (rtl-alone-1.2). The
-spare cells miss their 150 um reach for 99 cells added after them, which
-is listed in signoff/pending. DRC, LVS and IR drop of the new database,
-and the release bars from a clean clone, have not run yet, so release 1.1
-is still the last release judged under the release bars.
+The design is not signed off. Main builds the release 1.2 candidate,
+flow-1.2b: the flow of release 1.1 with 117 spare-cell clusters for
+metal-only fixes (96 from placement and 21 from a spares stage after the
+ECO for the cells placed later), 1.25 nF of decap placed before detailed
+routing, and main's ECO flow with the cause of its setup loss removed
+(section Release 1.2 candidate). Two runs of the sign-off command from
+commit c7ef3fd judged its database and together ran every check that applies. The
+recorded run, record-1.2b, passed all 25 of its checks with setup
++0.2569 ns at the slow corner in func and bist and hold +0.0411 ns, and
+rest-1.2b passed the six that it ran: DRC (the kit's 863 rules and the density
+deck), LVS (27 of 27), IR drop (VDD 0.391%, VSS 0.355%), coverage, mutants
+and the comparison with the RTL. That comparison passed in both runs, so
+its row is gone from signoff/pending. A fresh clone of main, built with an
+empty build folder, gives the same database byte for byte (build-1.2).
+No single run has yet ended in SIGNOFF PASS: the release bars
+(`make signoff SIGNOFF_FLAGS=--release`) have not run on 1.2, so release
+1.1 is still the last release judged under them.
 
 Release 1.1 is the database of flow commit fab2717 with the views and
 picture of commit 3267cc8, built at 8 threads and judged from commit
@@ -33,7 +37,7 @@ picture of commit 3267cc8, built at 8 threads and judged from commit
 (`make signoff SIGNOFF_FLAGS=--release`, nothing else on the machine),
 ended in SIGNOFF FAIL with 30 checks passed and rtl failed. In both, the
 one item short is the comparison of the final netlist with the RTL (rtl),
-a fault of the command listed in signoff/pending. Run alone on the same
+then listed in signoff/pending as a fault of the command. Run alone on the same
 files the comparison passes, 7 of 7 (rtl-alone-1.1). Setup is +0.336 ns
 at the slow corner in func and bist (release 1.0: +0.0079 ns), hold
 +0.032 ns at the fast corner. DRC and LVS of its filled GDS pass
@@ -47,15 +51,20 @@ nothing else on the machine (runs/signoff_quiet.rst). In every whole run
 that failed it, the comparison wrote nothing for 37 to 55 minutes and then
 fell back to a reading of the RTL in which registers have no partner. In
 the runs where the command's threads were sampled, one thread held a core
-through that stretch, also on the otherwise idle machine. It is listed in signoff/pending as a fault of
-the command, with the run alone, equiv and gatesim standing in.
+through that stretch, also on the otherwise idle machine. It was listed
+in signoff/pending as a fault of the command, with the run alone, equiv
+and gatesim standing in, until both sign-off runs of flow-1.2b passed it.
+In rest-1.2b the comparison again wrote nothing for 42 minutes, from
+11:31:44 to 12:14:04, while the IR drop check held the command's process,
+and then passed.
 
 Both results of the chip hold. All eleven macros pass one March run of
 20,503 cycles at 86.4 MHz in the gate-level run of the final netlist, BIST
 mode closes at both corners, and a fault run shows failing macros in
 BIST_RESULT (runs/results.rst). Every frame-bank read path keeps at least
-1.710 ns of setup slack in func mode at the slow corner in 1.1 (1.677 ns
-in 1.0), with no cell between the A_DOUT pin and its capture flop.
+1.688 ns of setup slack in func mode at the slow corner in flow-1.2b
+(1.1: 1.710 ns, 1.0: 1.677 ns), with no cell between the A_DOUT pin and
+its capture flop.
 
 RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
 Review row R3-1 (rst_n during a BIST run drops A_BIST_EN mid-access) is
@@ -66,57 +75,58 @@ a failing test.
 
 ## Targets and results
 
-The run record-1.2 is `signoff run signoff/pipestone.toml -j 12 --record`
-over 24 checks from commit d7ad4d9 on the database of flow-1.2 (flow
-commit ce0a914, built at 8 threads, RTL at dff6868), with nothing else on
-the machine. It wrote runs/signoff.csv. The project's own checks ran on
-the same database (runs/release_1_2.rst, section 1). Rows that record-1.2
-did not judge (coverage, mutants, IR drop, DRC, LVS, release bars) give
-the figures of release 1.1, from signoff-1.1 at commit 3267cc8 and
-signoff-1.1-release at commit 9408045, and say so.
+The run record-1.2b is `signoff run signoff/pipestone.toml -j 12 --record`
+over 25 checks from commit c7ef3fd on the database of flow-1.2b (flow-1.2,
+built at 8 threads from placement on with the flow files of ce0a914 and
+the RTL at dff6868, completed by the spares stage of c7ef3fd), with
+nothing else on the machine. It wrote runs/signoff.csv. The run rest-1.2b
+ran the other checks on the same database from the same commit. The
+project's own checks ran on it too (runs/release_1_2.rst, section 1). The
+release bars have not run on 1.2, so their rows give the figures of
+release 1.1 from signoff-1.1-release at commit 9408045, and say so.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
-| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.2, d7ad4d9 bench | closed |
-| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.2, d7ad4d9 gatesim (20 of 20) | closed |
-| BIST fault report | a failing macro is reported | BIST_RESULT 0x00030440, bist_fail high, on RTL and both netlists | record-1.2, d7ad4d9 bench and gatesim (test=bistfault) | closed |
-| BIST mode timing | closed at both corners | setup +0.2569 ns at the slow corner, hold +0.0513 ns at the fast corner | record-1.2, d7ad4d9 slack | closed |
-| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.690 ns, no cell between pin and capture flop | check-bank-final on flow-1.2 | closed by the project's check |
+| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.2b, c7ef3fd bench | closed |
+| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.2b, c7ef3fd gatesim (20 of 20) | closed |
+| BIST fault report | a failing macro is reported | BIST_RESULT 0x00030440, bist_fail high, on RTL and both netlists | record-1.2b, c7ef3fd bench and gatesim (test=bistfault) | closed |
+| BIST mode timing | closed at both corners | setup +0.2569 ns at the slow corner, hold +0.0506 ns at the fast corner | record-1.2b, c7ef3fd slack | closed |
+| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.688 ns, no cell between pin and capture flop | check-bank-final on flow-1.2b | closed by the project's check |
 | Frame-bank read latency | four cycles, address register to warp and correlator input | asserted on every read of the frame_store unit bench (7 of 7 pass) | tests/unit/run.sh frame_store_tb, 66b722b | closed at unit level |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches (RTL and bench unchanged since) | signoff-1.1, 3267cc8 | closed |
-| Chip bench | every run passes | 16 of 16 items | record-1.2, d7ad4d9 | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.2, d7ad4d9 | closed |
-| Setup, every mode and corner | 0 ns | +0.2569 ns (func and bist, slow corner); shift +5.927 ns | record-1.2, d7ad4d9 | closed |
-| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.2569 ns (1.1: +0.3359 ns) | record-1.2, d7ad4d9 | closed |
-| Hold, every mode and corner | 0 ns | +0.0401 ns (shift, fast corner; func and bist +0.0513 ns; 1.1: +0.0321 ns) | record-1.2, d7ad4d9 | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.2, d7ad4d9 | closed |
-| Final netlist against the RTL | proved or random runs | alone on flow-1.2: 7 of 7 in 262 s, every compare point proved but one (remainder_q[28], 20,000 random cycles); in whole runs of 1.1 it failed with 807 registers and 742 macro inputs differing | rtl-alone-1.2, d7ad4d9; signoff-1.1-release, 9408045 | open, tool: fails only inside the whole run (signoff/pending) |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 90.0% (RTL and bench unchanged since) | signoff-1.1, 3267cc8 | closed |
-| Crossings | every crossing has its scheme | 15 of 15 | record-1.2, d7ad4d9 | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.2, d7ad4d9 | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.2, d7ad4d9 | closed |
-| Clock insertion, every tree and pin | at most 3.5 ns | 3.048 ns (core_clk, slow, func and bist); pix_clk 1.224, spi_sclk 1.006, rpt_clk 0.905 ns | check-clocks on flow-1.2 | closed by the project's check |
-| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.2 | closed by the project's check |
-| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles; the 96 spare flops are in no chain | check-scan and scan-flush on flow-1.2 | closed |
-| Spare cells | every logic cell within 150 um of a spare of each of nine types | 96 clusters, 864 spare cells; the 36,366 cells placed with them within 148 um, but 99 cells added later up to 920 um | spare-map on flow-1.2 | open (signoff/pending) |
-| Decap | several times the charge switched per cycle, 0.42 nF | 36,765 cells, 1,250 pF at the typical corner, 3.0 times | spare-map on flow-1.2 | closed; DRC of it open |
-| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.2, d7ad4d9 | closed |
-| Parasitics on every net | full | 3 of 3 items | record-1.2, d7ad4d9 | closed |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.2, d7ad4d9 | closed |
-| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | record-1.2, d7ad4d9 goals | closed |
-| Power | measured on the workload | 51.96 mW, func workload, typical corner (1.1: 51.94 mW) | record-1.2, d7ad4d9 | closed |
-| Static IR drop per core rail | at most 3% | 1.1: VDD 0.398%, VSS 0.361%; not yet run on flow-1.2 | signoff-1.1, 3267cc8 | open for 1.2 |
-| LVS of the filled GDS | every pin on its net | 1.1: 27 of 27; not yet run on flow-1.2 | signoff-1.1, 3267cc8 | open for 1.2 |
-| DRC of the filled GDS | no marker | 1.1: 591 rules of the main deck and the density deck under the release bars, no counted marker; not yet run on flow-1.2 | signoff-1.1-release, 9408045 | open for 1.2 |
-| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.2; record-1.2, d7ad4d9 | closed |
-| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.2 | closed by the project's check |
-| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.2 | closed by the project's check (design review P-1); the package maker must confirm the package |
-| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.2 | record-1.2, d7ad4d9 | closed |
-| Build from a clean checkout | the same database and views | 1.0: byte for byte (clean-build, a029f7f); not made for 1.1 or 1.2 | clean-build, a029f7f | open for 1.2 |
-| Sign-off, release bars | SIGNOFF PASS | 1.1: SIGNOFF FAIL, 30 passed, failed rtl, a fault of the command; not yet run on 1.2 | signoff-1.1-release, 9408045 | open, tool: rtl |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | rest-1.2b, c7ef3fd | closed |
+| Chip bench | every run passes | 16 of 16 items | record-1.2b, c7ef3fd | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.2b, c7ef3fd | closed |
+| Setup, every mode and corner | 0 ns | +0.2569 ns (func and bist, slow corner); shift +5.927 ns | record-1.2b, c7ef3fd | closed |
+| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.2569 ns (1.1: +0.3359 ns) | record-1.2b, c7ef3fd | closed |
+| Hold, every mode and corner | 0 ns | +0.0411 ns (shift, fast corner; func and bist +0.0506 ns; 1.1: +0.0321 ns) | record-1.2b, c7ef3fd | closed |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.2b, c7ef3fd | closed |
+| Final netlist against the RTL | proved or random runs | 7 of 7, every compare point proved but one (remainder_q[28], 20,000 random cycles), in record-1.2b beside 24 checks (572 s) and in rest-1.2b beside DRC, LVS, IR drop and mutants (3,367 s); the whole runs of 1.0 and 1.1 failed it | record-1.2b and rest-1.2b, c7ef3fd | closed; the release bars on 1.2 have yet to pass it in one whole run |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 90.0%; survivors 30, 95 and 99 reach no pad (tb/README.rst) | rest-1.2b, c7ef3fd | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | record-1.2b, c7ef3fd | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.2b, c7ef3fd | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.2b, c7ef3fd | closed |
+| Clock insertion, every tree and pin | at most 3.5 ns | 3.048 ns (core_clk, slow, func and bist); pix_clk 1.224, spi_sclk 1.006, rpt_clk 0.905 ns | check-clocks on flow-1.2b | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.2b | closed by the project's check |
+| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles; the 117 spare flops are in no chain | check-scan and scan-flush on flow-1.2b | closed |
+| Spare cells | every logic cell within 150 um of a spare of each of nine types | 117 clusters, 1,053 spare cells: 96 from placement and 21 from the spares stage for the 99 cells placed later; every one of the 42,258 logic cells within 147.7 um of each type | check-spares on flow-1.2b | closed by the project's check |
+| Decap | several times the charge switched per cycle, 0.42 nF | 36,765 cells, 1,250 pF at the typical corner, 3.0 times; no M1.b marker | check-spares on flow-1.2b; rest-1.2b, c7ef3fd | closed |
+| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.2b, c7ef3fd | closed |
+| Parasitics on every net | full | 3 of 3 items | record-1.2b, c7ef3fd | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.2b, c7ef3fd | closed |
+| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | record-1.2b, c7ef3fd goals | closed |
+| Power | measured on the workload | 51.96 mW, func workload, typical corner (1.1: 51.94 mW) | record-1.2b, c7ef3fd | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.391%, VSS 0.355% | rest-1.2b, c7ef3fd | closed |
+| LVS of the filled GDS | every pin on its net | 27 of 27, 345,786 instances and 59,622 nets compared | rest-1.2b, c7ef3fd | closed |
+| DRC of the filled GDS | no marker | 863 rules of the kit and the density deck, no counted marker (the kit's 989 Pad.fR markers inside the pad cells are noted) | rest-1.2b, c7ef3fd | closed |
+| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.2b; record-1.2b, c7ef3fd | closed |
+| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.2b | closed by the project's check |
+| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.2b | closed by the project's check (design review P-1); the package maker must confirm the package |
+| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.2b | record-1.2b, c7ef3fd | closed |
+| Build from a clean checkout | the same database and views | every stage database, DEF, netlists, LEF, Liberty and SDC equal byte for byte; SPEF and GDS but for their dates | build-1.2 against flow-1.2b, 13ccb6f | closed |
+| Sign-off, release bars | SIGNOFF PASS | not yet run on 1.2; every check passed in record-1.2b and rest-1.2b; 1.1: SIGNOFF FAIL, 30 passed, failed rtl | signoff-1.1-release, 9408045 | open for 1.2 |
 
-signoff/pending lists every open item with its figure and reason.
+signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty now, since nothing fails in record-1.2b and rest-1.2b.
 
 ## Release 1.0
 
@@ -212,21 +222,31 @@ change the build.
 | 2e3f56e | the routing stage places 1.25 nF of decap before detailed routing (specification 9) |
 | 7e407ce | the ECO route keeps the routing stage's guides for the wide-rule nets, which removes the 0.085 ns of setup that eco-wide-rule lost |
 | ce0a914 | the fill stage joins the supply pins of the dont_touch spare cells |
+| c7ef3fd | a spares stage between recheck and fill adds spare clusters for the cells placed after the placement stage's spares, and routes their ties |
 
-flow-1.2 is the build of these commits from placement on at 8 threads.
-Every ECO route of its func, shift and drive sessions ended clean at its
-first attempt, with no DRT-0206 and no retry, and the recheck stage
-ended in two rounds. The spare clusters reach every cell that was placed
-with them within 148 um, but 99 cells that the clock tree and the repairs
-added later lie farther, up to 920 um (signoff/pending, spare_map). The
-decap cells give 1,250 pF, three times the charge switched per cycle.
-The committed views are those of flow-1.2 (b1dcec9); the LEF and SDC
+flow-1.2 is the build of these commits up to ce0a914 from placement on at
+8 threads. Every ECO route of its func, shift and drive sessions ended
+clean at its first attempt, with no DRT-0206 and no retry, and the
+recheck stage ended in two rounds. Its spare clusters reached every cell
+placed with them within 148 um, but 99 cells that the clock tree and the
+repairs added later lay farther, up to 920 um. flow-1.2b is flow-1.2 with
+the spares stage of c7ef3fd and the stages after it: 21 clusters cover
+those cells, their tie nets routed clean at the first attempt, and every
+logic cell now lies within 147.7 um of a spare of each type. The decap
+cells give 1,250 pF, three times the charge switched per cycle. The
+committed views are those of flow-1.2b (c7ef3fd), and the LEF and SDC
 views equal those of 1.1.
 
-Open for release 1.2: DRC, LVS and IR drop on the new database, the
-release bars from a clean clone of the release commit with the byte
-comparison of that build against flow-1.2, the spare reach of the late
-cells, and the rtl row (a fault of the command).
+| Run | Command, commit | Verdict |
+|---|---|---|
+| record-1.2b | `signoff run signoff/pipestone.toml -j 12 --record --only` over 25 checks, c7ef3fd, nothing else on the machine, 14 min | SIGNOFF PARTIAL: 25 of 25 passed, rtl included; 17 figures written to runs/signoff.csv |
+| rest-1.2b | `signoff run signoff/pipestone.toml -j 6 --only drc,lvs,ir,rtl,coverage,mutants`, c7ef3fd, beside build-1.2, 3 h 26 min | SIGNOFF PARTIAL: 6 of 6 passed |
+| build-1.2 | `make recheck`, then `make gds views`, at 8 threads in a fresh clone of main with an empty build folder | every stage database, the DEF, netlists, LEF, Liberty and SDC equal to flow-1.2b byte for byte; SPEF and GDS equal but for their dates |
+| own checks | `make check check-views check-scan scan-flush check-clocks check-bank-final check-xreset check-xreset-final check-bonding check-spares` on flow-1.2b | every check passes |
+
+Open for release 1.2: the run of the release bars on build-1.2, which
+rebuilds no stage and takes about 3 h 20 min with nothing else on the
+machine, and so one whole run that ends in SIGNOFF PASS.
 
 ## Use
 
@@ -240,12 +260,12 @@ point is `.ci/run`, which calls the test command `make ci`.
 |---|---|
 | `make ci` | lock, model and check tests, unit benches, chip bench with coverage and mutants, synthesis and early sign-off in every mode, placement with the floorplan checks |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the front stages, each from the previous checkpoint in build/flow |
-| `make stitch`, `cts`, `route`, `eco`, `recheck`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk); recheck judges drive and slew again on the extraction of the ECO's final wires and repairs them, in rounds until one changes nothing |
+| `make stitch`, `cts`, `route`, `eco`, `recheck`, `spares`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk); recheck judges drive and slew again on the extraction of the ECO's final wires and repairs them, in rounds until one changes nothing; spares adds spare clusters for the cells placed after the placement stage's spares |
 | `make views-commit` | copies the LEF, Liberty and SDC views into views/, where sign-off compares them with the built ones |
 | `make check-views` | reads every hand-off view back in OpenROAD |
 | `make check-bank-final`, `check-clocks`, `check-scan`, `scan-flush` | the frame-bank read paths, clock insertion and the scan chains on the final database |
 | `make check-xreset`, `check-xreset-final` | a four-state Icarus run of the synthesized or final netlist through reset, which fails on an unknown control output |
-| `make spare-map` | the spare clusters of the final DEF against the 150 um reach, with decap and fill counts and runs/spares.png |
+| `make spare-map`, `check-spares` | the spare clusters of the final DEF against the 150 um reach, with decap and fill counts, and runs/spares.png from spare-map only |
 | `make decap-capacitance` | the decap cells' capacitance at each corner from ngspice, the values that the routing stage uses |
 | `make pad-table`, `bonding-diagram`, `check-bonding` | the pad table of doc/integration.rst, doc/bonding.png with its wire table, and the pad and bonding checks alone, from the final DEF and flow/package.toml |
 | `make signoff` | every stage to GDS and views at 8 threads (any other THREADS is refused), the project's own checks, then `signoff run signoff/pipestone.toml --record`; `SIGNOFF_FLAGS=--release` runs the release bars instead |
