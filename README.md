@@ -155,7 +155,7 @@ dates in the GDS and SPEF (runs/signoff_release.rst). They are:
 
 The pad list, bonding diagram, register map and integration notes are in
 doc/integration.rst and doc/interface.rst. The open item of the release
-is the rtl row of signoff/pending. The bond wires of design review row
+was the rtl row of signoff/pending, then a fault of the command. The bond wires of design review row
 P-1 were closed after the release by a package drawn with the pad ring's
 lead count on each side (c823b80), which changes no file of the build.
 
@@ -243,6 +243,19 @@ views equal those of 1.1.
 | rest-1.2b | `signoff run signoff/pipestone.toml -j 6 --only drc,lvs,ir,rtl,coverage,mutants`, c7ef3fd, beside build-1.2, 3 h 26 min | SIGNOFF PARTIAL: 6 of 6 passed |
 | build-1.2 | `make recheck`, then `make gds views`, at 8 threads in a fresh clone of main with an empty build folder | every stage database, the DEF, netlists, LEF, Liberty and SDC equal to flow-1.2b byte for byte; SPEF and GDS equal but for their dates |
 | own checks | `make check check-views check-scan scan-flush check-clocks check-bank-final check-xreset check-xreset-final check-bonding check-spares` on flow-1.2b | every check passes |
+
+The hand-off views of flow-1.2b are built by `make gds views`. The
+committed ones equal the built ones (rebuilt 7 of 7 in record-1.2b) and
+those of build-1.2:
+
+| View | Where | Size (bytes) |
+|---|---|---|
+| GDS with seal ring and fill | build/flow/final/pipestone.gds | 191,099,810 |
+| LEF abstract | views/pipestone.lef | 34,618 |
+| Liberty, slow, typical and fast corners, each written in a session of its own | views/pipestone_{slow,typ,fast}.lib | 34,246, 34,243, 34,246 |
+| SDC, func, shift and bist | views/pipestone_{func,shift,bist}.sdc | 14,926, 2,241,959, 14,926 |
+| Final netlist, without and with supply pins | build/flow/views/pipestone.v, pipestone_pg.v | 9,378,168, 11,864,853 |
+| SPEF, slow and fast RC corners | build/flow/views/pipestone_{slow,fast}.spef | 60,463,370, 60,502,159 |
 
 Open for release 1.2: the run of the release bars on build-1.2, which
 rebuilds no stage and takes about 3 h 20 min with nothing else on the
