@@ -252,8 +252,8 @@ Every ECO route of flow-1.2 ended clean at its first attempt, with no
 DRT-0206 and no retry. The drive session now starts 0.04 ns above
 eco-wide-rule and 0.03 ns below release 1.1, and the recheck stage ends at
 +0.249 ns against +0.286 ns in 1.1. The remaining 0.037 ns comes with a
-different placement (spares) and routing (decap), and was not traced
-further. The sessions take longer than in 1.1 because each detailed route
+different placement (spares) and routing (decap), and section 5 traces it
+along the worst path. The sessions take longer than in 1.1 because each detailed route
 works over 36,765 more instances, the decap cells: the routing stage's
 first detailed route took 18 minutes and each of its three antenna rounds
 about 13, and each ECO route 13 to 20 minutes, so the ECO stage took
@@ -321,6 +321,18 @@ Slack   Launch   Capture   Endpoint                                             
 
 All paths are in the core_clk domain. Register names drop the common
 prefix u_core.
+
+The worst path was traced stage by stage on the final databases of
+release 1.1 and flow-1.2b (report_checks with the clock expanded, slow
+corner, final SPEF). The 0.037 ns lost has no single cause. The launch
+clock arrives 0.011 ns later, mostly at clock_logic_1_1 (7 fF more on its
+output, +0.004 ns) and clock_logic_1_2 (+0.010 ns with its wire to
+clkbuf_regs_1_), partly given back below. The capture clock arrives
+0.009 ns earlier. The data path is 0.018 ns slower, spread over its 42
+stages in steps of at most 0.016 ns (_35144_, one more femtofarad and a
+slower input slew) with some stages faster (_35166_, 0.029 ns), which
+follows from data nets routed differently around the spare and decap
+cells.
 
 6 Clock insertion
 =================
@@ -445,8 +457,6 @@ The items below are open for release 1.2.
   so that call connects only the spare flops; the fill stage connects the
   rest. Moving the call ahead of the flags changes the placement stage's
   key and so waits for the next build from placement.
-- The 0.037 ns of setup that flow-1.2 gives up against release 1.1 at the
-  recheck stage was not traced beyond the worst path.
 - Known weaknesses carried from 1.1: the bistreset assertions are off
   across the reset, and the frame-bank read latency is asserted only in
   the unit bench.
