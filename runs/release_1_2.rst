@@ -50,6 +50,12 @@ rest-1.2b     ``signoff run signoff/pipestone.toml -j 6 --only            SIGNOF
 build-1.2     ``make recheck``, then ``make gds views``, at 8 threads in  DEF, netlists, LEF, Liberty, SDC and every stage
               a fresh clone of main with an empty build folder, 10:22 to  database equal to flow-1.2b byte for byte; SPEF
               14:49 (stopped 11:00 to 11:18 for record-1.2b)              and GDS equal but for their dates
+signoff-1.2-  ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads in    SIGNOFF FAIL: 30 passed, failed rtl (tool: row),
+release       build-1.2 at 6cfd1f0, 15:41 to 19:46, nothing else on the   record 19 of 19, DRC 591 rules and density
+              machine
+rtl-alone-    ``signoff run ... --only rtl --out                          7 of 7 in 314 s, every compare point proved but
+1.2r          build/signoff/rtl_alone_12r`` in build-1.2, 6cfd1f0, 19:48  remainder_q[28] (20,000 random cycles)
+              to 19:55
 ============= =========================================================== ================================================
 
 record-1.2 ran lock, design, bench, gatesim, size, equiv, structure,
@@ -327,7 +333,7 @@ release 1.1 and flow-1.2b (report_checks with the clock expanded, slow
 corner, final SPEF). The 0.037 ns lost has no single cause. The launch
 clock arrives 0.011 ns later, mostly at clock_logic_1_1 (7 fF more on its
 output, +0.004 ns) and clock_logic_1_2 (+0.010 ns with its wire to
-clkbuf_regs_1_), partly given back below. The capture clock arrives
+``clkbuf_regs_1_``), partly given back below. The capture clock arrives
 0.009 ns earlier. The data path is 0.018 ns slower, spread over its 42
 stages in steps of at most 0.016 ns (_35144_, one more femtofarad and a
 slower input slew) with some stages faster (_35166_, 0.029 ns), which
@@ -399,18 +405,18 @@ from the same commit. The table gives each with the command's time from
 its start. Beside it ran the clean-clone build below at 8 threads and,
 from 11:20 to 11:45, a CI rehearsal.
 
-============ ================================================= ======
-Check        Result                                            Time (s)
-============ ================================================= ======
-coverage     pass, 99.37% of lines, 98.66% of branches         311
-mutants      pass, 96.7% of 30 and 90.0% of 20                 3,218
-rtl          pass, 7 of 7, 8,029 of 8,030 registers proved,    3,367
+============ ==================================================== ========
+Check        Result                                               Time (s)
+============ ==================================================== ========
+coverage     pass, 99.37% of lines, 98.66% of branches            311
+mutants      pass, 96.7% of 30 and 90.0% of 20                    3,218
+rtl          pass, 7 of 7, 8,029 of 8,030 registers proved,       3,367
              remainder_q[28] in 64 random runs of 20,000 cycles
-ir           pass, VDD 0.391%, VSS 0.355% (1.1: 0.398%,        3,371
+ir           pass, VDD 0.391%, VSS 0.355% (1.1: 0.398%,           3,371
              0.361%)
-lvs          pass, 27 of 27, 345,786 instances and 59,622 nets 4,925
-drc          pass, 863 rules and density, 3 of 3               12,388
-============ ================================================= ======
+lvs          pass, 27 of 27, 345,786 instances and 59,622 nets    4,925
+drc          pass, 863 rules and density, 3 of 3                  12,388
+============ ==================================================== ========
 
 The DRC's only markers are the kit's 989 Pad.fR markers inside the pad
 cells, which the command notes and does not count, as in 1.1. The
@@ -439,20 +445,86 @@ the dates of its 534 library and structure headers (compared with those
 dates zeroed, which tells flow-1.2's GDS from flow-1.2b's). The clean
 build took 4 h 09 min of run time from an empty folder to the views.
 
-9 Open
-======
+9 Release bars
+==============
+
+signoff-1.2-release is ``make signoff SIGNOFF_FLAGS=--release`` at 8
+threads in build-1.2, the fresh clone of section 8, fast-forwarded to
+commit 6cfd1f0. Commits after 13ccb6f change only records and documents,
+so every stage key matched and make rebuilt no stage. The project's own
+checks ran from 15:41:18 to 15:48:05, and the command, ``signoff run
+signoff/pipestone.toml -j 12 --release``, from 15:48:05 to 19:46:32 (4 h
+05 min in all). Nothing else ran on the machine but that sampling and the
+editing of records. Its used memory, sampled every two minutes from 17:23,
+stayed between 26.1 and 26.4 GB of 47 GB. The command ended in::
+
+    SIGNOFF FAIL pipestone (not signed off): 30 passed; failed: rtl; not applicable: frozen, levels, faults
+
+The checks that differ from record-1.2b and rest-1.2b are the following,
+with the command's own time from its start (s):
+
+============ ============================================ ======
+Check        Result                                       Time
+============ ============================================ ======
+record       pass, 19 of 19: the 17 figures of            0
+             runs/signoff.csv equal the measured ones,
+             none missing either way
+rtl          fail, 4 of 6                                 4,015
+lvs          pass, 27 of 27                               5,465
+drc          pass, 591 rules of the main deck and 37 of   14,315
+             the density deck, 3 of 3
+============ ============================================ ======
+
+Every other check passed with the figures of record-1.2b and rest-1.2b:
+setup +0.25685 ns and hold +0.041083 ns (slack 63 of 63), power
+51.96 mW, IR drop (2 of 2), LVS (27 of 27), routing (6 of 6), coverage
+(3 of 3), mutants (2 of 2), gatesim (20 of 20), bench (16 of 16) and
+rebuilt (7 of 7). The project's own checks gave the figures of section 1:
+clock insertion at most 3.048 ns, frame-bank read paths at least
+1.417 ns at placement and 1.688 ns on the final database, 8 scan chains
+of 995 to 996 flops flushed in 1,060 cycles, 5 of 5 control outputs
+known through reset on both netlists, the floorplan, views (11 read),
+pads, bonding and spare reach.
+
+The comparison with the RTL failed as in the whole runs of 1.0 and 1.1. It
+read the RTL as written by 15:52:56 and ended a first proof by 15:58, then
+wrote nothing until it began the optimised reading at 16:49:31. At 16:30
+the command's process held a whole core (105%, one thread at 63%) with no
+tool of its own running, and the DRC check had not yet started. It failed
+at 16:54:50 with 2,145 of 7,935 registers and 742 of 2,852 macro inputs
+differing and 250 RTL registers without a partner, the figures of
+signoff-quiet. The same check passed on the same database in record-1.2b
+(572 s) and in rest-1.2b (3,367 s, after 42 minutes without output), and
+alone in rtl-alone-1.2r (7 of 7 in 314 s from 19:48:46, every compare
+point proved but remainder_q[28] on 20,000 random cycles). Its row is back
+in signoff/pending as a fault of the command, with this evidence.
+
+Under the release bars DRC ran the main deck and the density deck and left
+out the kit's extra rules, as the command does for a release of over
+10,000 cells. No marker was counted, and the 989 Pad.fR markers inside the
+pad cells were noted as before. The 863-rule set, extra rules included,
+passed in rest-1.2b on the same GDS. DRC wrote its first file at 16:52:57,
+after the silent stretch of the comparison, and ended at 19:46:26 (2 h 54
+min), most of it in the density deck on one core (10,390 s against 9,077 s
+in rest-1.2b). The whole run took 44 minutes more than that of release
+1.1, about the length of that stretch. The 118 figures of the command's
+report equal those of record-1.2b and the 7 of rest-1.2b, but the
+simulation time of rtl.
+
+With this run the release bars ran on 1.2 from a fresh clone of the
+release commit with an empty build folder, and every check passed but
+the comparison with the RTL, which passes alone on the same database.
+
+10 Open
+=======
 
 The items below are open for release 1.2.
 
-- The release bars (``make signoff SIGNOFF_FLAGS=--release`` from the
-  release commit, with nothing else on the machine) have not run on 1.2.
-  They take about 3 h 20 min on top of build-1.2, which the session of
-  this record could not hold after the build. build-1.2 is kept for that
-  run, which will rebuild no stage, since its keys equal those of the
-  release commit.
-- The verdict of one whole run is still to come. The checks passed in two
-  runs (record-1.2b and rest-1.2b), which between them ran every check
-  that applies, and no single run has yet ended in SIGNOFF PASS.
+- SIGNOFF PASS. signoff-1.2-release ended in SIGNOFF FAIL on the
+  comparison with the RTL alone, which fails inside every whole run but
+  one since release 1.0 and passes alone on the same files. Its row is
+  in signoff/pending with a reason that starts with 'tool:', and the run
+  alone, equiv and gatesim stand in.
 - spares.tcl calls global_connect after it marks the spares dont_touch,
   so that call connects only the spare flops; the fill stage connects the
   rest. Moving the call ahead of the flags changes the placement stage's

@@ -54,6 +54,8 @@ flow-1.2b           final          +0.249    0.000     +0.022    0 grt      0   
 record-1.2b         final, signoff +0.257    0.000     +0.041    \-         \-    5.157
 rest-1.2b           gds, signoff   \-        \-        \-        \-         0     5.157
 build-1.2           gds, views     +0.249    0.000     +0.022    0 grt      0     5.157
+signoff-1.2-release gds, signoff   +0.257    0.000     +0.041    \-         0     5.157
+rtl-alone-1.2r      signoff rtl    \-        \-        \-        \-         \-    \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -172,3 +174,11 @@ is 0 on the kit's 863 rules and the density deck. build-1.2 is the build
 of the same flow files from a fresh clone with an empty build folder. Its
 databases, DEF, netlists and views equal those of flow-1.2b byte for byte
 (SPEF and GDS but for their dates), so its figures are flow-1.2b's.
+signoff-1.2-release is the run of the release bars on build-1.2,
+``make signoff SIGNOFF_FLAGS=--release`` from commit 6cfd1f0 with nothing
+else on the machine (``release_1_2.rst``, section 9). It ended in SIGNOFF
+FAIL on rtl alone, as the release bars of 1.0 and 1.1 did, and its record
+check finds the 17 figures of runs/signoff.csv equal. Its DRC count is 0
+on the 591 rules of the main deck and the density deck. rtl-alone-1.2r is
+the comparison with the RTL alone on the same database right after it,
+7 of 7 in 314 s.

@@ -12,23 +12,25 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. Main builds the release 1.2 candidate,
-flow-1.2b: the flow of release 1.1 with 117 spare-cell clusters for
-metal-only fixes (96 from placement and 21 from a spares stage after the
-ECO for the cells placed later), 1.25 nF of decap placed before detailed
-routing, and main's ECO flow with the cause of its setup loss removed
-(section Release 1.2 candidate). Two runs of the sign-off command from
-commit c7ef3fd judged its database and together ran every check that applies. The
-recorded run, record-1.2b, passed all 25 of its checks with setup
-+0.2569 ns at the slow corner in func and bist and hold +0.0411 ns, and
-rest-1.2b passed the six that it ran: DRC (the kit's 863 rules and the density
-deck), LVS (27 of 27), IR drop (VDD 0.391%, VSS 0.355%), coverage, mutants
-and the comparison with the RTL. That comparison passed in both runs, so
-its row is gone from signoff/pending. A fresh clone of main, built with an
-empty build folder, gives the same database byte for byte (build-1.2).
-No single run has yet ended in SIGNOFF PASS: the release bars
-(`make signoff SIGNOFF_FLAGS=--release`) have not run on 1.2, so release
-1.1 is still the last release judged under them.
+The design is not signed off. Release 1.2 is the current release: the
+flow of release 1.1 with 117 spare-cell clusters for metal-only fixes (96
+from placement and 21 from a spares stage after the ECO for the cells
+placed later), 1.25 nF of decap placed before detailed routing, and main's
+ECO flow with the cause of its setup loss removed. Its database is built
+by the flow files of commit c7ef3fd, and it was judged from commit
+6cfd1f0 (section Release 1.2). The run of the release bars,
+signoff-1.2-release (`make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone built with an empty build folder, nothing else on the machine),
+ended in SIGNOFF FAIL with 30 checks passed and rtl failed. Every other
+check passed, among them DRC (the main deck of 591 rules and the density
+deck) and LVS (27 of 27) of the filled GDS, with setup +0.2569 ns at the
+slow corner in func and bist and hold +0.0411 ns. The comparison of the
+final netlist with the RTL failed as in every whole run of 1.0 and 1.1 but
+one, after a stretch of 51 minutes in which the command's process held a
+core and wrote nothing, and it passes alone on the same database. It is
+listed again in signoff/pending as a fault of the command. The recorded
+run of the same database, record-1.2b, passed all 25 of its checks, rtl
+included, and rest-1.2b the six others.
 
 Release 1.1 is the database of flow commit fab2717 with the views and
 picture of commit 3267cc8, built at 8 threads and judged from commit
@@ -51,12 +53,11 @@ nothing else on the machine (runs/signoff_quiet.rst). In every whole run
 that failed it, the comparison wrote nothing for 37 to 55 minutes and then
 fell back to a reading of the RTL in which registers have no partner. In
 the runs where the command's threads were sampled, one thread held a core
-through that stretch, also on the otherwise idle machine. It was listed
+through that stretch, also on the otherwise idle machine. It is listed
 in signoff/pending as a fault of the command, with the run alone, equiv
-and gatesim standing in, until both sign-off runs of flow-1.2b passed it.
-In rest-1.2b the comparison again wrote nothing for 42 minutes, from
-11:31:44 to 12:14:04, while the IR drop check held the command's process,
-and then passed.
+and gatesim standing in. The row was taken out when both sign-off runs of
+flow-1.2b passed the comparison (in rest-1.2b after 42 silent minutes), and
+put back when signoff-1.2-release failed it on the same database.
 
 Both results of the chip hold. All eleven macros pass one March run of
 20,503 cycles at 86.4 MHz in the gate-level run of the final netlist, BIST
@@ -81,9 +82,11 @@ built at 8 threads from placement on with the flow files of ce0a914 and
 the RTL at dff6868, completed by the spares stage of c7ef3fd), with
 nothing else on the machine. It wrote runs/signoff.csv. The run rest-1.2b
 ran the other checks on the same database from the same commit. The
-project's own checks ran on it too (runs/release_1_2.rst, section 1). The
-release bars have not run on 1.2, so their rows give the figures of
-release 1.1 from signoff-1.1-release at commit 9408045, and say so.
+project's own checks ran on it too (runs/release_1_2.rst, section 1). The run
+of the release bars, signoff-1.2-release, judged build-1.2, a fresh clone
+with the same database byte for byte, from commit 6cfd1f0 (section
+Release 1.2). It repeated every figure of record-1.2b and rest-1.2b and
+failed only the comparison with the RTL.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -101,7 +104,7 @@ release 1.1 from signoff-1.1-release at commit 9408045, and say so.
 | Setup margin | at least +0.10 ns, slow corner, func and bist | +0.2569 ns (1.1: +0.3359 ns) | record-1.2b, c7ef3fd | closed |
 | Hold, every mode and corner | 0 ns | +0.0411 ns (shift, fast corner; func and bist +0.0506 ns; 1.1: +0.0321 ns) | record-1.2b, c7ef3fd | closed |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.2b, c7ef3fd | closed |
-| Final netlist against the RTL | proved or random runs | 7 of 7, every compare point proved but one (remainder_q[28], 20,000 random cycles), in record-1.2b beside 24 checks (572 s) and in rest-1.2b beside DRC, LVS, IR drop and mutants (3,367 s); the whole runs of 1.0 and 1.1 failed it | record-1.2b and rest-1.2b, c7ef3fd | closed; the release bars on 1.2 have yet to pass it in one whole run |
+| Final netlist against the RTL | proved or random runs | whole run: 4 of 6, 2,145 of 7,935 registers and 742 macro inputs differ after 51 minutes without output, as in every failed whole run of 1.0 and 1.1; alone on the same database: 7 of 7 in 314 s, every compare point proved but one (remainder_q[28], 20,000 random cycles); passed 7 of 7 in record-1.2b (572 s) and rest-1.2b (3,367 s) | signoff-1.2-release and rtl-alone-1.2r, 6cfd1f0; record-1.2b and rest-1.2b, c7ef3fd | open, tool: row in signoff/pending (a fault of the command); the run alone, equiv and gatesim stand in |
 | Mutants | 85% of 30, 70% of 20 | 96.7% and 90.0%; survivors 30, 95 and 99 reach no pad (tb/README.rst) | rest-1.2b, c7ef3fd | closed |
 | Crossings | every crossing has its scheme | 15 of 15 | record-1.2b, c7ef3fd | closed |
 | Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.2b, c7ef3fd | closed |
@@ -118,15 +121,15 @@ release 1.1 from signoff-1.1-release at commit 9408045, and say so.
 | Power | measured on the workload | 51.96 mW, func workload, typical corner (1.1: 51.94 mW) | record-1.2b, c7ef3fd | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.391%, VSS 0.355% | rest-1.2b, c7ef3fd | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27, 345,786 instances and 59,622 nets compared | rest-1.2b, c7ef3fd | closed |
-| DRC of the filled GDS | no marker | 863 rules of the kit and the density deck, no counted marker (the kit's 989 Pad.fR markers inside the pad cells are noted) | rest-1.2b, c7ef3fd | closed |
+| DRC of the filled GDS | no marker | 863 rules of the kit and the density deck, no counted marker (the kit's 989 Pad.fR markers inside the pad cells are noted); under the release bars the 591 rules of the main deck and the density deck, no counted marker | rest-1.2b, c7ef3fd; signoff-1.2-release, 6cfd1f0 | closed |
 | Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.2b; record-1.2b, c7ef3fd | closed |
 | Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.2b | closed by the project's check |
 | Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.2b | closed by the project's check (design review P-1); the package maker must confirm the package |
 | Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.2b | record-1.2b, c7ef3fd | closed |
 | Build from a clean checkout | the same database and views | every stage database, DEF, netlists, LEF, Liberty and SDC equal byte for byte; SPEF and GDS but for their dates | build-1.2 against flow-1.2b, 13ccb6f | closed |
-| Sign-off, release bars | SIGNOFF PASS | not yet run on 1.2; every check passed in record-1.2b and rest-1.2b; 1.1: SIGNOFF FAIL, 30 passed, failed rtl | signoff-1.1-release, 9408045 | open for 1.2 |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, failed rtl, record 19 of 19 (1.1: SIGNOFF FAIL, 30 passed, failed rtl) | signoff-1.2-release, 6cfd1f0 | open on rtl alone, a fault of the command |
 
-signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty now, since nothing fails in record-1.2b and rest-1.2b.
+signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It holds one row, the comparison with the RTL (pipestone:rtl:*), whose reason starts with 'tool:' because the check fails only inside a whole run of the command and passes alone on the same files.
 
 ## Release 1.0
 
@@ -172,7 +175,7 @@ and routed picture of commit 3267cc8, as built by commit 9408045 and
 judged by the runs below. Commits from 3267cc8 to 9408045 change only
 records, documents and a report script, none of which enters the build.
 Later commits change the placement, routing, ECO, recheck and fill
-stages (section Release 1.2 candidate), so release 1.1 is rebuilt from commit 9408045, and release 1.0 from
+stages (section Release 1.2), so release 1.1 is rebuilt from commit 9408045, and release 1.0 from
 commit a029f7f.
 
 | Run | Command, commit | Verdict |
@@ -207,10 +210,16 @@ equal the built ones (rebuilt 7 of 7 in signoff-1.1):
 | Final netlist, without and with supply pins | build/flow/views/pipestone.v, pipestone_pg.v | 8,099,401, 9,664,096 |
 | SPEF, slow and fast RC corners | build/flow/views/pipestone_{slow,fast}.spef | 59,978,638, 60,017,140 |
 
-## Release 1.2 candidate
+## Release 1.2
 
 Release 1.2 readies the base layers for metal-only fixes and judges main's
-ECO flow (runs/release_1_2.rst). The RTL (dff6868), bench and constraints
+ECO flow (runs/release_1_2.rst). The release commit is 6cfd1f0. Its
+database is the one that the flow files of commit c7ef3fd build at 8
+threads, built again in a fresh clone of main with an empty build folder
+(build-1.2), which was fast-forwarded to 6cfd1f0 without rebuilding a
+stage and judged there under the release bars (signoff-1.2-release). Commits after c7ef3fd change only records,
+documents and signoff/pending, none of which enters the build, so release
+1.2 is built from the head of main. The RTL (dff6868), bench and constraints
 are those of 1.1. The table lists the commits after release 1.1 that
 change the build.
 
@@ -243,6 +252,8 @@ views equal those of 1.1.
 | rest-1.2b | `signoff run signoff/pipestone.toml -j 6 --only drc,lvs,ir,rtl,coverage,mutants`, c7ef3fd, beside build-1.2, 3 h 26 min | SIGNOFF PARTIAL: 6 of 6 passed |
 | build-1.2 | `make recheck`, then `make gds views`, at 8 threads in a fresh clone of main with an empty build folder | every stage database, the DEF, netlists, LEF, Liberty and SDC equal to flow-1.2b byte for byte; SPEF and GDS equal but for their dates |
 | own checks | `make check check-views check-scan scan-flush check-clocks check-bank-final check-xreset check-xreset-final check-bonding check-spares` on flow-1.2b | every check passes |
+| signoff-1.2-release | `make signoff SIGNOFF_FLAGS=--release` in build-1.2 at 6cfd1f0, rebuilding no stage, nothing else on the machine, 4 h 05 min | SIGNOFF FAIL: 30 passed, failed rtl (tool: row), record 19 of 19, DRC 591 rules and density |
+| rtl-alone-1.2r | `signoff run signoff/pipestone.toml --only rtl --out build/signoff/rtl_alone_12r` in build-1.2, 6cfd1f0 | 7 of 7, 314 s |
 
 The hand-off views of flow-1.2b are built by `make gds views`. The
 committed ones equal the built ones (rebuilt 7 of 7 in record-1.2b) and
@@ -257,9 +268,16 @@ those of build-1.2:
 | Final netlist, without and with supply pins | build/flow/views/pipestone.v, pipestone_pg.v | 9,378,168, 11,864,853 |
 | SPEF, slow and fast RC corners | build/flow/views/pipestone_{slow,fast}.spef | 60,463,370, 60,502,159 |
 
-Open for release 1.2: the run of the release bars on build-1.2, which
-rebuilds no stage and takes about 3 h 20 min with nothing else on the
-machine, and so one whole run that ends in SIGNOFF PASS.
+Closed in 1.2: spare cells within 150 um of every logic cell, decap
+before detailed routing with M1.b clean, main's ECO flow judged (every ECO
+route clean at its first attempt, no DRT-0206), the build from a clean
+checkout, and every target of 1.1. Open: SIGNOFF PASS, for want of the
+comparison with the RTL inside a whole run, a fault of the command listed
+in signoff/pending, for which the run alone, equiv and gatesim stand in.
+Also open are the order of the spare cells' global_connect in the
+placement stage (the fill stage connects them, and a change moves the
+placement key) and two weaknesses of the bench (runs/release_1_2.rst,
+section 10).
 
 ## Use
 
