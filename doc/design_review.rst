@@ -102,5 +102,7 @@ E-3   medium   After the ECO stage changed for the wide-rule  The wide-rule nets
                nets, make signoff on main builds a database   guides (the 0.085 ns lost in eco-wide-rule came  c7ef3fd pass every check; a
                that no run has judged.                        from a fresh, longer guide), and release 1.2 is  clean clone builds the same
                                                               judged from main.                                database byte for byte (dates
-                                                                                                               aside)
+                                                                                                               aside); signoff-1.2-release at
+                                                                                                               6cfd1f0 fails only rtl, a fault
+                                                                                                               of the command (signoff/pending)
 ===== ======== ============================================== ================================================ ================================ ============
