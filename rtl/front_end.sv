@@ -18,6 +18,7 @@ module front_end
     input  logic [1:0]  binning,
     input  logic        capture_enable,
     input  logic        capture_allow,
+    input  logic        capture_busy,
     input  logic        capture_store,
     output logic        capturing,
     output logic        frame_start,
@@ -68,12 +69,8 @@ module front_end
 
     logic        is_frame_start;
     logic        is_line_start;
-    logic        is_new_line;
     logic        is_frame_end;
     logic        is_pixel;
-    logic        take_frame;
-    logic        bin_2;
-    logic        bin_4;
     logic [10:0] column;
     logic [10:0] line;
     logic [10:0] line_next;
@@ -83,7 +80,7 @@ module front_end
     logic        column_last;
     logic        line_first;
     logic        line_last;
-    logic        last_line_done;
+    logic        row_done;
     logic [7:0]  out_column;
     logic [7:0]  out_row;
     logic        take;
@@ -156,31 +153,18 @@ module front_end
     // ------------------------------------------------------------------------
     assign is_frame_start = word_valid_q & (word_kind_q == PIX_FRAME_START);
     assign is_line_start  = word_valid_q & (word_kind_q == PIX_LINE_START);
-    assign is_new_line    = is_frame_start | is_line_start;
     assign is_frame_end   = word_valid_q & (word_kind_q == PIX_FRAME_END);
-    assign is_pixel       = word_valid_q & (word_kind_q != PIX_FRAME_END);
+    assign is_pixel       = word_valid_q & ((word_kind_q == PIX_PIXEL) | is_line_start);
 
-    // Binning and capture are decided by the frame start word itself
-    assign take_frame = is_frame_start ? capture_allow : capturing;
-    assign bin_2      = is_frame_start ? (binning == 2'd1) : bin_2_q;
-    assign bin_4      = is_frame_start ? binning[1] : bin_4_q;
-
-    // Positions stop at 1024, beyond every binning's range
-    assign line_next = line_q[10] ? line_q : line_q + 11'd1;
-    assign column    = is_new_line ? 11'd0 : column_q;
+    // Positions stop at 1024, beyond every binning's range. line_q holds all ones from the frame
+    // start to the first line start, which wraps it to line 0, so that no row is counted before
+    // the first line and a stray pixel there falls outside every range.
+    assign line_next = (line_q == 11'd1024) ? line_q : line_q + 11'd1;
+    assign column    = is_line_start ? 11'd0 : column_q;
+    assign line      = is_line_start ? line_next : line_q;
 
     always_comb begin
-        if (is_frame_start) begin
-            line = 11'd0;
-        end else if (is_line_start) begin
-            line = line_next;
-        end else begin
-            line = line_q;
-        end
-    end
-
-    always_comb begin
-        if (bin_4) begin
+        if (bin_4_q) begin
             column_in_range = ~column[10];
             line_in_range   = ~line[10];
             column_first    = (column[1:0] == 2'd0);
@@ -189,7 +173,7 @@ module front_end
             line_last       = (line[1:0] == 2'd3);
             out_column      = column[9:2];
             out_row         = line[9:2];
-        end else if (bin_2) begin
+        end else if (bin_2_q) begin
             column_in_range = (column[10:9] == 2'd0);
             line_in_range   = (line[10:9] == 2'd0);
             column_first    = ~column[0];
@@ -210,18 +194,19 @@ module front_end
         end
     end
 
-    // The line that ends here completes an output row when it is the last line of its bin
+    // The line that ends here completes an output row when it is the last line of its bin and
+    // brought all 256 x b pixels. A line cut by the frame end leaves its row uncounted.
     always_comb begin
         if (bin_4_q) begin
-            last_line_done = ~line_q[10] & (line_q[1:0] == 2'd3);
+            row_done = ~line_q[10] & (line_q[1:0] == 2'd3) & column_q[10];
         end else if (bin_2_q) begin
-            last_line_done = (line_q[10:9] == 2'd0) & line_q[0];
+            row_done = (line_q[10:9] == 2'd0) & line_q[0] & (column_q[10:9] != 2'd0);
         end else begin
-            last_line_done = (line_q[10:8] == 3'd0);
+            row_done = (line_q[10:8] == 3'd0) & (column_q[10:8] != 3'd0);
         end
     end
 
-    assign take      = is_pixel & take_frame & column_in_range & line_in_range;
+    assign take      = is_pixel & capturing & column_in_range & line_in_range;
     assign row_sum   = (column_first ? 12'd0 : row_sum_q) + {2'b00, word_pixel_q};
     assign line_read = take & column_first & ~line_first;
 
@@ -242,7 +227,7 @@ module front_end
             rows_q        <= 9'd0;
         end else begin
             frame_start   <= is_frame_start;
-            frame_dropped <= is_frame_start & ~capture_allow & capture_enable;
+            frame_dropped <= is_frame_start & capture_enable & capture_busy;
             frame_done    <= ~clear & sum_end_q[2];
 
             if (clear || sum_end_q[2]) begin
@@ -255,16 +240,15 @@ module front_end
                 bin_2_q <= (binning == 2'd1);
                 bin_4_q <= binning[1];
                 store_q <= capture_store;
-            end
-
-            if (is_pixel) begin
+                line_q  <= '1;
+            end else if (is_pixel) begin
                 column_q <= column[10] ? column : column + 11'd1;
                 line_q   <= line;
             end
 
             if (is_frame_start) begin
                 rows_q <= 9'd0;
-            end else if ((is_line_start || is_frame_end) && capturing && last_line_done) begin
+            end else if ((is_line_start || is_frame_end) && capturing && row_done) begin
                 rows_q <= rows_q + 9'd1;
             end
         end
@@ -368,6 +352,7 @@ module front_end
 
     sram_256x16 u_line_sram (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (line_men_q),
         .wen       (line_wen_q),
         .ren       (~line_wen_q),

@@ -97,6 +97,7 @@ module pipestone_core #(
     // Pipeline control
     logic              pipe_clear;
     logic              capture_allow;
+    logic              capture_busy;
     logic              capture_store;
     logic              capturing;
     logic              frame_start;
@@ -266,6 +267,7 @@ module pipestone_core #(
         .binning        (binning),
         .capture_enable (capture_enable),
         .capture_allow  (capture_allow),
+        .capture_busy   (capture_busy),
         .capture_store  (capture_store),
         .capturing      (capturing),
         .frame_start    (frame_start),
@@ -574,6 +576,7 @@ module pipestone_core #(
         .pipe_clear          (pipe_clear),
         .capture_enable      (capture_enable),
         .capture_allow       (capture_allow),
+        .capture_busy        (capture_busy),
         .capture_store       (capture_store),
         .frame_start         (frame_start),
         .frame_done          (frame_done),

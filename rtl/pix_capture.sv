@@ -17,21 +17,25 @@ module pix_capture
     input  logic        fifo_full
 );
 
-    logic [9:0] data_q;
-    logic       line_valid_q;
-    logic       frame_valid_q;
-    logic       frame_valid_d;
-    logic       in_frame_q;
-    logic       started_q;
-    logic       line_open_q;
-    logic       frame_rise;
-    logic       frame_fall;
-    logic       pixel;
-    logic       frame_end;
-    logic [1:0] kind;
-    logic       word_valid_q;
-    logic [1:0] word_kind_q;
-    logic [9:0] word_data_q;
+    logic [9:0]  data_q;
+    logic        line_valid_q;
+    logic        frame_valid_q;
+    logic        frame_valid_d;
+    logic        in_frame_q;
+    logic        line_open_q;
+    logic        frame_rise;
+    logic        frame_fall;
+    logic        pixel;
+    logic        frame_end;
+    logic [11:0] pixel_word;
+    logic        first_valid;
+    logic [11:0] first_word;
+    logic        second_valid;
+    logic        pixel_lost;
+    logic        word_valid_q;
+    logic [11:0] word_q;
+    logic        spare_valid_q;
+    logic [11:0] spare_q;
 
     // ------------------------------------------------------------------------
     // Pad registers
@@ -58,24 +62,11 @@ module pix_capture
     assign frame_rise = frame_valid_q & ~frame_valid_d;
     assign frame_fall = ~frame_valid_q & frame_valid_d;
     assign pixel      = frame_valid_q & line_valid_q & (frame_rise | in_frame_q);
-    assign frame_end  = frame_fall & started_q;
-
-    always_comb begin
-        if (frame_end) begin
-            kind = PIX_FRAME_END;
-        end else if (!started_q) begin
-            kind = PIX_FRAME_START;
-        end else if (!line_open_q) begin
-            kind = PIX_LINE_START;
-        end else begin
-            kind = PIX_PIXEL;
-        end
-    end
+    assign frame_end  = frame_fall & in_frame_q;
 
     always_ff @(posedge pix_clk or negedge pix_rst_n) begin
         if (!pix_rst_n) begin
             in_frame_q  <= 1'b0;
-            started_q   <= 1'b0;
             line_open_q <= 1'b0;
         end else begin
             if (frame_rise) begin
@@ -84,35 +75,65 @@ module pix_capture
                 in_frame_q <= 1'b0;
             end
 
-            if (frame_fall) begin
-                started_q <= 1'b0;
-            end else if (pixel) begin
-                started_q <= 1'b1;
-            end
-
-            line_open_q <= line_valid_q & (line_open_q | pixel);
+            line_open_q <= pixel & ~pixel_lost;
         end
     end
 
     // ------------------------------------------------------------------------
-    // FIFO word
+    // Words of this edge
     // ------------------------------------------------------------------------
+    // Frame words carry no pixel. A pixel at the rising edge of frame valid follows the frame
+    // start as a second word.
+    assign pixel_word = {line_open_q ? PIX_PIXEL : PIX_LINE_START, data_q};
+
+    always_comb begin
+        first_valid = frame_rise | frame_end | pixel;
+        if (frame_rise) begin
+            first_word = {PIX_FRAME_START, 10'd0};
+        end else if (frame_end) begin
+            first_word = {PIX_FRAME_END, 10'd0};
+        end else begin
+            first_word = pixel_word;
+        end
+    end
+
+    assign second_valid = frame_rise & pixel;
+
+    // ------------------------------------------------------------------------
+    // FIFO word and spare word
+    // ------------------------------------------------------------------------
+    // The spare holds the second word until an edge without a word. It can still be full at the
+    // next frame start only after a frame whose line valid never fell and a single edge of frame
+    // blanking. A pixel at that rise is then lost, and the line starts at the following pixel.
+    assign pixel_lost = spare_valid_q & second_valid;
+
     always_ff @(posedge pix_clk or negedge pix_rst_n) begin
         if (!pix_rst_n) begin
-            word_valid_q <= 1'b0;
-            word_kind_q  <= PIX_PIXEL;
+            word_valid_q  <= 1'b0;
+            spare_valid_q <= 1'b0;
+        end else if (spare_valid_q) begin
+            word_valid_q  <= 1'b1;
+            spare_valid_q <= first_valid;
         end else begin
-            word_valid_q <= pixel | frame_end;
-            word_kind_q  <= kind;
+            word_valid_q  <= first_valid;
+            spare_valid_q <= second_valid;
         end
     end
 
     always_ff @(posedge pix_clk) begin
-        word_data_q <= data_q;
+        if (spare_valid_q) begin
+            word_q  <= spare_q;
+            spare_q <= first_word;
+        end else begin
+            word_q  <= first_word;
+            spare_q <= pixel_word;
+        end
     end
 
-    // A word that meets a full FIFO is dropped. This cannot happen at the specified clock ratio.
+    // A word that meets a full FIFO is dropped. At the specified clock ratio that takes a single
+    // pix_clk cycle of frame blanking, or a run of frames a few cycles long, because the reader
+    // pauses after every frame end.
     assign fifo_wr_en   = word_valid_q & ~fifo_full;
-    assign fifo_wr_data = {word_kind_q, word_data_q};
+    assign fifo_wr_data = word_q;
 
 endmodule

@@ -13,6 +13,7 @@ module sequencer
 
     input  logic        capture_enable,
     output logic        capture_allow,
+    output logic        capture_busy,
     output logic        capture_store,
     input  logic        frame_start,
     input  logic        frame_done,
@@ -115,7 +116,10 @@ module sequencer
         end
     end
 
-    assign capture_allow = capture_enable & ~pair_busy & ~packet_busy & ~bist_active & ~pipe_clear;
+    // A frame that starts while busy is dropped and counted. One that starts in the clear stretch
+    // of a soft reset is neither captured nor counted: it meets the reset, which discards it.
+    assign capture_busy  = pair_busy | packet_busy | bist_active;
+    assign capture_allow = capture_enable & ~capture_busy & ~pipe_clear;
     assign capture_store = (store_valid != 2'b00) & ~newest_store;
     assign prev_store    = ~newest_store;
     assign commit_take   = frame_done & ~pipe_clear;
@@ -263,10 +267,13 @@ module sequencer
             end
 
             case (state_q)
+                // The pair takes its number here, with the copy of a committed set, so that a
+                // pair that a soft reset or BIST stops in SETTLE or OPEN keeps it
                 IDLE: begin
                     if (frame_done & store_valid[~capture_store]) begin
-                        state_q   <= SETTLE;
-                        pair_busy <= 1'b1;
+                        state_q    <= SETTLE;
+                        pair_busy  <= 1'b1;
+                        pair_count <= pair_count + 16'd1;
                     end
                 end
 
@@ -277,7 +284,6 @@ module sequencer
 
                 OPEN: begin
                     state_q        <= SITES;
-                    pair_count     <= pair_count + 16'd1;
                     pair_start     <= 1'b1;
                     next_site_q    <= '0;
                     done_count_q   <= '0;

@@ -18,7 +18,9 @@ module front_end_tb;
     logic [1:0]  binning = 2'd0;
     logic        capture_enable = 1'b1;
     logic        capture_allow;
-    logic        allow_base = 1'b1;
+    logic        capture_busy;
+    logic        busy_base = 1'b0;
+    logic        allow_block = 1'b0;
     logic        pair_busy = 1'b0;
     logic        pair_model = 1'b0;
     int          pair_delay = 0;
@@ -45,7 +47,8 @@ module front_end_tb;
     always #5.787 clk = ~clk;
 
     // Sequencer stand-in: a pair starts three cycles after a frame is done
-    assign capture_allow = allow_base & ~pair_busy;
+    assign capture_busy  = busy_base | pair_busy;
+    assign capture_allow = capture_enable & ~capture_busy & ~clear & ~allow_block;
 
     always_ff @(posedge clk) begin
         if (pair_model && frame_done) begin
@@ -68,6 +71,7 @@ module front_end_tb;
         .binning        (binning),
         .capture_enable (capture_enable),
         .capture_allow  (capture_allow),
+        .capture_busy   (capture_busy),
         .capture_store  (capture_store),
         .capturing      (capturing),
         .frame_start    (frame_start),
@@ -188,22 +192,37 @@ module front_end_tb;
     endtask
 
     // Lines of width pixels; every pixel one to three cycles after the last, blanking between lines
-    task automatic send_frame(input int lines, input int width, input int seed_pixels, input bit burst = 1'b0);
+    task automatic send_lines(input int lines, input int width, input int seed_pixels, input bit burst = 1'b0);
         for (int i = 0; i < lines; i++) begin
             for (int j = 0; j < width; j++) begin
-                logic [1:0] kind;
-                int         delay;
+                int delay;
                 image[i % 1024][j % 1024] = 10'($urandom());
                 if (seed_pixels == 1) begin
                     image[i % 1024][j % 1024] = 10'h3FF;
                 end
-                kind  = (j != 0) ? 2'd0 : ((i == 0) ? 2'd2 : 2'd1);
                 delay = (j == 0) ? 6 : $urandom_range(1, 3);
                 if (burst) begin
                     delay = 1;
                 end
-                push(kind, image[i % 1024][j % 1024], delay);
+                push((j == 0) ? 2'd1 : 2'd0, image[i % 1024][j % 1024], delay);
             end
+        end
+    endtask
+
+    // A frame start word without a pixel, the lines, then the frame end
+    task automatic send_frame(input int lines, input int width, input int seed_pixels, input bit burst = 1'b0);
+        push(2'd2, 10'd0, 4);
+        send_lines(lines, width, seed_pixels, burst);
+        push(2'd3, 10'd0, 4);
+    endtask
+
+    // Full lines, then a line of cut pixels that the frame end stops
+    task automatic send_cut_frame(input int lines, input int width, input int cut);
+        push(2'd2, 10'd0, 4);
+        send_lines(lines, width, 0);
+        for (int j = 0; j < cut; j++) begin
+            image[lines][j] = 10'($urandom());
+            push((j == 0) ? 2'd1 : 2'd0, image[lines][j], (j == 0) ? 6 : 1);
         end
         push(2'd3, 10'd0, 4);
     endtask
@@ -225,8 +244,10 @@ module front_end_tb;
         return value;
     endfunction
 
-    // Every word of rows 0 to rows-1 written once with the reference value, nothing else
-    task automatic check_frame(input int b, input int rows, input logic store, input string name);
+    // Every word of rows 0 to rows-1, and the first extra words of row rows, written once with the
+    // reference value, nothing else
+    task automatic check_frame(input int b, input int rows, input logic store, input string name,
+                               input int extra = 0);
         int errors;
         int count;
         errors = 0;
@@ -240,8 +261,8 @@ module front_end_tb;
                 end
             end
         end
-        for (int r = 0; r < rows; r++) begin
-            for (int w = 0; w < 32; w++) begin
+        for (int r = 0; r <= rows; r++) begin
+            for (int w = 0; w < ((r < rows) ? 32 : extra); w++) begin
                 int bank;
                 int addr;
                 bank = 2 * (r % 2) + (w % 2);
@@ -256,7 +277,9 @@ module front_end_tb;
             end
         end
         check(errors == 0, {name, ": every written word matches the reference"});
-        check(count == rows * 32 && overflow == 0 && writes == rows * 32, {name, ": exactly the completed rows written"});
+        check(count == rows * 32 + extra && overflow == 0 && writes == rows * 32 + extra,
+              {name, (extra == 0) ? ": exactly the completed rows written"
+                                  : ": exactly the completed rows and the first words of the cut row written"});
     endtask
 
     task automatic run_until_drained();
@@ -286,6 +309,22 @@ module front_end_tb;
     // Sequence
     // ------------------------------------------------------------------------
     int frame_begin;
+    int starts_before;
+    int drops_before;
+    int dones_before;
+
+    task automatic mark();
+        starts_before = starts;
+        drops_before  = drops;
+        dones_before  = dones;
+    endtask
+
+    task automatic wait_read();
+        while (read_pointer < stream_length) begin
+            @(negedge clk);
+        end
+        repeat (2) @(negedge clk);
+    endtask
 
     initial begin
         repeat (3) @(negedge clk);
@@ -332,13 +371,13 @@ module front_end_tb;
         check(dones == 4 && last_rows == 2, "binning code 3: done with 2 rows");
         check_frame(4, 2, 1'b1, "binning code 3 at full scale");
 
-        // Capture not allowed: dropped, nothing written
+        // Capture busy: dropped, nothing written
         clear_log();
-        allow_base = 1'b0;
-        binning       = 2'd0;
+        busy_base = 1'b1;
+        binning   = 2'd0;
         send_frame(4, 256, 0);
         run_until_drained();
-        check(starts == 5 && drops == 1 && dones == 4 && writes == 0, "capture not allowed: start, drop, no writes");
+        check(starts == 5 && drops == 1 && dones == 4 && writes == 0, "capture busy: start, drop, no writes");
 
         // Capture disabled: no drop either
         capture_enable = 1'b0;
@@ -346,7 +385,7 @@ module front_end_tb;
         run_until_drained();
         check(starts == 6 && drops == 1 && dones == 4 && writes == 0, "capture disabled: start only");
         capture_enable = 1'b1;
-        allow_base     = 1'b1;
+        busy_base      = 1'b0;
 
         // Clear in the middle of a frame aborts it; the next frame is whole
         binning = 2'd1;
@@ -394,6 +433,98 @@ module front_end_tb;
         check(writes == 64, "back-to-back frames: only the first written");
         pair_model = 1'b0;
         pair_busy  = 1'b0;
+
+        // Frame start in the clear stretch of a soft reset: neither captured nor dropped
+        clear_log();
+        mark();
+        clear = 1'b1;
+        push(2'd2, 10'd0, 4);
+        wait_read();
+        clear = 1'b0;
+        send_lines(2, 256, 0);
+        push(2'd3, 10'd0, 4);
+        run_until_drained();
+        check(starts == starts_before + 1 && drops == drops_before && dones == dones_before && writes == 0,
+              "frame start in a clear stretch: neither captured nor dropped");
+
+        // Capture not allowed without busy: neither captured nor dropped
+        clear_log();
+        mark();
+        allow_block = 1'b1;
+        push(2'd2, 10'd0, 4);
+        wait_read();
+        allow_block = 1'b0;
+        send_lines(2, 256, 0);
+        push(2'd3, 10'd0, 4);
+        run_until_drained();
+        check(starts == starts_before + 1 && drops == drops_before && dones == dones_before && writes == 0,
+              "frame start with capture not allowed and not busy: neither captured nor dropped");
+
+        // Frame start while busy, first line long after the busy end: dropped
+        clear_log();
+        mark();
+        busy_base = 1'b1;
+        push(2'd2, 10'd0, 4);
+        wait_read();
+        busy_base = 1'b0;
+        repeat (200) @(negedge clk);
+        send_lines(2, 256, 0);
+        push(2'd3, 10'd0, 4);
+        run_until_drained();
+        check(starts == starts_before + 1 && drops == drops_before + 1 && dones == dones_before && writes == 0,
+              "frame start while busy, lines after the busy end: dropped, nothing written");
+
+        // Frame without lines: done with no rows
+        clear_log();
+        mark();
+        push(2'd2, 10'd0, 4);
+        push(2'd3, 10'd0, 4);
+        run_until_drained();
+        check(starts == starts_before + 1 && drops == drops_before && dones == dones_before + 1
+              && last_rows == 0 && writes == 0, "frame without lines: done with 0 rows");
+
+        // Lines cut by the frame end complete no row
+        clear_log();
+        binning = 2'd0;
+        send_cut_frame(30, 256, 100);
+        run_until_drained();
+        check(last_rows == 30, "binning 1, last line cut at 100 pixels: 30 rows");
+        check_frame(1, 30, 1'b0, "binning 1, last line cut at 100 pixels", 12);
+        clear_log();
+        send_cut_frame(5, 256, 255);
+        run_until_drained();
+        check(last_rows == 5, "binning 1, last line cut at 255 pixels: 5 rows");
+        check_frame(1, 5, 1'b0, "binning 1, last line cut at 255 pixels", 31);
+        clear_log();
+        send_cut_frame(3, 256, 1);
+        run_until_drained();
+        check(last_rows == 3, "binning 1, last line cut at 1 pixel: 3 rows");
+        check_frame(1, 3, 1'b0, "binning 1, last line cut at 1 pixel");
+
+        clear_log();
+        binning = 2'd1;
+        send_cut_frame(5, 512, 300);
+        run_until_drained();
+        check(last_rows == 2, "binning 2, second line of a bin cut: 2 rows");
+        check_frame(2, 2, 1'b0, "binning 2, second line of a bin cut", 18);
+        clear_log();
+        send_cut_frame(4, 512, 300);
+        run_until_drained();
+        check(last_rows == 2, "binning 2, first line of a bin cut: 2 rows");
+        check_frame(2, 2, 1'b0, "binning 2, first line of a bin cut");
+
+        clear_log();
+        binning = 2'd2;
+        send_cut_frame(7, 1024, 600);
+        run_until_drained();
+        check(last_rows == 1, "binning 4, last line of a bin cut: 1 row");
+        check_frame(4, 1, 1'b0, "binning 4, last line of a bin cut", 18);
+        clear_log();
+        send_cut_frame(6, 1024, 600);
+        run_until_drained();
+        check(last_rows == 1, "binning 4, third line of a bin cut: 1 row");
+        check_frame(4, 1, 1'b0, "binning 4, third line of a bin cut");
+        binning = 2'd0;
 
         // Line buffer BIST: ones written and read back, then a wrong background
         @(negedge clk);

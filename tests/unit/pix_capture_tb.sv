@@ -43,11 +43,15 @@ module pix_capture_tb;
     // Word log
     // ------------------------------------------------------------------------
     logic [11:0] got [$];
+    int          got_edge [$];
     logic [11:0] expected [$];
+    int          edge_count = 0;
 
     always_ff @(posedge pix_clk) begin
+        edge_count <= edge_count + 1;
         if (fifo_wr_en) begin
             got.push_back(fifo_wr_data);
+            got_edge.push_back(edge_count);
         end
     end
 
@@ -75,6 +79,7 @@ module pix_capture_tb;
         end
         check(same, name);
         got.delete();
+        got_edge.delete();
         expected.delete();
     endtask
 
@@ -92,14 +97,15 @@ module pix_capture_tb;
     task automatic frame(input int lines, input int width, input bit line_valid_early, input bit capture);
         int value;
         drive(~line_valid_early, line_valid_early, 10'h155);
+        if (capture) begin
+            expected.push_back({2'd2, 10'h000});
+        end
         for (int i = 0; i < lines; i++) begin
             for (int j = 0; j < width; j++) begin
-                logic [1:0] kind;
                 value = $urandom_range(0, 1023);
                 drive(1'b1, 1'b1, 10'(value));
-                kind = (j != 0) ? 2'd0 : ((i == 0) ? 2'd2 : 2'd1);
                 if (capture) begin
-                    expected.push_back({kind, 10'(value)});
+                    expected.push_back({(j == 0) ? 2'd1 : 2'd0, 10'(value)});
                 end
             end
             drive(1'b1, 1'b0, 10'h2AA);
@@ -128,6 +134,9 @@ module pix_capture_tb;
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
+    int empty_lengths [3] = '{1, 4, 20};
+    int rise_edge;
+
     initial begin
         // Frame already running when reset ends: ignored to its end, the next one taken
         repeat (2) drive(1'b1, 1'b1, 10'h001);
@@ -138,18 +147,88 @@ module pix_capture_tb;
         repeat (3) drive(1'b0, 1'b0, 10'h005);
         compare("frame running at reset release gives no words");
         frame(3, 5, 1'b0, 1'b1);
-        compare("frame after the ignored one: starts, pixels, end");
+        compare("frame after the ignored one: start, lines, end");
 
         // Line valid ahead of frame valid, and ignored pixels outside the frame
         frame(2, 4, 1'b1, 1'b1);
-        compare("line valid high before frame valid: first pixel is the frame start");
+        compare("line valid high before frame valid: frame start, then the first pixel as a line start");
         repeat (3) drive(1'b0, 1'b1, 10'h0AA);
         compare("line valid without frame valid gives no words");
 
-        // Frame valid without pixels
-        repeat (4) drive(1'b1, 1'b0, 10'h000);
+        // Frames without pixels
+        foreach (empty_lengths[k]) begin
+            repeat (empty_lengths[k]) drive(1'b1, 1'b0, 10'h000);
+            repeat (2) drive(1'b0, 1'b0, 10'h000);
+            expected.push_back({2'd2, 10'h000});
+            expected.push_back({2'd3, 10'h000});
+            compare($sformatf("frame of %0d cycles without pixels gives a start and an end", empty_lengths[k]));
+        end
+
+        // Frame start word two edges after the rise, the first line ten edges later
+        drive(1'b1, 1'b0, 10'h000);
+        rise_edge = edge_count;
+        repeat (10) drive(1'b1, 1'b0, 10'h000);
+        drive(1'b1, 1'b1, 10'h101);
+        drive(1'b1, 1'b1, 10'h102);
+        drive(1'b0, 1'b0, 10'h000);
         repeat (2) drive(1'b0, 1'b0, 10'h000);
-        compare("frame without pixels gives no words");
+        expected = '{{2'd2, 10'h000}, {2'd1, 10'h101}, {2'd0, 10'h102}, {2'd3, 10'h000}};
+        check(got_edge.size() > 0 && got_edge[0] == rise_edge + 2, "frame start word written at the rise, not at the first line");
+        compare("late first line: start, line start, pixel, end");
+
+        // Pixel at the rising edge: the frame start word first, the pixel next
+        drive(1'b0, 1'b1, 10'h000);
+        drive(1'b1, 1'b1, 10'h201);
+        rise_edge = edge_count;
+        drive(1'b1, 1'b1, 10'h202);
+        drive(1'b1, 1'b1, 10'h203);
+        drive(1'b1, 1'b0, 10'h000);
+        drive(1'b1, 1'b1, 10'h204);
+        repeat (3) drive(1'b0, 1'b0, 10'h000);
+        expected = '{{2'd2, 10'h000}, {2'd1, 10'h201}, {2'd0, 10'h202}, {2'd0, 10'h203}, {2'd1, 10'h204},
+                     {2'd3, 10'h000}};
+        check(got_edge.size() > 1 && got_edge[0] == rise_edge + 2 && got_edge[1] == rise_edge + 3,
+              "pixel at the rise: frame start word at the rise, pixel one edge later");
+        compare("pixel at the rise: start, line start, pixels, end");
+
+        // Frame end for a line that frame valid cuts, line valid staying high two more edges
+        drive(1'b1, 1'b0, 10'h000);
+        drive(1'b1, 1'b1, 10'h301);
+        drive(1'b1, 1'b1, 10'h302);
+        repeat (2) drive(1'b0, 1'b1, 10'h303);
+        repeat (2) drive(1'b0, 1'b0, 10'h000);
+        expected = '{{2'd2, 10'h000}, {2'd1, 10'h301}, {2'd0, 10'h302}, {2'd3, 10'h000}};
+        compare("line cut by the frame end: start, pixels, end");
+
+        // Frames one edge apart: every word kept while the second word drains between lines
+        drive(1'b1, 1'b1, 10'h401);
+        drive(1'b1, 1'b1, 10'h402);
+        drive(1'b1, 1'b0, 10'h000);
+        drive(1'b0, 1'b0, 10'h000);
+        drive(1'b1, 1'b1, 10'h411);
+        drive(1'b1, 1'b1, 10'h412);
+        drive(1'b1, 1'b0, 10'h000);
+        drive(1'b0, 1'b0, 10'h000);
+        drive(1'b1, 1'b0, 10'h000);
+        repeat (3) drive(1'b0, 1'b0, 10'h000);
+        expected = '{{2'd2, 10'h000}, {2'd1, 10'h401}, {2'd0, 10'h402}, {2'd3, 10'h000},
+                     {2'd2, 10'h000}, {2'd1, 10'h411}, {2'd0, 10'h412}, {2'd3, 10'h000},
+                     {2'd2, 10'h000}, {2'd3, 10'h000}};
+        compare("frames one edge apart: every start and end");
+
+        // One-line frames one edge apart with line valid never low: the second frame loses the
+        // pixel at its rise and its line starts at the next pixel
+        drive(1'b1, 1'b1, 10'h501);
+        drive(1'b1, 1'b1, 10'h502);
+        drive(1'b1, 1'b1, 10'h503);
+        drive(1'b0, 1'b1, 10'h000);
+        drive(1'b1, 1'b1, 10'h511);
+        drive(1'b1, 1'b1, 10'h512);
+        drive(1'b1, 1'b1, 10'h513);
+        repeat (4) drive(1'b0, 1'b0, 10'h000);
+        expected = '{{2'd2, 10'h000}, {2'd1, 10'h501}, {2'd0, 10'h502}, {2'd0, 10'h503}, {2'd3, 10'h000},
+                     {2'd2, 10'h000}, {2'd1, 10'h512}, {2'd0, 10'h513}, {2'd3, 10'h000}};
+        compare("one-line frames one edge apart: the pixel at the second rise lost, starts and ends kept");
 
         // A full FIFO drops words
         fifo_full = 1'b1;
@@ -165,12 +244,26 @@ module pix_capture_tb;
 
         // Frame valid rising after the second edge after reset: taken
         reset_with_frame(1);
-        expected.push_back({2'd2, 10'h111});
+        expected.push_back({2'd2, 10'h000});
+        expected.push_back({2'd1, 10'h111});
         drive(1'b1, 1'b1, 10'h222);
         expected.push_back({2'd0, 10'h222});
         repeat (3) drive(1'b0, 1'b0, 10'h000);
         expected.push_back({2'd3, 10'h000});
         compare("frame starting after the second edge after reset is taken");
+
+        // Frame without pixels running at reset release: no words up to its end
+        drive(1'b0, 1'b0, 10'h000);
+        rst_n = 1'b0;
+        repeat (3) drive(1'b1, 1'b0, 10'h000);
+        rst_n = 1'b1;
+        repeat (5) drive(1'b1, 1'b0, 10'h000);
+        repeat (2) drive(1'b0, 1'b0, 10'h000);
+        compare("frame without pixels running at reset release gives no words");
+        repeat (3) drive(1'b1, 1'b0, 10'h000);
+        repeat (2) drive(1'b0, 1'b0, 10'h000);
+        expected = '{{2'd2, 10'h000}, {2'd3, 10'h000}};
+        compare("frame without pixels after the ignored one gives a start and an end");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

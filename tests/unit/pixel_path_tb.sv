@@ -18,6 +18,9 @@ module pixel_path_tb;
     logic        pix_line_valid = 1'b0;
     logic        pix_frame_valid = 1'b0;
     logic [1:0]  binning = 2'd1;
+    logic        clear = 1'b0;
+    logic        busy = 1'b0;
+    logic        capture_allow;
 
     logic        fifo_wr_en;
     logic [11:0] fifo_wr_data;
@@ -82,16 +85,20 @@ module pixel_path_tb;
         .rd_empty (fifo_empty)
     );
 
+    // Sequencer stand-in: no capture while busy or in a clear stretch
+    assign capture_allow = ~busy & ~clear;
+
     front_end u_front_end (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
-        .clear          (1'b0),
+        .clear          (clear),
         .fifo_rd_en     (fifo_rd_en),
         .fifo_rd_data   (fifo_rd_data),
         .fifo_empty     (fifo_empty),
         .binning        (binning),
         .capture_enable (1'b1),
-        .capture_allow  (1'b1),
+        .capture_allow  (capture_allow),
+        .capture_busy   (busy),
         .capture_store  (1'b0),
         .capturing      (capturing),
         .frame_start    (frame_start),
@@ -118,6 +125,8 @@ module pixel_path_tb;
     // ------------------------------------------------------------------------
     logic [9:0]  image [1024][1024];
     int          full_cycles = 0;
+    int          starts = 0;
+    int          drops = 0;
     int          dones = 0;
     int          last_rows = 0;
     int          writes = 0;
@@ -146,6 +155,12 @@ module pixel_path_tb;
     endfunction
 
     always_ff @(posedge core_clk) begin
+        if (frame_start) begin
+            starts <= starts + 1;
+        end
+        if (frame_dropped) begin
+            drops <= drops + 1;
+        end
         if (frame_done) begin
             dones     <= dones + 1;
             last_rows <= int'(rows_written);
@@ -192,6 +207,56 @@ module pixel_path_tb;
         repeat (2) drive(1'b0, 1'b0, 10'd0);
     endtask
 
+    // Full lines, then a line that frame valid cuts after cut pixels, line valid falling with it
+    // or staying high two more edges
+    task automatic cut_frame(input int b, input int lines, input int cut, input bit line_stays);
+        for (int i = 0; i <= lines; i++) begin
+            for (int j = 0; j < ((i < lines) ? 256 * b : cut); j++) begin
+                image[i][j] = 10'($urandom());
+                drive(1'b1, 1'b1, image[i][j]);
+            end
+            if (i < lines) begin
+                drive(1'b1, 1'b0, 10'd0);
+            end
+        end
+        if (line_stays) begin
+            repeat (2) drive(1'b0, 1'b1, 10'h3FF);
+        end
+        repeat (2) drive(1'b0, 1'b0, 10'd0);
+    endtask
+
+    // Counts before a case and the checks after it
+    int starts_before;
+    int drops_before;
+    int dones_before;
+    int writes_before;
+    int mismatches_before;
+
+    task automatic mark();
+        starts_before     = starts;
+        drops_before      = drops;
+        dones_before      = dones;
+        writes_before     = writes;
+        mismatches_before = mismatches;
+    endtask
+
+    task automatic settle();
+        repeat (40) drive(1'b0, 1'b0, 10'd0);
+    endtask
+
+    task automatic check_cut(input int b, input int lines, input int cut, input bit line_stays, input int rows,
+                             input int extra, input string name);
+        binning = (b == 1) ? 2'd0 : ((b == 2) ? 2'd1 : 2'd2);
+        frame_b = b;
+        mark();
+        cut_frame(b, lines, cut, line_stays);
+        settle();
+        check(dones == dones_before + 1 && last_rows == rows,
+              $sformatf("%s: %0d row%s", name, rows, (rows == 1) ? "" : "s"));
+        check(writes == writes_before + 32 * rows + extra && mismatches == mismatches_before,
+              {name, ": completed rows and the first words of the cut row written"});
+    endtask
+
     initial begin
         repeat (4) drive(1'b0, 1'b0, 10'd0);
         rst_n = 1'b1;
@@ -205,9 +270,68 @@ module pixel_path_tb;
             repeat (40) drive(1'b0, 1'b0, 10'd0);
         end
 
-        check(full_cycles == 0, "pixel FIFO never full at the pixel rate");
         check(dones == 6 && last_rows == 2, "six frames done, last with two rows");
         check(writes == 6 * 5 * 32 / 2 && mismatches == 0, "every frame word written with the reference value");
+
+        // Frames without lines
+        mark();
+        drive(1'b1, 1'b0, 10'd0);
+        settle();
+        check(starts == starts_before + 1 && dones == dones_before + 1 && last_rows == 0,
+              "frame of one cycle without lines: start, done with 0 rows");
+        mark();
+        repeat (20) drive(1'b1, 1'b0, 10'd0);
+        settle();
+        check(starts == starts_before + 1 && dones == dones_before + 1 && last_rows == 0,
+              "frame of 20 cycles without lines: start, done with 0 rows");
+
+        // Frame that starts while busy and brings its first line after the busy end: dropped
+        binning = 2'd0;
+        frame_b = 1;
+        mark();
+        busy = 1'b1;
+        repeat (30) drive(1'b1, 1'b0, 10'd0);
+        busy = 1'b0;
+        repeat (70) drive(1'b1, 1'b0, 10'd0);
+        frame(1, 2);
+        settle();
+        check(starts == starts_before + 1 && drops == drops_before + 1 && dones == dones_before
+              && writes == writes_before, "frame start while busy, first line after the busy end: dropped");
+
+        // Frame start in a clear stretch: neither captured nor dropped
+        mark();
+        clear = 1'b1;
+        repeat (10) drive(1'b1, 1'b0, 10'd0);
+        clear = 1'b0;
+        repeat (10) drive(1'b1, 1'b0, 10'd0);
+        frame(1, 2);
+        settle();
+        check(starts == starts_before + 1 && drops == drops_before && dones == dones_before
+              && writes == writes_before, "frame start in a clear stretch: neither captured nor dropped");
+
+        // Binning taken at the frame start, not at the first line
+        binning = 2'd1;
+        frame_b = 2;
+        mark();
+        repeat (20) drive(1'b1, 1'b0, 10'd0);
+        binning = 2'd0;
+        frame(2, 4);
+        settle();
+        check(dones == dones_before + 1 && last_rows == 2 && writes == writes_before + 64
+              && mismatches == mismatches_before,
+              "binning taken at the frame start: 2 rows binned by 2");
+
+        // Lines cut by the frame end complete no row
+        check_cut(1, 30, 100, 1'b0, 30, 12, "binning 1, last line cut at 100 pixels");
+        check_cut(1, 30, 255, 1'b1, 30, 31, "binning 1, last line cut at 255 pixels, line valid staying high");
+        check_cut(1, 2, 1, 1'b1, 2, 0, "binning 1, last line cut at 1 pixel, line valid staying high");
+        check_cut(2, 5, 300, 1'b0, 2, 18, "binning 2, second line of a bin cut");
+        check_cut(2, 5, 300, 1'b1, 2, 18, "binning 2, second line of a bin cut, line valid staying high");
+        check_cut(2, 4, 300, 1'b0, 2, 0, "binning 2, first line of a bin cut");
+        check_cut(4, 7, 600, 1'b0, 1, 18, "binning 4, last line of a bin cut");
+        check_cut(4, 6, 600, 1'b1, 1, 0, "binning 4, third line of a bin cut");
+
+        check(full_cycles == 0, "pixel FIFO never full at the pixel rate");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

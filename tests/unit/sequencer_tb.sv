@@ -11,6 +11,7 @@ module sequencer_tb;
     logic        pipe_clear;
     logic        capture_enable = 1'b1;
     logic        capture_allow;
+    logic        capture_busy;
     logic        capture_store;
     logic        frame_start = 1'b0;
     logic        frame_done = 1'b0;
@@ -295,11 +296,118 @@ module sequencer_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Pair stopped by a clear before its sites
+    // ------------------------------------------------------------------------
+    // The clear source leads pipe_clear by one register, so it is set at
+    // delay - 1 to put the first pipe_clear cycle delay cycles after frame_done.
+    task automatic stopped_pair(string name, int delay, bit by_bist);
+        int   count_before;
+        int   commits_before;
+        logic busy_seen;
+
+        frame(256, 1'b1, 0);
+        @(negedge clk);
+        check({name, " capture_allow"}, longint'(capture_allow), 1);
+        frame_start = 1'b1;
+        @(negedge clk);
+        frame_start = 1'b0;
+        repeat (20) @(negedge clk);
+
+        count_before   = int'(pair_count);
+        commits_before = commits;
+        pair_starts    = 0;
+        busy_seen      = 1'b0;
+        for (int i = -1; i <= 2; i++) begin
+            frame_done   = (i == 0);
+            rows_written = 9'd256;
+            if (by_bist) begin
+                bist_active = (i >= delay - 1);
+            end else begin
+                soft_reset = (i == delay - 1);
+            end
+            if (i >= 0) begin
+                check($sformatf("%s pipe_clear %0d cycles after frame_done", name, i),
+                      longint'(pipe_clear), longint'(i >= delay));
+            end
+            if (i == 0) begin
+                #1;
+                check({name, " commit_take"}, longint'(commit_take), longint'(delay != 0));
+            end
+            if (i >= 1) begin
+                busy_seen |= pair_busy;
+            end
+            @(negedge clk);
+        end
+        frame_done  = 1'b0;
+        soft_reset  = 1'b0;
+        repeat (4) @(negedge clk);
+        bist_active = 1'b0;
+        repeat (3) @(negedge clk);
+        frame_number++;
+
+        check({name, " commits"}, longint'(commits - commits_before), longint'(delay != 0));
+        check({name, " pair count"}, longint'(pair_count), longint'(count_before + int'(delay != 0)));
+        check({name, " pair busy before the clear"}, longint'(busy_seen), longint'(delay != 0));
+        check({name, " pair busy after the clear"}, longint'(pair_busy), 0);
+        check({name, " stores invalid"}, longint'(store_valid), 0);
+        check({name, " no pair start"}, longint'(pair_starts), 0);
+        check({name, " no pair done"}, longint'(pair_dones), 0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // capture_busy against its sources
+    // ------------------------------------------------------------------------
+    bit skip_capture_busy;
+    int busy_mismatches = 0;
+    int busy_alone [3] = '{0, 0, 0};
+
+    always @(negedge clk) begin
+        if (rst_n && !skip_capture_busy) begin
+            if (capture_busy !== (pair_busy | packet_busy | bist_active)) begin
+                busy_mismatches++;
+            end
+            case ({pair_busy, packet_busy, bist_active})
+                3'b100:  busy_alone[0]++;
+                3'b010:  busy_alone[1]++;
+                3'b001:  busy_alone[2]++;
+                default: ;
+            endcase
+        end
+    end
+
+    // Every pipe_clear cycle of a soft reset blocks capture without counting as busy
+    task automatic clear_stretch(string name, int busy_cycles);
+        int stretch;
+        int idle_stretch;
+
+        soft_reset = 1'b1;
+        @(negedge clk);
+        soft_reset   = 1'b0;
+        stretch      = 0;
+        idle_stretch = 0;
+        while (pipe_clear) begin
+            check({name, " capture_allow in the clear"}, longint'(capture_allow), 0);
+            if (stretch >= busy_cycles) begin
+                check({name, " capture_busy in the clear"}, longint'(capture_busy), 0);
+                idle_stretch++;
+            end
+            stretch++;
+            @(negedge clk);
+        end
+        check({name, " clear cycles"}, longint'(stretch), 4);
+        check({name, " clear cycles not busy"}, longint'(idle_stretch), longint'(4 - busy_cycles));
+        check({name, " capture_busy after the clear"}, longint'(capture_busy), 0);
+        check({name, " capture_allow after the clear"}, longint'(capture_allow), 1);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
     int clear_cycles;
+    int count_now;
 
     initial begin
+        skip_capture_busy = $test$plusargs("skip_capture_busy");
         max_warp_gap = 60;
         site_grid    = {8'd28, 8'd28, 8'd8, 8'd8};
         repeat (3) @(negedge clk);
@@ -390,6 +498,54 @@ module sequencer_tb;
         repeat (2) @(negedge clk);
         check("BIST released", longint'(pipe_clear), 0);
         check("commits", longint'(commits), 8);
+
+        // A pair that a clear stops in SETTLE or OPEN keeps its number, and a
+        // frame_done met by pipe_clear commits nothing
+        stopped_pair("soft reset 1 cycle after frame_done", 1, 1'b0);
+        stopped_pair("soft reset 2 cycles after frame_done", 2, 1'b0);
+        stopped_pair("BIST 1 cycle after frame_done", 1, 1'b1);
+        stopped_pair("BIST 2 cycles after frame_done", 2, 1'b1);
+        stopped_pair("soft reset with frame_done", 0, 1'b0);
+        stopped_pair("BIST with frame_done", 0, 1'b1);
+        count_now = int'(pair_count);
+        check("stopped pairs numbered", longint'(count_now), 10);
+        frame(256, 1'b1, 0);
+        plan_sites(256);
+        expected_prev_rows = 256;
+        frame(256, 1'b1, 1);
+        wait_pair("after stopped pairs", count_now + 1, frame_number - 2, frame_number - 1);
+
+        if (!skip_capture_busy) begin
+            // Each source alone
+            check("capture_busy idle", longint'(capture_busy), 0);
+            packet_busy = 1'b1;
+            #1;
+            check("capture_busy by packet", longint'(capture_busy), 1);
+            @(negedge clk);
+            packet_busy = 1'b0;
+            bist_active = 1'b1;
+            #1;
+            check("capture_busy by BIST", longint'(capture_busy), 1);
+            check("capture_allow with BIST before pipe_clear", longint'(capture_allow), 0);
+            @(negedge clk);
+            bist_active = 1'b0;
+            repeat (2) @(negedge clk);
+            check("capture_busy after BIST", longint'(capture_busy), 0);
+
+            // Soft reset while idle, then in a pair, whose busy flag the
+            // clear removes after its first cycle
+            clear_stretch("idle", 0);
+            frame(256, 1'b1, 0);
+            frame(256, 1'b1, 1);
+            repeat (100) @(negedge clk);
+            check("capture_busy in a pair", longint'(capture_busy), 1);
+            clear_stretch("pair", 1);
+
+            check("capture_busy = pair_busy | packet_busy | bist_active", longint'(busy_mismatches), 0);
+            check("capture_busy by pair_busy seen", longint'(busy_alone[0] > 0), 1);
+            check("capture_busy by packet_busy seen", longint'(busy_alone[1] > 0), 1);
+            check("capture_busy by bist_active seen", longint'(busy_alone[2] > 0), 1);
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
