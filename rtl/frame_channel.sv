@@ -103,6 +103,7 @@ module frame_channel #(
     // ------------------------------------------------------------------------
     sram_2048x64 u_bank_s0 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (men_s0),
         .wen       (wen_s0),
         .ren       (ren_s0),
@@ -119,6 +120,7 @@ module frame_channel #(
 
     sram_2048x64 u_bank_s1 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (men_s1),
         .wen       (wen_s1),
         .ren       (ren_s1),

@@ -117,6 +117,7 @@ module match_store (
 
     sram_64x64 u_sram (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (sram_men),
         .wen       (wen_q),
         .ren       (ren_q),

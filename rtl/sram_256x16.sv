@@ -4,6 +4,7 @@
 
 module sram_256x16 (
     input  logic         clk,
+    input  logic         rst_n,
 
     input  logic         men,
     input  logic         wen,
@@ -53,12 +54,25 @@ module sram_256x16 (
     logic bist_en_q;
     logic men_q;
     logic bist_men_q;
+    logic reset_seen_q;
+
+    // rst_n clears the collar register that drives BIST_EN at once, which the
+    // interface allows. An edge with rst_n low, or whose previous sample lies
+    // in or across a reset, is not checked, so only the changes made by the
+    // logic are.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen_q <= 1'b1;
+        end else begin
+            reset_seen_q <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         bist_en_q  <= bist_en;
         men_q      <= men;
         bist_men_q <= bist_men;
-        if (bist_en != bist_en_q) begin
+        if (rst_n && !reset_seen_q && (bist_en != bist_en_q)) begin
             assert (!men && !bist_men && !men_q && !bist_men_q)
             else $error("sram_256x16: memory enabled next to a BIST_EN change");
         end

@@ -4,6 +4,7 @@
 
 module sram_2p_256x16 (
     input  logic        clk,
+    input  logic        rst_n,
 
     // Port A writes
     input  logic        a_men,
@@ -84,6 +85,19 @@ module sram_2p_256x16 (
     logic b_bist_en_q;
     logic b_men_q;
     logic b_bist_men_q;
+    logic reset_seen_q;
+
+    // rst_n clears the collar register that drives BIST_EN at once, which the
+    // interface allows. An edge with rst_n low, or whose previous sample lies
+    // in or across a reset, is not checked, so only the changes made by the
+    // logic are.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen_q <= 1'b1;
+        end else begin
+            reset_seen_q <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         a_bist_en_q  <= a_bist_en;
@@ -92,11 +106,11 @@ module sram_2p_256x16 (
         b_bist_en_q  <= b_bist_en;
         b_men_q      <= b_men;
         b_bist_men_q <= b_bist_men;
-        if (a_bist_en != a_bist_en_q) begin
+        if (rst_n && !reset_seen_q && (a_bist_en != a_bist_en_q)) begin
             assert (!a_men && !a_bist_men && !a_men_q && !a_bist_men_q)
             else $error("sram_2p_256x16: port A enabled next to a BIST_EN change");
         end
-        if (b_bist_en != b_bist_en_q) begin
+        if (rst_n && !reset_seen_q && (b_bist_en != b_bist_en_q)) begin
             assert (!b_men && !b_bist_men && !b_men_q && !b_bist_men_q)
             else $error("sram_2p_256x16: port B enabled next to a BIST_EN change");
         end

@@ -62,6 +62,7 @@ module template_buffer (
     // macro pins are driven directly. BIST writes use port A, reads port B.
     sram_2p_256x16 u_sram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (wr_en),
         .a_wen       (wr_en),
         .a_addr      (wr_addr),

@@ -232,6 +232,7 @@ module bist_controller_tb;
 
     sram_2048x64 u_bank (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (1'b0),
         .wen       (1'b0),
         .ren       (1'b0),
@@ -272,6 +273,7 @@ module bist_controller_tb;
 
     sram_64x64 u_records (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (1'b0),
         .wen       (1'b0),
         .ren       (1'b0),

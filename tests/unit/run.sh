@@ -62,5 +62,9 @@ run match_store_tb tests/unit/match_store_tb.sv rtl/match_store.sv rtl/bist_coll
     $SRAM_1P $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 run warp_engine_tb tests/unit/warp_engine_tb.sv rtl/pipestone_pkg.sv rtl/warp_accumulator.sv rtl/warp_divider.sv \
     rtl/warp_engine.sv
+run sram_wrapper_tb --assert tests/unit/sram_wrapper_tb.sv rtl/sram_256x16.sv rtl/sram_2048x64.sv rtl/sram_64x64.sv \
+    rtl/sram_2p_256x16.sv $SRAM_1P $SRAM_2P $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+    $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v
 
 exit $status
