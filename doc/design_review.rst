@@ -37,8 +37,8 @@ DR-1  high     An SPI write is lost when spi_cs_n rises 20 ns spi_cs_n resets on
 DR-2  high     At 14 columns the MAC time was 8,192 cycles    Offsets are taken in order of k, CORR_COLUMNS    goal template_cycles_x_columns;  closed
                against a budget of 5,257, and every count     at a time, across vertical offsets               model cycle table for 8 to 16
                from 9 to 15 failed the same way.              (specification 5.6).
-DR-3  medium   Warp at 4,600 cycles with no overlap of the    W at most 4,400, K at most MAC + 200, tail at    bench test=workload              closed
-               first template gave 4,677 cycles a template.   most 300: 286,300 cycles a pair at 16 columns.   (template_cycles)
+DR-3  medium   Warp at 4,600 cycles with no overlap of the    W at most 4,400, K at most MAC + 200, tail of    bench test=workload              closed
+               first template gave 4,677 cycles a template.   353: 286,353 cycles a pair at 16 columns.         (template_cycles)
 DR-4  medium   Windows near the frame edge alias through the  Corners limited to 8..233 (status range). The    bench test=edges                 closed
                8-bit address; a denominator crossing zero     warp flags samples outside 0..254 (frame) and
                divides by zero.                               D <= 0 (denominator).
@@ -72,12 +72,12 @@ R2-4  medium   A record read during BIST waited past the      Record reads durin
 R2-5  medium   A site outside the range kept the previous     Every pair writes a record for every site,       bench test=edges (range and      closed
                pair's record.                                 with status range, rows or disabled where it     disabled sites)
                                                               is not processed.
-R3-1  medium   rst_n asserted while BIST runs drops           Settled by specification, with no RTL change.    bench test=bistreset (RTL,       closed
-               A_BIST_EN on every macro in the middle of an   The interface (section 7.1) gives the memories   synthesized and final
-               access, which the kit forbids, and the quiet-  as undefined after such a reset, clears          netlists), with assertions
-               cycle assertion in every SRAM wrapper fires.   bist_done and bist_fail with it, and asks for a  off across the reset; with
-                                                              new BIST run. No function relies on the          +strict the wrapper
-                                                              contents after rst_n.                            assertion stops it at RTL
+R3-1  medium   rst_n asserted while BIST runs drops           Settled by specification. The interface          bench test=bistreset (RTL,       closed
+               A_BIST_EN on every macro in the middle of an   (section 7.1) gives the memories as undefined    synthesized and final
+               access, which the kit forbids, and the quiet-  after such a reset, clears bist_done and         netlists), with assertions
+               cycle assertion in every SRAM wrapper fires.   bist_fail with it, and asks for a new BIST run.  off across the reset in the
+                                                              The wrapper assertions take rst_n and skip the   bench; unit bench
+                                                              edges that a reset reaches.                      sram_wrapper_tb, assertions on
 L-1   medium   The locked signal-layer limit of Metal5 could  The limit is TopMetal2, as the requirements      signoff routing in the whole     closed
                never pass on a padded chip, whose 44 pad      give; signals route on Metal2 to Metal5 by       run signoff-closure (6 of 6)
                nets reach the bond pads on TopMetal2.         the flow's choice (specification 9).

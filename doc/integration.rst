@@ -304,12 +304,14 @@ The board must meet the following conditions when rst_n rises.
 1. test_mode and scan_en are low. On the flight board both are tied low.
 2. spi_sclk is low and spi_cs_n is high.
 3. core_clk, pix_clk and rpt_clk have run for the whole rst_n pulse.
+4. bist_go is low. A high level there starts a BIST run.
 
 Each of core_clk, pix_clk and rpt_clk leaves reset on its own second rising
-edge after rst_n rises. A frame that starts before the second rising pix_clk
-edge is ignored up to its end, so the camera may run through reset. While
-the report domain is in reset rpt_valid is low. The host then writes
-CONTROL over SPI to enable capture.
+edge after rst_n rises. A frame whose pix_frame_valid is first sampled high
+at the first or second rising pix_clk edge after rst_n rises, or earlier, is
+ignored up to its end, so the camera may run through reset. While the report
+domain is in reset rpt_valid is low. The host then writes CONTROL over SPI
+to enable capture.
 
 4 Board timing
 ==============

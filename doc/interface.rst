@@ -33,7 +33,8 @@ spi_mosi        in     S     SPI data in
 spi_miso        out    S     SPI data out
 scan_en         in     S     scan shift enable
 test_mode       in     S     test mode (scan clocking, reset bypass, scan outputs)
-bist_go         in     S     memory BIST start, asynchronous, rising edge
+bist_go         in     S     memory BIST start, asynchronous, rising edge, high and
+                             low for at least two core_clk periods
 bist_done       out    S     memory BIST finished, level
 bist_fail       out    S     memory BIST failed, level, valid while bist_done is high
 =============== ====== ===== ===========================================================
@@ -55,11 +56,14 @@ first such edge after pix_line_valid rises. Inputs are valid from 0 ns to
 With a binning factor b (1, 2 or 4, register CONTROL) a line carries 256 x b
 pixels and a full frame 256 x b lines. Pixels after the 256 x b-th of a line,
 and lines after the 256 x b-th of a frame, are ignored. A frame may end early
-(a short frame): output rows that are not completed keep their old content,
-and the number of completed rows is kept with the frame (section 7).
+(a short frame), also inside a line. An output row is completed when the last
+input line of its bin has brought all 256 x b pixels, and the number of
+completed rows is kept with the frame. A row cut by the frame end is written
+up to the cut but not counted, and the rows after it keep their old content.
+A frame without lines is completed with 0 rows.
 
-A frame that starts while the pixel domain is in reset, or before the second
-rising pix_clk edge after the reset ends, is ignored up to its end.
+A frame whose pix_frame_valid is first sampled high at the first or second
+rising pix_clk edge after rst_n rises, or earlier, is ignored up to its end.
 
 3 Report port
 =============
@@ -68,8 +72,9 @@ The report port sends one 16-bit word on each rising rpt_clk edge at which
 rpt_valid and rpt_ready are both high. rpt_data and rpt_valid change only
 after a rising rpt_clk edge, and are valid 12 ns after the rpt_clk edge at the
 pad into 10 pF. rpt_ready must be stable from 2 ns to 12 ns after the edge.
-The receiver may hold rpt_ready low, or stop rpt_clk, for any time. While the
-report domain is in reset rpt_valid is low.
+The receiver may hold rpt_ready low, or stop rpt_clk, for any time. A word
+offered while rpt_ready is low stays on rpt_data, with rpt_valid high, until
+it is taken. While the report domain is in reset rpt_valid is low.
 
 3.1 Report packet
 -----------------
@@ -154,10 +159,10 @@ port. A write that has reached edge 40 completes whatever spi_cs_n does.
 Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
 Fields not listed read 0. The configuration set (H0 to H8, SCALE,
 SITE_GRID, SITE_ENABLE_LOW, SITE_ENABLE_HIGH and THRESHOLD) is written to
-staging registers, which are read back as written. The reset column gives
-the value after rst_n. The ID gives 0x5053_0108 at eight correlator
-columns, and the records have no reset value (they read 0 after a passing
-BIST run).
+staging registers, whose listed fields read back as written. The reset
+column gives the value after rst_n. The ID gives 0x5053_0108 at eight
+correlator columns, and the records have no reset value (they read 0 after a
+passing BIST run).
 
 ======== ================ ===== =========== ==============================================
 Address  Name             Type  Reset       Fields
@@ -171,6 +176,7 @@ Address  Name             Type  Reset       Fields
 0x02     COMMAND          W     0           [0] commit, [1] soft reset (both self-clearing,
                                             read 0)
 0x03     STATUS           R     0           [0] commit pending, [1] pair in process,
+                                            until its packet is in the report FIFO,
                                             [2] capture in progress, [3] store 0 valid,
                                             [4] store 1 valid, [5] BIST running,
                                             [6] BIST done, [7] BIST failed,
@@ -218,6 +224,8 @@ commit pending clears. The pair that this frame starts, and every later pair
 until the next such copy, uses the active set. A pair never sees a change of
 configuration, because no frame is captured while a pair is processed.
 Staging writes after a commit and before the frame end are part of the copy.
+A write that meets the frame end may fall on either side of the copy, so the
+host writes the whole set before it commits.
 
 5.2 Match records
 -----------------
@@ -262,11 +270,19 @@ SPI write and a running pair      staging only; the pair keeps its active set
 COMMAND commit during a pair      copied at the next captured frame end
 COMMAND soft reset during a pair  pair stopped, stores invalid, no packet
                                   words beyond those already in the FIFO
-bist_go during capture or a pair  capture dropped, pair stopped, stores
-                                  invalid, record reads answered invalid
+bist_go during capture or a pair  capture stopped, not counted as dropped,
+                                  pair stopped, stores invalid, record
+                                  reads answered invalid
 bist_go while BIST runs           ignored
 frame start during a pair         frame dropped, DROP_COUNT incremented
 frame start while packet waits    frame dropped, DROP_COUNT incremented
+frame start while BIST runs       frame dropped, DROP_COUNT incremented
+frame start and soft reset        frame captured, or discarded by the
+                                  soft reset, never counted as dropped
+captured frame end and soft       either the end first (commit copied,
+reset or bist_go                  pair numbered and then stopped) or the
+                                  reset first (no copy, no pair, commit
+                                  still pending)
 two SPI transfers back to back    executed in order
 ================================= ==========================================
 
@@ -282,9 +298,11 @@ rst_n             200 ns, with core_clk,    every register of every domain; both
                                             result cleared
 soft reset        self-timed (4 core        sequencer, front end, warp engine,
 (COMMAND[1])      cycles)                   correlator, peak fit and fit
-                                            accumulator; stores invalid; the
-                                            front end discards pixels up to
-                                            the next frame start
+                                            accumulator; stores invalid; a
+                                            capture in progress stops and is
+                                            not counted as dropped; the front
+                                            end discards pixels up to the next
+                                            frame start
 spi_cs_n high     one spi_sclk period       SPI bit counter and shift register
 ================= ========================= =====================================
 

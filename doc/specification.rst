@@ -121,10 +121,15 @@ on the same clock branch as their bank.
 5.1 Frames and pairs
 --------------------
 
-A frame is captured when capture is enabled, no pair is in process, no
-packet waits for FIFO room and BIST is not running. Otherwise a frame that
-starts is dropped and counted, unless capture is disabled. A captured frame
-is written into the store that is not the newest. At its end the store
+A frame starts when pix_frame_valid rises, whether or not a line follows.
+It is captured when capture is enabled, no pair is in process, no packet
+waits for FIFO room, BIST is not running and no soft reset is clearing the
+pipeline. A frame that starts while a pair is in process, a packet waits or
+BIST runs is dropped and counted, unless capture is disabled. One that
+starts during a soft reset is neither captured nor counted. Capture enable
+and the binning are taken when the frame starts, and a change applies from
+the next frame. A captured frame is written into the store that is not the
+newest, or into store 0 when neither store is valid. At its end the store
 becomes valid with its frame number and rows written, the configuration is
 copied if a commit is pending, and if the other store is valid the pair
 (other store, this store) is processed. After reset, soft reset and BIST,
@@ -136,9 +141,10 @@ both stores are invalid, so the first frame is captured without processing.
 With binning b, input line i and pixel j (10 bits, p) fall into output row
 r = i / b and column c = j / b. The output pixel is the sum of its b x b
 inputs shifted right by 2 + 2 log2(b), which gives 8 bits. The line buffer
-holds the partial column sums between input lines. Output row r is written
-when its last input line ends. Rows written counts the rows completed from
-row 0.
+holds the partial column sums between input lines. Output row r is
+completed when its last input line ends with all 256 x b pixels. A line cut
+by the frame end writes the words of the columns that it completed, but its
+row is not counted. Rows written counts the rows completed from row 0.
 
 5.3 Warp
 --------
@@ -231,10 +237,13 @@ and 8,192 at 8.
 The warp engine takes W <= 4,400 cycles per site and the correlator
 K <= MAC + 200. The warp of site s + 1 overlaps the correlation of site s
 through the two halves of the template buffer, and peak fit and the record
-write overlap the next site. A pair therefore takes W + 64 max(W, K) + T
-cycles with a tail T <= 300, which is 286,300 at 16 columns against the
-budget of 64 x 73,600 / CORR_COLUMNS = 294,400. Every column count from 8 to
-16 meets its budget. The tightest is 15 columns, at 312,412 of 314,027.
+write overlap the next site. The tail T after the last site's correlation
+holds its peak fit and record (12 cycles), its fit sums (273 cycles when
+the site is accepted) and the 34-word packet (68 cycles with a receiver
+that takes every word), so T = 353. A pair therefore takes
+W + 64 max(W, K) + T cycles, which is 286,353 at 16 columns against the
+budget of 64 x 73,600 / CORR_COLUMNS = 294,400. Every column count from 8
+to 16 meets its budget. The tightest is 15 columns, at 312,465 of 314,027.
 
 6 Clocks and crossings
 ======================
@@ -298,10 +307,12 @@ does.
 
 rst_n resets the controller and the collars asynchronously, so a reset in
 mid-March drops A_BIST_EN in the middle of an access and the quiet cycles
-are not kept. This case is settled by the interface (section 7.1) and not
-by the RTL: the memories are undefined after the reset, bist_done and
-bist_fail are cleared with it, and BIST must be run again before its result
-is used. The wrapper assertions report the broken quiet cycles at RTL.
+are not kept. The interface (section 7.1) allows this: the memories are
+undefined after the reset, bist_done and bist_fail are cleared with it, and
+BIST must be run again before its result is used. The wrapper assertions
+take rst_n and skip every clock edge that has seen rst_n low since the
+previous edge, so they check each A_BIST_EN change made by the logic and
+none made by the reset.
 
 8 Floorplan
 ===========

@@ -7,7 +7,7 @@ from fractions import Fraction
 
 WARP_CYCLES      = 4400
 CORRELATOR_EXTRA = 200
-TAIL_CYCLES      = 300
+TAIL_CYCLES      = 353
 BUDGET_PER_PAIR  = 64 * 73600
 SITES            = 64
 OFFSETS          = 256

@@ -370,10 +370,10 @@ def test_configuration_registers():
 def test_cycle_table():
     rows = {row["columns"]: row for row in cycles.check_budget()}
     assert sorted(rows) == list(range(8, 17))
-    assert rows[16]["mac"] == 4096 and rows[16]["pair"] == 286300 and rows[16]["budget"] == 294400
+    assert rows[16]["mac"] == 4096 and rows[16]["pair"] == 286353 and rows[16]["budget"] == 294400
     assert rows[12]["mac"] == 5632
     assert rows[8]["mac"] == 8192
-    assert rows[15]["pair"] == 312412 and round(rows[15]["budget"]) == 314027
+    assert rows[15]["pair"] == 312465 and round(rows[15]["budget"]) == 314027
 
 
 def test_cycle_check_fails_on_bad_input():
