@@ -94,8 +94,12 @@ def read_interface(path):
         if re.fullmatch(r"=+( +=+)+ *", line):
             rules += 1
             in_table = rules == 2
+            last_column = line.rstrip().rindex(" ") + 1
             if rules == 3:
                 break
+            continue
+        # A line that holds text in the last column alone continues the row above
+        if in_table and line.strip() and not line[:last_column].strip():
             continue
         if in_table and line.strip():
             words = line.split()
