@@ -11,8 +11,8 @@ SHIFT_SDC    := constraints/shift.sdc
 export SHIFT_SDC
 
 BACKEND_STAGES := stitch cts route eco recheck spares fill final gds views
-.PHONY: $(BACKEND_STAGES) check-scan scan-flush check-clocks check-bank-final check-xreset-final \
-        views-commit check-views signoff clean-backend
+.PHONY: $(BACKEND_STAGES) check-scan scan-flush corner-spef check-clocks check-bank-final check-cs-clear \
+        check-xreset-final views-commit check-views signoff clean-backend
 
 # ----------------------------------------------------------------------------
 # Input keys
@@ -150,15 +150,35 @@ scan-flush: final
 	python3 scripts/scan_flush.py $(BUILD_DIR)/final/$(TOP).v --work build/backend/flush \
 	    --threads $(THREADS)
 
-check-clocks: final
-	CLOCK_CHECK_ODB=$(BUILD_DIR)/final/$(TOP).odb CLOCK_CHECK_SPEF=$(BUILD_DIR)/final/$(TOP).spef \
+# Extraction of each corner as CORNER.spef: the views' slow and fast RC
+# corners, and the final nominal one for typ. A link to a missing file is
+# left dangling, so the check that reads it fails.
+CORNER_SPEF := build/backend/spef
+
+corner-spef: views
+	rm -rf $(CORNER_SPEF)
+	mkdir -p $(CORNER_SPEF)
+	for rc in $(VIEW_RC); do \
+	    ln -s $(abspath $(BUILD_DIR)/views/$(TOP)_$$rc.spef) $(CORNER_SPEF)/$$rc.spef; \
+	done
+	ln -s $(abspath $(BUILD_DIR)/final/$(TOP).spef) $(CORNER_SPEF)/typ.spef
+
+check-clocks: corner-spef
+	CLOCK_CHECK_ODB=$(BUILD_DIR)/final/$(TOP).odb CLOCK_CHECK_SPEF=$(CORNER_SPEF) \
 	    openroad -exit -no_init -threads 1 scripts/check_clocks.tcl
 
-# Frame-bank read paths with the final extraction, propagated clocks
-check-bank-final: final
-	BANK_LAYOUT=$(BUILD_DIR)/final/$(TOP).odb BANK_SPEF=$(BUILD_DIR)/final/$(TOP).spef \
+# Frame-bank read paths with the slow corner's extraction, propagated clocks
+check-bank-final: views
+	BANK_LAYOUT=$(BUILD_DIR)/final/$(TOP).odb BANK_SPEF=$(BUILD_DIR)/views/$(TOP)_slow.spef \
 	    BANK_REPORT=$(BUILD_DIR)/final/bank_paths.rpt BANK_SDC="$(SDC_FILES)" BANK_PROPAGATED=1 \
 	    $(OPENROAD) -log $(BUILD_DIR)/final/bank_paths.log scripts/check_bank_paths.tcl
+
+# Hold from spi_cs_n through the clear of the SPI counter and shift register
+# into the held registers, with the clear arcs enabled
+check-cs-clear: corner-spef
+	CS_CLEAR_ODB=$(BUILD_DIR)/final/$(TOP).odb CS_CLEAR_SPEF=$(CORNER_SPEF) \
+	    CS_CLEAR_REPORT=build/backend/cs_clear.rpt \
+	    openroad -exit -no_init -threads 1 scripts/check_cs_clear.tcl
 
 check-xreset-final: final
 	python3 scripts/check_xreset.py $(BUILD_DIR)/final/$(TOP).v --work build/xreset/final
@@ -183,8 +203,8 @@ $(error make signoff builds at THREADS=$(PINNED_THREADS) only, not $(THREADS))
 endif
 endif
 
-signoff: gds views check check-views check-scan scan-flush check-clocks check-bank-final check-xreset \
-         check-xreset-final check-bonding check-spares
+signoff: gds views check check-views check-scan scan-flush check-clocks check-bank-final check-cs-clear \
+         check-xreset check-xreset-final check-bonding check-spares
 	signoff run signoff/pipestone.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean-backend:

@@ -459,13 +459,44 @@ spare_0_flop has every input tied low, as in a spare cluster, and is skipped
 because its name starts with ``spare_``. The test renames it u_spare_0_flop
 in a copy, which must fail as unclocked.
 
+============================ ==================================================
+File                         Content
+============================ ==================================================
+clock_insertion_bad.v        top modules clock_insertion_case,
+                             clock_unclocked_case, clock_empty_case and
+                             clock_spare_case
+clock_insertion_bad.sdc      core_clk on clk, propagated
+clock_insertion_slow.spef    heavy clock wire to u_late, read as slow.spef,
+                             so the slow corner fails a limit of 1.0 ns
+clock_insertion_nominal.spef light wires, read at every corner, which passes
+============================ ==================================================
+
+The tests also link a missing file as slow.spef, which must fail before
+any session starts.
+
+SPI clear check cases
+=====================
+
+The check of spi_cs_n through the transfer clear
+(``scripts/check_cs_clear.tcl``) is tested on the files in the following
+table, in the func mode at every corner with the clear arcs enabled. In
+``cs_clear_case`` the held registers are clocked behind three delay cells,
+so the clear reaches their data pins before the capturing edge and the hold
+slack is negative. ``cs_clear_control_case`` clocks them on the same net as
+the cleared registers and passes. In ``cs_clear_unreached_case`` the
+cleared counter drives only a port, which fails for want of a path.
+
 ========================= ==================================================
 File                      Content
 ========================= ==================================================
-clock_insertion_bad.v     top modules clock_insertion_case,
-                          clock_unclocked_case, clock_empty_case and
-                          clock_spare_case
-clock_insertion_bad.sdc   core_clk on clk, propagated
+cs_clear_bad.v            top modules cs_clear_case, cs_clear_control_case
+                          and cs_clear_unreached_case
+cs_clear_bad.sdc          spi_sclk on spi_sclk and the port windows of the
+                          SPI interface
+cs_clear_nominal.spef     light wires of cs_clear_control_case, which pass
+                          at every corner
+cs_clear_fast.spef        a long clock wire to the held registers, read as
+                          fast.spef, so the fast corner fails
 ========================= ==================================================
 
 Scan check cases

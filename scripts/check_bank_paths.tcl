@@ -4,12 +4,28 @@
 
 # Environment: BANK_LAYOUT (.odb) or BANK_NETLIST and BANK_TOP, BANK_SDC
 # (list), BANK_REPORT, and the flow's FLOW_DIR for views and settings.
-# BANK_PROPAGATED=1 times a layout with its clock tree.
+# BANK_PROPAGATED=1 times a layout with its clock tree. BANK_SPEF gives the
+# slow corner's extraction, and without it a layout is timed on placement
+# estimates.
 
 source $::env(FLOW_DIR)/settings.tcl
 
 set required_slack 0.5
 set report_file    $::env(BANK_REPORT)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+foreach name {BANK_LAYOUT BANK_NETLIST BANK_SPEF} {
+    if {[info exists ::env($name)] && ![file isfile $::env($name)]} {
+        set report [open $report_file w]
+        puts $report "BANK PATH CHECK FAIL: $name $::env($name) is missing"
+        close $report
+        puts [exec cat $report_file]
+        exit 1
+    }
+}
 
 define_corners slow
 foreach lib [corner_libs slow] {
@@ -19,12 +35,6 @@ foreach lib [corner_libs slow] {
 if {[info exists ::env(BANK_LAYOUT)]} {
     read_db $::env(BANK_LAYOUT)
     source $platform_dir/setRC.tcl
-    # A routed layout gives its extracted parasitics in BANK_SPEF
-    if {[info exists ::env(BANK_SPEF)]} {
-        read_spef -corner slow $::env(BANK_SPEF)
-    } else {
-        estimate_parasitics -placement
-    }
 } else {
     read_lef $tech_lef
     read_lef $cell_lef
@@ -33,6 +43,11 @@ if {[info exists ::env(BANK_LAYOUT)]} {
     }
     read_verilog $::env(BANK_NETLIST)
     link_design $::env(BANK_TOP)
+}
+if {[info exists ::env(BANK_SPEF)]} {
+    read_spef -corner slow $::env(BANK_SPEF)
+} elseif {[info exists ::env(BANK_LAYOUT)]} {
+    estimate_parasitics -placement
 }
 if {[info exists ::env(BANK_PROPAGATED)] && $::env(BANK_PROPAGATED) eq "1"} {
     set ::clock_tree_built 1

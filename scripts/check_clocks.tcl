@@ -24,6 +24,14 @@ set modes       [setting CLOCK_CHECK_MODES {func bist}]
 set report_dir  [setting CLOCK_CHECK_REPORTS build/backend/clocks]
 set sdc_file    [setting CLOCK_CHECK_SDC ""]
 
+# One SPEF for every corner, or a folder of CORNER.spef
+proc corner_spef {spef_dir corner} {
+    if {[file isdirectory $spef_dir]} {
+        return $spef_dir/$corner.spef
+    }
+    return $spef_dir
+}
+
 # ----------------------------------------------------------------------------
 # One mode at one corner
 # ----------------------------------------------------------------------------
@@ -55,20 +63,19 @@ if {[info exists ::env(CLOCK_CHECK_MODE)]} {
     } else {
         read_sdc constraints/$mode.sdc
     }
-    # A netlist has no placement, so it is timed with no wire parasitics
-    if {$netlist eq ""} {
-        # One SPEF for every corner, or a folder of CORNER.spef
-        set spef $spef_dir
-        if {[file isdirectory $spef_dir]} {
-            set spef $spef_dir/$corner.spef
+    # Without a SPEF a layout is timed on placement estimates, and a netlist,
+    # which has no placement, with no wire parasitics
+    if {$spef_dir ne ""} {
+        set spef [corner_spef $spef_dir $corner]
+        if {![file isfile $spef]} {
+            puts "check_clocks: $spef is missing"
+            exit 1
         }
-        if {$spef ne "" && [file isfile $spef]} {
-            read_spef $spef
-        } else {
-            source $platform_dir/setRC.tcl
-            set_wire_rc -clock -layer Metal5
-            estimate_parasitics -placement
-        }
+        read_spef $spef
+    } elseif {$netlist eq ""} {
+        source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layer Metal5
+        estimate_parasitics -placement
     }
     report_worst_slack -max
 
@@ -134,6 +141,20 @@ if {![file exists $input_file]} {
 if {$netlist ne "" && $top_name eq ""} {
     puts "check_clocks: FAIL, no CLOCK_CHECK_TOP for $netlist"
     exit 1
+}
+foreach corner $corner_names {
+    if {$spef_dir eq ""} {
+        set parasitics($corner) [expr {$netlist eq "" ? "placement estimate" : "none"}]
+        continue
+    }
+    set parasitics($corner) [corner_spef $spef_dir $corner]
+    if {![file isfile $parasitics($corner)]} {
+        puts "check_clocks: FAIL, $parasitics($corner) is missing"
+        exit 1
+    }
+}
+foreach corner $corner_names {
+    puts "check_clocks: $corner parasitics $parasitics($corner)"
 }
 
 set failed 0

@@ -45,18 +45,21 @@ class FloorplanCheck(unittest.TestCase):
 
 class BankPathCheck(unittest.TestCase):
 
+    def run_check(self, report, **inputs):
+        environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"),
+                           BANK_NETLIST=os.path.join(CASES, "bank_path_bad.v"),
+                           BANK_TOP="bank_path_case",
+                           BANK_SDC=os.path.join(CASES, "bank_path_bad.sdc"),
+                           BANK_REPORT=report, **inputs)
+        return subprocess.run(
+            ["openroad", "-exit", "-no_init", "-no_splash",
+             os.path.join(ROOT, "scripts", "check_bank_paths.tcl")],
+            capture_output=True, text=True, cwd=ROOT, env=environment, timeout=600)
+
     def test_bad_read_paths_fail(self):
         with tempfile.TemporaryDirectory() as folder:
             report = os.path.join(folder, "bank_paths.rpt")
-            environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"),
-                               BANK_NETLIST=os.path.join(CASES, "bank_path_bad.v"),
-                               BANK_TOP="bank_path_case",
-                               BANK_SDC=os.path.join(CASES, "bank_path_bad.sdc"),
-                               BANK_REPORT=report)
-            result = subprocess.run(
-                ["openroad", "-exit", "-no_init", "-no_splash",
-                 os.path.join(ROOT, "scripts", "check_bank_paths.tcl")],
-                capture_output=True, text=True, cwd=ROOT, env=environment, timeout=600)
+            result = self.run_check(report)
             self.assertEqual(result.returncode, 1, result.stdout[-2000:])
             with open(report) as handle:
                 text = handle.read()
@@ -69,6 +72,16 @@ class BankPathCheck(unittest.TestCase):
         self.assertNotIn(f"{bank}/A_DOUT[1] passes", text)
         self.assertIn("cells passed: sg13g2_buf_2 1", text)
         self.assertIn("BANK PATH CHECK FAIL", text)
+
+    def test_missing_slow_spef_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            report = os.path.join(folder, "bank_paths.rpt")
+            spef = os.path.join(folder, "pipestone_slow.spef")
+            result = self.run_check(report, BANK_SPEF=spef)
+            self.assertEqual(result.returncode, 1, result.stdout[-2000:])
+            with open(report) as handle:
+                text = handle.read()
+        self.assertEqual(text, f"BANK PATH CHECK FAIL: BANK_SPEF {spef} is missing\n")
 
 
 class ClockInsertionCheck(unittest.TestCase):
@@ -151,6 +164,53 @@ class ClockInsertionCheck(unittest.TestCase):
             self.assertIn(f"check_clocks: FAIL, func {corner} has no clocked register", result.stdout)
         self.assertIn("check_clocks: limit 10 ns, FAIL", result.stdout)
 
+    # A folder of CORNER.spef for clock_insertion_case, one file linked per corner
+    def corner_spef(self, folder, **files):
+        spef = os.path.join(folder, "spef")
+        os.mkdir(spef)
+        for corner, case in files.items():
+            os.symlink(os.path.join(CASES, case), os.path.join(spef, f"{corner}.spef"))
+        return spef
+
+    def test_slow_corner_spef_over_limit_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            spef = self.corner_spef(folder, slow="clock_insertion_slow.spef",
+                                    fast="clock_insertion_nominal.spef",
+                                    typ="clock_insertion_nominal.spef")
+            result = self.run_check(folder, "1.0", CLOCK_CHECK_SPEF=spef,
+                                    **self.netlist("clock_insertion_case"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        for corner in ("slow", "fast", "typ"):
+            self.assertIn(f"check_clocks: {corner} parasitics {spef}/{corner}.spef", result.stdout)
+        self.assertRegex(result.stdout, r"func +slow +core_clk +2 +0\.000 +[0-9.]+  u_late/CLK  over 1\.0\n")
+        for corner in ("fast", "typ"):
+            self.assertRegex(result.stdout, rf"func +{corner} +core_clk +2 +0\.000 +[0-9.]+  u_late/CLK\n")
+        self.assertIn("check_clocks: limit 1.0 ns, FAIL", result.stdout)
+
+    def test_nominal_spef_at_every_corner_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            spef = self.corner_spef(folder, slow="clock_insertion_nominal.spef",
+                                    fast="clock_insertion_nominal.spef",
+                                    typ="clock_insertion_nominal.spef")
+            result = self.run_check(folder, "1.0", CLOCK_CHECK_SPEF=spef,
+                                    **self.netlist("clock_insertion_case"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(result.stdout.count("u_late/CLK\n"), 3, result.stdout)
+        self.assertNotIn("over", result.stdout)
+        self.assertIn("check_clocks: limit 1.0 ns, PASS", result.stdout)
+
+    def test_missing_slow_spef_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            spef = self.corner_spef(folder, fast="clock_insertion_nominal.spef",
+                                    typ="clock_insertion_nominal.spef")
+            os.symlink(os.path.join(folder, "no_such.spef"), os.path.join(spef, "slow.spef"))
+            result = self.run_check(folder, "10", CLOCK_CHECK_SPEF=spef,
+                                    **self.netlist("clock_insertion_case"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn(f"check_clocks: FAIL, {spef}/slow.spef is missing", result.stdout)
+        self.assertNotIn("u_late/CLK", result.stdout)
+        self.assertNotIn("PASS", result.stdout)
+
     def test_missing_input_fails(self):
         netlist = self.netlist("clock_insertion_case")
         cases = [({"CLOCK_CHECK_ODB": os.path.join(CASES, "no_such_layout.odb")},
@@ -165,6 +225,103 @@ class ClockInsertionCheck(unittest.TestCase):
             self.assertIn("check_clocks: FAIL, ", result.stdout)
             self.assertIn(message, result.stdout)
             self.assertNotIn("PASS", result.stdout)
+
+
+class CsClearCheck(unittest.TestCase):
+
+    def run_check(self, folder, top, **inputs):
+        environment = dict(os.environ, CS_CLEAR_NETLIST=os.path.join(CASES, "cs_clear_bad.v"),
+                           CS_CLEAR_TOP=top, CS_CLEAR_SDC=os.path.join(CASES, "cs_clear_bad.sdc"),
+                           CS_CLEAR_REPORT=os.path.join(folder, "cs_clear.rpt"))
+        environment.update(inputs)
+        return subprocess.run(
+            ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1",
+             os.path.join(ROOT, "scripts", "check_cs_clear.tcl")],
+            capture_output=True, text=True, cwd=ROOT, env=environment, timeout=600)
+
+    def test_late_capture_clock_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(folder, "cs_clear_case")
+            with open(os.path.join(folder, "cs_clear.rpt")) as handle:
+                text = handle.read()
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        for corner in ("slow", "fast", "typ"):
+            self.assertRegex(result.stdout, rf"check_cs_clear: {corner} +2 paths, worst +-[0-9.]+ ns "
+                                            r"at u_toggle/D through u_count/RESET_B  negative\n")
+        self.assertRegex(text, r"-[0-9.]+  u_wdata/D +u_shift/RESET_B  negative")
+        self.assertIn("cleared registers: 2\n    u_count\n    u_shift\n", text)
+        self.assertIn("slack (VIOLATED)", text)
+        self.assertIn("check_cs_clear: FAIL", result.stdout)
+
+    def test_shared_clock_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(folder, "cs_clear_control_case")
+            with open(os.path.join(folder, "cs_clear.rpt")) as handle:
+                text = handle.read()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        for corner in ("slow", "fast", "typ"):
+            self.assertRegex(result.stdout, rf"check_cs_clear: {corner} +2 paths, worst +[0-9.]+ ns "
+                                            r"at u_toggle/D through u_count/RESET_B\n")
+        self.assertNotIn("negative", result.stdout + text)
+        self.assertIn("check_cs_clear: PASS", result.stdout)
+
+    # A folder of CORNER.spef for cs_clear_control_case, one file linked per corner
+    def corner_spef(self, folder, fast):
+        spef = os.path.join(folder, "spef")
+        os.mkdir(spef)
+        for corner, case in (("slow", "cs_clear_nominal.spef"), ("fast", fast),
+                             ("typ", "cs_clear_nominal.spef")):
+            os.symlink(os.path.join(CASES, case), os.path.join(spef, f"{corner}.spef"))
+        return spef
+
+    def test_fast_corner_spef_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            spef = self.corner_spef(folder, "cs_clear_fast.spef")
+            result = self.run_check(folder, "cs_clear_control_case", CS_CLEAR_SPEF=spef)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"check_cs_clear: fast +2 paths, worst +-[0-9.]+ ns "
+                                        r"at u_toggle/D through u_count/RESET_B  negative\n")
+        for corner in ("slow", "typ"):
+            self.assertRegex(result.stdout, rf"check_cs_clear: {corner} +2 paths, worst +[0-9.]+ ns "
+                                            r"at u_toggle/D through u_count/RESET_B\n")
+        self.assertIn(f"check_cs_clear: parasitics {spef}, ", result.stdout)
+        self.assertIn("check_cs_clear: FAIL", result.stdout)
+
+    def test_nominal_spef_at_every_corner_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            spef = self.corner_spef(folder, "cs_clear_nominal.spef")
+            result = self.run_check(folder, "cs_clear_control_case", CS_CLEAR_SPEF=spef)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertNotIn("negative", result.stdout)
+        self.assertIn("check_cs_clear: PASS", result.stdout)
+
+    def test_no_held_register_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_check(folder, "cs_clear_unreached_case")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        for corner in ("slow", "fast", "typ"):
+            self.assertIn(f"check_cs_clear: FAIL, {corner} has no path from spi_cs_n", result.stdout)
+        self.assertIn("check_cs_clear: FAIL\n", result.stdout)
+
+    def test_missing_input_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            spef = os.path.join(folder, "spef")
+            os.mkdir(spef)
+            for corner in ("slow", "typ"):
+                open(os.path.join(spef, f"{corner}.spef"), "w").close()
+            cases = [({"CS_CLEAR_NETLIST": os.path.join(CASES, "no_such_netlist.v")},
+                      "no_such_netlist.v is missing"),
+                     ({"CS_CLEAR_NETLIST": "", "CS_CLEAR_ODB": os.path.join(CASES, "no_such_layout.odb")},
+                      "no_such_layout.odb is missing"),
+                     ({"CS_CLEAR_TOP": ""}, "no CS_CLEAR_TOP for"),
+                     ({"CS_CLEAR_SDC": os.path.join(CASES, "no_such.sdc")}, "no_such.sdc is missing"),
+                     ({"CS_CLEAR_SPEF": spef}, f"{spef}/fast.spef is missing")]
+            for inputs, message in cases:
+                result = self.run_check(folder, "cs_clear_control_case", **inputs)
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                self.assertIn("check_cs_clear: FAIL, ", result.stdout)
+                self.assertIn(message, result.stdout)
+                self.assertNotIn("PASS", result.stdout)
 
 
 class ScanCheck(unittest.TestCase):
