@@ -66,5 +66,10 @@ run sram_wrapper_tb --assert tests/unit/sram_wrapper_tb.sv rtl/sram_256x16.sv rt
     rtl/sram_2p_256x16.sv $SRAM_1P $SRAM_2P $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
     $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+run pin_cases_tb --assert -Wno-ASSIGNIN tests/unit/pin_cases_tb.sv \
+    $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $SRAM_1P $SRAM_2P \
+    $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+    $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v $CELL_MODELS
 
 exit $status
