@@ -338,7 +338,48 @@ report_worst_slack -max
 # is repaired here to a margin and the routed ECO is left the last paths
 set setup_margin 0.5
 set hold_margin  0.1
-repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+
+# The placement repair can string dozens of rebuffer cells in series on one
+# side path and then stop on it (45 buffers, 4.5 ns, on a warp engine path).
+# Every rebuffer that drives or is driven by another is removed before the
+# setup repair, which then buffers those nets afresh.
+proc rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set chained 0
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            set chained 1
+        }
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
+                set chained 1
+            }
+        }
+        if {$chained} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set chain_names [rebuffer_chains]
+    puts "cts: pass $pass, [llength $chain_names] rebuffer cells in chains"
+    # remove_buffers with no name would strip every buffer, the tree too
+    if {[llength $chain_names] > 0} {
+        remove_buffers {*}$chain_names
+        estimate_parasitics -placement
+    }
+    repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+    if {[llength [rebuffer_chains]] == 0} {
+        break
+    }
+}
+puts "cts: [llength [rebuffer_chains]] rebuffer cells in chains after setup repair"
 # Setup repair removes buffers, which can leave a register over the fanout
 # limit of 8: slew, capacitance and fanout are repaired again before hold
 repair_design
