@@ -81,6 +81,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis; the chains' ends are rewired to rpt_data[7:0] through the scan-out muxes, which select them when test_mode is 1"
 
 # ----------------------------------------------------------------------------
+# Unit bench of the chip at the pins
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "pin_cases_tb"
+files    = ["tests/unit/pin_cases_tb.sv"]
+plusargs = ["+case=frame_without_lines", "+case=frame_start_busy", "+case=line_cut",
+            "+case=soft_reset_frame_start", "+case=frame_end_reset", "+case=camera_through_reset",
+            "+case=frame_start_after_reset", "+case=reset_during_bist"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]

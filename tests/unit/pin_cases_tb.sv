@@ -13,6 +13,7 @@ module pin_cases_tb;
     localparam real CORE_HALF_NS  = 5.787;
     localparam real PIX_HALF_NS   = 11.574;
     localparam real PIX_PERIOD_NS = 23.148;
+    localparam real PIX_DRIVE_NS  = 12.0;
     localparam real RPT_HALF_NS   = 11.574;
     localparam real SPI_HALF_NS   = 50.0;
     localparam real EDGE_40_NS    = 3950.0;
@@ -161,6 +162,7 @@ module pin_cases_tb;
         #50ms;
         $display("FAIL %s: watchdog expired", case_name);
         $display("%0d passed, %0d failed", total_passed + case_passed, total_failed + case_failed + 1);
+        $display("BENCH FAIL");
         $finish;
     end
 
@@ -304,29 +306,12 @@ module pin_cases_tb;
     endtask
 
     // ========================================================================
-    // Reset
-    // ========================================================================
-
-    // SPI idle and the pixel pins low when rst_n rises
-    task automatic chip_reset();
-        rst_n = 1'b0;
-        bist_go = 1'b0;
-        spi_sclk = 1'b0;
-        spi_cs_n = 1'b1;
-        pix_frame_valid <= 1'b0;
-        pix_line_valid <= 1'b0;
-        #200.0;
-        rst_n = 1'b1;
-        #300.0;
-        report_words.delete();
-    endtask
-
-    // ========================================================================
     // Pixel port
     // ========================================================================
 
     realtime last_line_time = 0.0;
     event    last_line_event;
+    int      texture_offset = 0;
 
     // Fixed texture, the same in every frame, so an unflagged site matches
     // at zero displacement
@@ -339,25 +324,39 @@ module pin_cases_tb;
         return hash[9:0];
     endfunction
 
-    // Pins change by nonblocking assignment at a pix_clk edge and are
-    // sampled at the next one. Every task below starts and ends at an edge.
+    // The tasks set the drive values at a pix_clk edge, and the pins take
+    // them PIX_DRIVE_NS later, to be sampled at the next edge. The clock
+    // reaches the flops through its pad, so a nonblocking assignment to the
+    // pins at the edge can be taken by that same edge. Every task below
+    // starts and ends at an edge.
+    logic [9:0] data_drive        = 10'd0;
+    logic       line_valid_drive  = 1'b0;
+    logic       frame_valid_drive = 1'b0;
+
+    always @(posedge pix_clk) begin
+        #(PIX_DRIVE_NS);
+        pix_data        = data_drive;
+        pix_line_valid  = line_valid_drive;
+        pix_frame_valid = frame_valid_drive;
+    end
+
     task automatic frame_open(input int porch);
         @(posedge pix_clk);
-        pix_frame_valid <= 1'b1;
+        frame_valid_drive = 1'b1;
         repeat (porch) @(posedge pix_clk);
     endtask
 
     task automatic frame_close();
-        pix_frame_valid <= 1'b0;
-        pix_line_valid <= 1'b0;
+        frame_valid_drive = 1'b0;
+        line_valid_drive = 1'b0;
         @(posedge pix_clk);
         repeat (FRAME_PORCH) @(posedge pix_clk);
     endtask
 
     task automatic drive_line(input int line, input int count);
         for (int column = 0; column < count; column++) begin
-            pix_line_valid <= 1'b1;
-            pix_data <= texture(line, column);
+            line_valid_drive = 1'b1;
+            data_drive = texture(line + texture_offset, column);
             @(posedge pix_clk);
         end
     endtask
@@ -371,7 +370,7 @@ module pin_cases_tb;
                 -> last_line_event;
             end
             drive_line(line, pixels);
-            pix_line_valid <= 1'b0;
+            line_valid_drive = 1'b0;
             repeat (LINE_BLANK) @(posedge pix_clk);
         end
     endtask
@@ -388,9 +387,9 @@ module pin_cases_tb;
         frame_open(FRAME_PORCH);
         frame_lines(lines, pixels);
         drive_line(lines, count);
-        pix_frame_valid <= 1'b0;
+        frame_valid_drive = 1'b0;
         for (int i = 0; i < tail; i++) begin
-            pix_data <= texture(lines, count + i);
+            data_drive = texture(lines, count + i);
             @(posedge pix_clk);
         end
         frame_close();
@@ -401,6 +400,24 @@ module pin_cases_tb;
     function automatic realtime frame_last_edge(input int pixels);
         return last_line_time + real'(pixels + LINE_BLANK) * PIX_PERIOD_NS;
     endfunction
+
+    // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // SPI idle and the pixel pins low when rst_n rises
+    task automatic chip_reset();
+        rst_n = 1'b0;
+        bist_go = 1'b0;
+        spi_sclk = 1'b0;
+        spi_cs_n = 1'b1;
+        frame_valid_drive = 1'b0;
+        line_valid_drive = 1'b0;
+        #200.0;
+        rst_n = 1'b1;
+        #300.0;
+        report_words.delete();
+    endtask
 
     // ========================================================================
     // BIST pins
@@ -601,8 +618,8 @@ module pin_cases_tb;
                     reg_write(ADDR_COMMAND, COMMAND_SOFT);
                 end
                 begin
-                    repeat (200) @(posedge pix_clk);
-                    pix_frame_valid <= 1'b1;
+                    repeat (199) @(posedge pix_clk);
+                    frame_valid_drive = 1'b1;
                     frame_lines(1, 256);
                     frame_close();
                 end
@@ -678,7 +695,7 @@ module pin_cases_tb;
         begin_case("frame_end_reset");
         for (int delay = 80; delay <= 120; delay += 2)
             frame_end_race(1'b0, delay);
-        for (int delay = 85; delay <= 105; delay += 10)
+        for (int delay = 108; delay <= 128; delay += 10)
             frame_end_race(1'b1, delay);
         end_case();
     endtask
@@ -722,6 +739,155 @@ module pin_cases_tb;
     endtask
 
     // ========================================================================
+    // Case 6: camera running through rst_n
+    // ========================================================================
+
+    typedef struct {
+        int  fall_line;
+        real fall_ns;
+        real low_ns;
+    } through_t;
+
+    // rst_n falls fall_ns after the start of line fall_line, inside the line
+    // or in its blanking, and rises low_ns later inside a later line
+    through_t throughs [3] = '{
+        '{3, 1500.0, 200.0},
+        '{5, 6000.0, 7000.0},
+        '{0, 100.0,  400.0}
+    };
+
+    // Status, pair, displacement and site of a record, without the score
+    localparam logic [63:0] RECORD_NO_SCORE = {3'b111, 8'hFF, 9'h1FF, 9'h1FF, 25'd0, 6'h3F, 4'hF};
+
+    // Site 0 alone with an identity homography, so that two frames of the
+    // same texture give an accepted site at zero displacement
+    task automatic configure_site_zero();
+        logic [31:0] h [9] = '{default: 32'd0};
+        h[0] = 32'd16;
+        h[4] = 32'd16;
+        h[8] = 32'd16;
+        reg_write(ADDR_THRESHOLD, 32'd0);
+        configure(h, grid(20, 10, 16, 16), 64'h1, 32'h1);
+    endtask
+
+    task automatic expect_accepted_pair(input int pair, input int prev_frame, input int cur_frame,
+                                        input string what);
+        logic [63:0] record;
+        expect_packet(pair, prev_frame, cur_frame, 16'h0100, 1'b0, 400.0, what);
+        read_record(0, record);
+        check((record & RECORD_NO_SCORE) === flagged_record(3'd0, pair, 0),
+              $sformatf("%s: record 0 is 0x%016h, expected accepted at zero displacement", what, record));
+    endtask
+
+    // The frame through the reset carries another texture, so that any of
+    // its pixels left in a store would move the match of the next pair
+    task automatic case_camera_through_reset();
+        logic [31:0] value;
+        through_t    through;
+        string       what;
+        begin_case("camera_through_reset");
+        foreach (throughs[i]) begin
+            through = throughs[i];
+            what = $sformatf("rst_n %0.0f ns into line %0d for %0.0f ns", through.fall_ns, through.fall_line,
+                             through.low_ns);
+            chip_reset();
+            configure_site_zero();
+            send_frame(40, 256);
+            reg_expect(ADDR_STATUS, 32'h0000_03FF, 32'h0000_0008, {what, ": STATUS before the reset"});
+
+            texture_offset = 57;
+            fork
+                send_frame(40, 256);
+                begin
+                    wait (pix_line_valid === 1'b1);
+                    for (int line = 0; line < through.fall_line; line++) begin
+                        wait (pix_line_valid === 1'b0);
+                        wait (pix_line_valid === 1'b1);
+                    end
+                    #(through.fall_ns);
+                    rst_n = 1'b0;
+                    #(through.low_ns);
+                    rst_n = 1'b1;
+                    #300.0;
+                    check(pix_frame_valid === 1'b1, {what, ": frame still open at the release"});
+                    configure_site_zero();
+                    reg_expect(ADDR_STATUS, 32'h0000_03FF, 32'h0000_0001, {what, ": STATUS during the frame"});
+                    check(pix_frame_valid === 1'b1, {what, ": frame still open after the configuration"});
+                end
+            join
+            texture_offset = 0;
+
+            #2us;
+            reg_expect(ADDR_FRAME_NUMBERS, 32'hFFFF_FFFF, 32'd0, {what, ": FRAME_NUMBERS after the frame"});
+            reg_expect(ADDR_STATUS, 32'h0000_03FF, 32'h0000_0001, {what, ": STATUS after the frame"});
+            reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'd0, {what, ": IRQ_STATUS after the frame"});
+            reg_expect(ADDR_PAIR_COUNT, 32'hFFFF_FFFF, 32'd0, {what, ": PAIR_COUNT after the frame"});
+            reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'd0, {what, ": DROP_COUNT after the frame"});
+            check_value({what, ": report words after the frame"}, report_words.size(), 0);
+
+            send_frame(40, 256);
+            send_frame(40, 256);
+            expect_accepted_pair(1, 0, 1, {what, ": pair after the reset"});
+            reg_expect(ADDR_FRAME_NUMBERS, 32'hFFFF_FFFF, 32'h0001_0001, {what, ": FRAME_NUMBERS after the pair"});
+            reg_read(ADDR_STATUS, value);
+            check(value[4:3] === 2'b11 && value[0] === 1'b0,
+                  $sformatf("%s: both stores valid, commit done (STATUS 0x%08h)", what, value));
+        end
+        end_case();
+    endtask
+
+    // ========================================================================
+    // Case 7: frame start at the first pix_clk edges after rst_n
+    // ========================================================================
+
+    real release_phases [3] = '{2.0, 11.5, 21.0};
+
+    // rst_n rises phase ns after a pix_clk edge. The frame is first sampled
+    // high at edge start_edge after the rise, or while rst_n is low for 0.
+    // Capture is off after rst_n, so the frame is judged by the number that
+    // the next frame takes.
+    task automatic case_frame_start_after_reset();
+        string what;
+        bit    seen;
+        begin_case("frame_start_after_reset");
+        foreach (release_phases[p]) begin
+            for (int start_edge = 0; start_edge <= 4; start_edge++) begin
+                what = $sformatf("frame at edge %0d, release %0.1f ns after an edge", start_edge,
+                                 release_phases[p]);
+                seen = (start_edge >= 3);
+                chip_reset();
+                rst_n = 1'b0;
+                #200.0;
+                @(posedge pix_clk);
+                if (start_edge == 0)
+                    frame_valid_drive = 1'b1;
+                @(posedge pix_clk);
+                #(release_phases[p]);
+                rst_n = 1'b1;
+                if (start_edge == 1) begin
+                    frame_valid_drive = 1'b1;
+                    pix_frame_valid = 1'b1;
+                end
+                if (start_edge >= 2) begin
+                    repeat (start_edge - 1) @(posedge pix_clk);
+                    frame_valid_drive = 1'b1;
+                end
+                repeat (FRAME_PORCH) @(posedge pix_clk);
+                frame_lines(2, 256);
+                frame_close();
+
+                reg_write(ADDR_CONTROL, 32'h1);
+                send_frame(2, 256);
+                reg_expect(ADDR_FRAME_NUMBERS, 32'hFFFF_FFFF, seen ? 32'h0001_0001 : 32'h0,
+                           {what, ": FRAME_NUMBERS"});
+                reg_expect(ADDR_STATUS, 32'h0000_03FF, 32'h0000_0008, {what, ": STATUS"});
+                reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'd0, {what, ": DROP_COUNT"});
+            end
+        end
+        end_case();
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -739,11 +905,19 @@ module pin_cases_tb;
             case_soft_reset_frame_start();
         if (case_wanted("frame_end_reset"))
             case_frame_end_reset();
+        if (case_wanted("camera_through_reset"))
+            case_camera_through_reset();
+        if (case_wanted("frame_start_after_reset"))
+            case_frame_start_after_reset();
         if (case_wanted("reset_during_bist"))
             case_reset_during_bist();
         if (total_passed + total_failed == 0)
             total_failed = 1;
         $display("%0d passed, %0d failed", total_passed, total_failed);
+        if (total_failed == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
         $finish;
     end
 
