@@ -252,7 +252,19 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.started_q_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
@@ -8305,7 +8317,19 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.started_q_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
@@ -16192,7 +16216,19 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.started_q_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
@@ -24168,7 +24204,19 @@ set_false_path -hold\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.started_q_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
+           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
