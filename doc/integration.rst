@@ -357,6 +357,8 @@ rpt_ready rpt_clk   4.23 (slow)          -0.30 (fast)            2 to 12 ns afte
                                                                  edge
 SPI       spi_sclk  4.92 (slow,          -0.18 (fast,            0 to 40 ns after the
                     spi_cs_n)            spi_cs_n)               rising edge
+spi_cs_n  spi_sclk  \-                   -0.07 (fast, through    0 ns or later after
+rising                                   the transfer clear)     edge 40
 ========= ========= ==================== ======================= =====================
 
 With the 23.148 ns period the pixel inputs are stable for 12.75 ns before
@@ -366,9 +368,20 @@ data pin of a pixel FIFO flip-flop, which the functional mode does not
 select. Paths into the functional capture registers come close to it
 (pix_data[5], -0.09 ns), so the margin is small either way. For rpt_ready
 the constraints take 2 ns to 12 ns after the rpt_clk edge as the window in
-which the receiver may change it. The spi_cs_n figures are the recovery and
-removal of the asynchronous clear that spi_cs_n applies to the SPI bit
-counter and shift register.
+which the receiver may change it. The spi_cs_n figures of the SPI row are the
+recovery and removal of the asynchronous clear that spi_cs_n applies to
+the SPI bit counter and shift register.
+
+spi_cs_n rising after edge 40 also reaches the held registers through that
+clear: the clear-to-Q arcs of the counter and shift register feed the data
+pins that edge 40 captures. The timer leaves these arcs out, so the row
+spi_cs_n rising is measured by ``make check-cs-clear`` with them enabled,
+on the final database of flow-1.3 and each corner's own extraction. Its
+worst hold slack is +0.069 ns at the fast corner (the scan data pin of the
+acknowledge synchronizer, through shift[12]) and +0.109 ns on a functional
+data pin (spi_req_wdata[12], through shift[11]); typ and slow give +0.152
+and +0.314 ns. spi_cs_n may therefore rise 0 ns after the pad edge of edge
+40 without losing the write.
 
 4.3 Outputs
 -----------

@@ -56,6 +56,9 @@ rest-1.2b           gds, signoff   \-        \-        \-        \-         0   
 build-1.2           gds, views     +0.249    0.000     +0.022    0 grt      0     5.157
 signoff-1.2-release gds, signoff   +0.257    0.000     +0.041    \-         0     5.157
 rtl-alone-1.2r      signoff rtl    \-        \-        \-        \-         \-    \-
+flow-1.3a           cts, stopped   -0.535    -0.858    +0.100    \-         \-    \-
+flow-1.3            final          +0.065    0.000     +0.033    0 grt      0     5.156
+record-1.3          final, signoff +0.146    0.000     +0.004    \-         \-    5.156
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -182,3 +185,14 @@ check finds the 17 figures of runs/signoff.csv equal. Its DRC count is 0
 on the 591 rules of the main deck and the density deck. rtl-alone-1.2r is
 the comparison with the RTL alone on the same database right after it,
 7 of 7 in 314 s.
+
+flow-1.3a and flow-1.3 build the RTL of release 1.3 (9223d87) from
+synthesis in a fresh clone at 8 threads (``release_1_3.rst``). flow-1.3a
+was stopped in the routing stage after its clock tree stage read setup
+-0.535 ns on a string of 45 rebuffer cells; flow-1.3 is the same build
+from the clock tree stage on, with the stage that removes such strings.
+Its figures are the final stage's own timer on the nominal extraction.
+record-1.3 is the sign-off command's run of 24 checks on flow-1.3, whose
+hold figure is the removal of rst_n in shift mode at the fast corner (the
+worst data hold is +0.063 ns). DRC, LVS and IR drop have not been run on
+flow-1.3.
