@@ -43,6 +43,9 @@ own-1.3      ``make check check-views check-scan scan-flush check-clocks  every 
 record-1.3   ``signoff run signoff/pipestone.toml -j 8 --record --only``  SIGNOFF PARTIAL, 24 of 24 passed, rtl included;
              over 29 checks (all but coverage, mutants, ir, drc, lvs),    17 figures written to runs/signoff.csv
              cfd8980, 08:33 to 08:45, beside own-1.3
+rest-1.3     ``signoff run signoff/pipestone.toml -j 8 --only ir,lvs      SIGNOFF PARTIAL, 2 of 2 passed: LVS 27 of 27
+             --out build/signoff/rest13``, 2e45875 (same database), about (345,656 instances, 59,632 nets, 48 ports), IR
+             65 min from 08:50, beside a CI rehearsal                     drop VDD 0.379%, VSS 0.380%
 ============ ============================================================ ===============================================
 
 flow-1.3 took 2 h 13 min from the clock tree stage to the views, against
@@ -181,8 +184,9 @@ tb/README.rst, a locked file, still lists three survivors and gives the
 7 Not run and open
 ==================
 
-- DRC, LVS and IR drop of flow-1.3's GDS, and the release bars, have not
-  been run. Release 1.2 (6cfd1f0) is the last database with them.
+- DRC of flow-1.3's GDS and the release bars have not been run, nor a
+  second clean-clone build compared with flow-1.3. Release 1.2 (6cfd1f0)
+  is the last database with them. LVS and IR drop pass (rest-1.3).
 - The hold figure of 3.9 ps (removal of rst_n in shift mode at the fast
   corner) is thin.
 - The comparison with the RTL passed inside record-1.3 (632 s); it has

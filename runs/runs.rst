@@ -59,6 +59,7 @@ rtl-alone-1.2r      signoff rtl    \-        \-        \-        \-         \-  
 flow-1.3a           cts, stopped   -0.535    -0.858    +0.100    \-         \-    \-
 flow-1.3            final          +0.065    0.000     +0.033    0 grt      0     5.156
 record-1.3          final, signoff +0.146    0.000     +0.004    \-         \-    5.156
+rest-1.3            gds, signoff   \-        \-        \-        \-         \-    5.156
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -194,5 +195,5 @@ from the clock tree stage on, with the stage that removes such strings.
 Its figures are the final stage's own timer on the nominal extraction.
 record-1.3 is the sign-off command's run of 24 checks on flow-1.3, whose
 hold figure is the removal of rst_n in shift mode at the fast corner (the
-worst data hold is +0.063 ns). DRC, LVS and IR drop have not been run on
-flow-1.3.
+worst data hold is +0.063 ns). rest-1.3 passed LVS (27 of 27) and IR drop
+(0.38% on each rail) on its GDS. DRC has not been run on flow-1.3.

@@ -12,25 +12,25 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. Release 1.2 is the current release: the
-flow of release 1.1 with 117 spare-cell clusters for metal-only fixes (96
-from placement and 21 from a spares stage after the ECO for the cells
-placed later), 1.25 nF of decap placed before detailed routing, and main's
-ECO flow with the cause of its setup loss removed. Its database is built
-by the flow files of commit c7ef3fd, and it was judged from commit
-6cfd1f0 (section Release 1.2). The run of the release bars,
-signoff-1.2-release (`make signoff SIGNOFF_FLAGS=--release` in a fresh
-clone built with an empty build folder, nothing else on the machine),
-ended in SIGNOFF FAIL with 30 checks passed and rtl failed. Every other
-check passed, among them DRC (the main deck of 591 rules and the density
-deck) and LVS (27 of 27) of the filled GDS, with setup +0.2569 ns at the
-slow corner in func and bist and hold +0.0411 ns. The comparison of the
-final netlist with the RTL failed as in every whole run of 1.0 and 1.1 but
-one, after a stretch of 51 minutes in which the command's process held a
-core and wrote nothing, and it passes alone on the same database. It is
-listed again in signoff/pending as a fault of the command. The recorded
-run of the same database, record-1.2b, passed all 25 of its checks, rtl
-included, and rest-1.2b the six others.
+The design is not signed off. Release 1.3 is the current candidate. Its
+RTL mends five faults found at the pins of 1.2: a frame now starts when
+pix_frame_valid rises, with or without a line; a row counts only when its
+bin's last line brought every pixel; a drop counts only while a pair, a
+packet or BIST is busy; a pair takes its number at the frame end that
+starts it; and the SRAM wrappers' assertions skip only the BIST_EN change
+that a legal rst_n makes. The project's checks now time spi_cs_n through
+the SPI transfer clear and judge clock insertion and the frame-bank paths
+on their own corner's extraction. The chip was laid out again from
+synthesis in a fresh clone (flow-1.3, flow files of 0745d25, section
+Release 1.3). The recorded run record-1.3 passed all 24 checks that it
+ran, the comparison with the RTL included, with setup +0.1461 ns at the
+slow corner in func and bist and hold +0.0039 ns, and the project's own
+checks all pass on it. LVS (27 of 27) and IR drop (0.38% on each rail)
+pass on its filled GDS (rest-1.3). DRC and the release bars have not been
+run on flow-1.3, so release 1.2 (commit 6cfd1f0) remains the last database judged under the release bars, on the
+RTL before these mends. Its run signoff-1.2-release ended in SIGNOFF FAIL
+with 30 checks passed and rtl failed, a fault of the command listed in
+signoff/pending.
 
 Release 1.1 is the database of flow commit fab2717 with the views and
 picture of commit 3267cc8, built at 8 threads and judged from commit
@@ -59,77 +59,80 @@ and gatesim standing in. The row was taken out when both sign-off runs of
 flow-1.2b passed the comparison (in rest-1.2b after 42 silent minutes), and
 put back when signoff-1.2-release failed it on the same database.
 
-Both results of the chip hold. All eleven macros pass one March run of
-20,503 cycles at 86.4 MHz in the gate-level run of the final netlist, BIST
-mode closes at both corners, and a fault run shows failing macros in
-BIST_RESULT (runs/results.rst). Every frame-bank read path keeps at least
-1.688 ns of setup slack in func mode at the slow corner in flow-1.2b
-(1.1: 1.710 ns, 1.0: 1.677 ns), with no cell between the A_DOUT pin and
-its capture flop.
+Both results of the chip hold on flow-1.3. All eleven macros pass one
+March run of 20,503 cycles at 86.4 MHz in the gate-level run of the final
+netlist, BIST mode closes at both corners, and a fault run shows failing
+macros in BIST_RESULT (runs/results.rst). Every frame-bank read path keeps
+at least 1.704 ns of setup slack in func mode at the slow corner on the
+slow-corner extraction (1.2: 1.688 ns on the nominal one), with no cell
+between the A_DOUT pin and its capture flop.
 
-RTL freeze: the RTL is frozen at commit dff6868, the last change to rtl/.
-Review row R3-1 (rst_n during a BIST run drops A_BIST_EN mid-access) is
-settled by the interface specification, which leaves the memories
-undefined after such a reset and asks for a new BIST run, so no RTL change
-was made. A later RTL change needs a reason from a report, a review row or
-a failing test.
+RTL freeze: the RTL is frozen at commit 9223d87, the last change to rtl/,
+which holds the mends of release 1.3 with a failing-then-passing test for
+each. Review row R3-1 (rst_n during a BIST run drops A_BIST_EN
+mid-access) is settled by the interface specification, which leaves the
+memories undefined after such a reset, and the wrapper assertions skip
+the edges that such a reset reaches. A later RTL change needs a reason
+from a report, a review row or a failing test.
 
 ## Targets and results
 
-The run record-1.2b is `signoff run signoff/pipestone.toml -j 12 --record`
-over 25 checks from commit c7ef3fd on the database of flow-1.2b (flow-1.2,
-built at 8 threads from placement on with the flow files of ce0a914 and
-the RTL at dff6868, completed by the spares stage of c7ef3fd), with
-nothing else on the machine. It wrote runs/signoff.csv. The run rest-1.2b
-ran the other checks on the same database from the same commit. The
-project's own checks ran on it too (runs/release_1_2.rst, section 1). The run
-of the release bars, signoff-1.2-release, judged build-1.2, a fresh clone
-with the same database byte for byte, from commit 6cfd1f0 (section
-Release 1.2). It repeated every figure of record-1.2b and rest-1.2b and
-failed only the comparison with the RTL.
+The run record-1.3 is `signoff run signoff/pipestone.toml -j 8 --record`
+over 29 checks (every check but coverage, mutants, IR drop, DRC and LVS)
+from commit cfd8980 on the database of flow-1.3, built at 8 threads from
+synthesis in a fresh clone with the flow files of 0745d25 and the RTL of
+9223d87. It wrote runs/signoff.csv. function-1.3 ran the bench, coverage
+and mutants on the same RTL, and the project's own checks ran on flow-1.3
+(own-1.3), and rest-1.3 ran LVS and IR drop. All are in
+runs/release_1_3.rst. DRC and the release bars have not been run on
+flow-1.3, so those rows name release 1.2, whose RTL lacks the mends of
+1.3.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,036 cells | synth-columns, ce0df29 | closed |
-| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.2b, c7ef3fd bench | closed |
-| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.2b, c7ef3fd gatesim (20 of 20) | closed |
-| BIST fault report | a failing macro is reported | BIST_RESULT 0x00030440, bist_fail high, on RTL and both netlists | record-1.2b, c7ef3fd bench and gatesim (test=bistfault) | closed |
-| BIST mode timing | closed at both corners | setup +0.2569 ns at the slow corner, hold +0.0506 ns at the fast corner | record-1.2b, c7ef3fd slack | closed |
-| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.688 ns, no cell between pin and capture flop | check-bank-final on flow-1.2b | closed by the project's check |
+| Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,093 cells | flow-1.3 synthesis, 0745d25 | closed |
+| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.3, cfd8980 bench | closed |
+| Pair time, W + 64 max(W, K) + T | within 64 x 73,600 / columns at 8 to 16 columns | tail T = 353 cycles measured; 286,353 of 294,400 at 16 columns, 312,465 of 314,027 at 15 | chip bench with a tail monitor, 9223d87; model/cycles.py | closed |
+| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.3, cfd8980 gatesim (20 of 20) | closed |
+| BIST fault report | a failing macro is reported | bist_fail high with the failing macros in BIST_RESULT, on RTL and both netlists | record-1.3, cfd8980 bench and gatesim (test=bistfault) | closed |
+| BIST mode timing | closed at both corners | setup +0.1461 ns at the slow corner, hold +0.0627 ns at the fast corner | record-1.3, cfd8980 slack | closed |
+| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.704 ns on the slow-corner extraction, no cell between pin and capture flop | check-bank-final on flow-1.3 | closed by the project's check |
 | Frame-bank read latency | four cycles, address register to warp and correlator input | asserted on every read of the frame_store unit bench (7 of 7 pass) | tests/unit/run.sh frame_store_tb, 66b722b | closed at unit level |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches | rest-1.2b, c7ef3fd | closed |
-| Chip bench | every run passes | 16 of 16 items | record-1.2b, c7ef3fd | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.2b, c7ef3fd | closed |
-| Setup, every mode and corner | 0 ns | +0.2569 ns (func and bist, slow corner); shift +5.927 ns | record-1.2b, c7ef3fd | closed |
-| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.2569 ns (1.1: +0.3359 ns) | record-1.2b, c7ef3fd | closed |
-| Hold, every mode and corner | 0 ns | +0.0411 ns (shift, fast corner; func and bist +0.0506 ns; 1.1: +0.0321 ns) | record-1.2b, c7ef3fd | closed |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.2b, c7ef3fd | closed |
-| Final netlist against the RTL | proved or random runs | whole run: 4 of 6, 2,145 of 7,935 registers and 742 macro inputs differ after 51 minutes without output, as in every failed whole run of 1.0 and 1.1; alone on the same database: 7 of 7 in 314 s, every compare point proved but one (remainder_q[28], 20,000 random cycles); passed 7 of 7 in record-1.2b (572 s) and rest-1.2b (3,367 s) | signoff-1.2-release and rtl-alone-1.2r, 6cfd1f0; record-1.2b and rest-1.2b, c7ef3fd | open, tool: row in signoff/pending (a fault of the command); the run alone, equiv and gatesim stand in |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 90.0%; survivors 30, 95 and 99 reach no pad (tb/README.rst) | rest-1.2b, c7ef3fd | closed |
-| Crossings | every crossing has its scheme | 15 of 15 | record-1.2b, c7ef3fd | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.2b, c7ef3fd | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.2b, c7ef3fd | closed |
-| Clock insertion, every tree and pin | at most 3.5 ns | 3.048 ns (core_clk, slow, func and bist); pix_clk 1.224, spi_sclk 1.006, rpt_clk 0.905 ns | check-clocks on flow-1.2b | closed by the project's check |
-| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.2b | closed by the project's check |
-| Scan chains | 8, lengths within 5% | 995 to 996 flops, 0.10%, flush passes in 1,060 cycles; the 117 spare flops are in no chain | check-scan and scan-flush on flow-1.2b | closed |
-| Spare cells | every logic cell within 150 um of a spare of each of nine types | 117 clusters, 1,053 spare cells: 96 from placement and 21 from the spares stage for the 99 cells placed later; every one of the 42,258 logic cells within 147.7 um of each type | check-spares on flow-1.2b | closed by the project's check |
-| Decap | several times the charge switched per cycle, 0.42 nF | 36,765 cells, 1,250 pF at the typical corner, 3.0 times; no M1.b marker | check-spares on flow-1.2b; rest-1.2b, c7ef3fd | closed |
-| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.2b, c7ef3fd | closed |
-| Parasitics on every net | full | 3 of 3 items | record-1.2b, c7ef3fd | closed |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.2b, c7ef3fd | closed |
-| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | record-1.2b, c7ef3fd goals | closed |
-| Power | measured on the workload | 51.96 mW, func workload, typical corner (1.1: 51.94 mW) | record-1.2b, c7ef3fd | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.391%, VSS 0.355% | rest-1.2b, c7ef3fd | closed |
-| LVS of the filled GDS | every pin on its net | 27 of 27, 345,786 instances and 59,622 nets compared | rest-1.2b, c7ef3fd | closed |
-| DRC of the filled GDS | no marker | 863 rules of the kit and the density deck, no counted marker (the kit's 989 Pad.fR markers inside the pad cells are noted); under the release bars the 591 rules of the main deck and the density deck, no counted marker | rest-1.2b, c7ef3fd; signoff-1.2-release, 6cfd1f0 | closed |
-| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.2b; record-1.2b, c7ef3fd | closed |
-| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.2b | closed by the project's check |
-| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.2b | closed by the project's check (design review P-1); the package maker must confirm the package |
-| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.2b | record-1.2b, c7ef3fd | closed |
-| Build from a clean checkout | the same database and views | every stage database, DEF, netlists, LEF, Liberty and SDC equal byte for byte; SPEF and GDS but for their dates | build-1.2 against flow-1.2b, 13ccb6f | closed |
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, failed rtl, record 19 of 19 (1.1: SIGNOFF FAIL, 30 passed, failed rtl) | signoff-1.2-release, 6cfd1f0 | open on rtl alone, a fault of the command |
+| Faults at the pins mended in 1.3 | the specification's behaviour | pin_cases_tb 759 of 759 checks in eight cases, each failing on 7c2b13c; unit benches 16 of 16 | tests/unit/run.sh, 84f54ed | closed |
+| Coverage | 90% of lines and branches | 99.375% of lines, 98.657% of branches (chip bench alone: 99.0% and 98.4%) | function-1.3, 84f54ed | closed |
+| Chip bench | every run passes | 16 of 16 items; `+test=bistreset +strict` with assertions on across the reset passes too | record-1.3, cfd8980; tb/run.sh | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.3, cfd8980 | closed |
+| Setup, every mode and corner | 0 ns | +0.1461 ns (func and bist, slow corner) | record-1.3, cfd8980 | closed |
+| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.1461 ns (1.2: +0.2569 ns) | record-1.3, cfd8980 | closed |
+| Hold, every mode and corner | 0 ns | +0.0039 ns (removal of rst_n at the core reset synchronizer, shift, fast corner); data hold +0.0627 ns (1.2: +0.0411 ns) | record-1.3, cfd8980 | closed, thin |
+| spi_cs_n rising after edge 40, through the transfer clear | hold not negative at every corner, clear arcs enabled | +0.069 ns fast (+0.109 ns on a functional pin), +0.152 typ, +0.314 slow | check-cs-clear on flow-1.3 | closed by the project's check |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.3, cfd8980 | closed |
+| Final netlist against the RTL | proved or random runs | 7 of 7 in 632 s inside record-1.3; it has failed inside whole runs of 1.0 to 1.2 (signoff/pending) | record-1.3, cfd8980 | closed in this run; the tool: row stays |
+| Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0%; survivors 21, 31, 95 and 99 reach no pad in allowed use (runs/release_1_3.rst, section 6) | function-1.3, 84f54ed | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | record-1.3, cfd8980 | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.3, cfd8980 | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.3, cfd8980 | closed |
+| Clock insertion, every tree and pin | at most 3.5 ns | 3.174 ns (core_clk, slow corner on the slow extraction, func and bist); pix_clk 1.290, rpt_clk 1.113, spi_sclk 1.064 ns | check-clocks on flow-1.3 | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.3 | closed by the project's check |
+| Scan chains | 8, lengths within 5% | 996 to 997 flops, flush passes in 1,061 cycles; the 108 spare flops are in no chain | check-scan and scan-flush on flow-1.3 | closed |
+| Spare cells | every logic cell within 150 um of a spare of each of nine types | 108 clusters (90 from placement, 18 from the spares stage); every one of the 42,360 logic cells within 149.4 um of each type | check-spares on flow-1.3 | closed by the project's check |
+| Decap | several times the charge switched per cycle, 0.42 nF | 36,880 cells, 1,250 pF at the typical corner, 3.0 times | flow-1.3 routing stage; check-spares | closed; M1.b not judged on 1.3 (no DRC run) |
+| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.3, cfd8980 | closed |
+| Parasitics on every net | full | 3 of 3 items | record-1.3, cfd8980 | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.3, cfd8980 | closed |
+| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | record-1.3, cfd8980 goals | closed |
+| Power | measured on the workload | 52.05 mW, func workload, typical corner (1.2: 51.96 mW) | record-1.3, cfd8980 | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.379%, VSS 0.380% (1.2: 0.391%, 0.355%) | rest-1.3, 2e45875 | closed |
+| LVS of the filled GDS | every pin on its net | 27 of 27, 345,656 instances, 59,632 nets and 48 ports compared | rest-1.3, 2e45875 | closed |
+| DRC of the filled GDS | no marker | not run on flow-1.3; release 1.2: 863 rules and the density deck, no counted marker | rest-1.2b, c7ef3fd | open on 1.3 |
+| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.3; record-1.3, cfd8980 | closed |
+| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.3 | closed by the project's check |
+| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.3 | closed by the project's check (design review P-1); the package maker must confirm the package |
+| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.3 | record-1.3, cfd8980 | closed |
+| Build from a clean checkout | the same database and views | flow-1.3 is itself built in a fresh clone with an empty build folder; no second build compared | flow-1.3, 0745d25 | open on 1.3 |
+| Sign-off, release bars | SIGNOFF PASS | not run on flow-1.3; release 1.2: SIGNOFF FAIL, 30 passed, failed rtl | signoff-1.2-release, 6cfd1f0 | open |
 
-signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It holds one row, the comparison with the RTL (pipestone:rtl:*), whose reason starts with 'tool:' because the check fails only inside a whole run of the command and passes alone on the same files.
+signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It holds one row, the comparison with the RTL (pipestone:rtl:*), whose reason starts with 'tool:' because the check fails only inside a whole run of the command and passes alone on the same files. It passed inside record-1.3, a run of 29 checks, which is not a whole run, so the row stays. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
 
 ## Release 1.0
 
@@ -279,6 +282,47 @@ placement stage (the fill stage connects them, and a change moves the
 placement key) and two weaknesses of the bench (runs/release_1_2.rst,
 section 10).
 
+## Release 1.3
+
+Release 1.3 mends the RTL, strengthens two of the project's checks and lays
+the chip out again from synthesis (runs/release_1_3.rst). Its database is
+the one that the flow files of commit 0745d25 build at 8 threads from an
+empty build folder, built in a fresh clone of main. Later commits change
+views, records, documents, benches and checks, none of which enters a
+stage key. The table lists the commits after release 1.2 that change the
+design or the build.
+
+| Commit | Change |
+|---|---|
+| 720aed6 | a frame start word when pix_frame_valid rises and a frame end word for every frame that started; rows counted only when complete; drops only while busy (capture_busy); pair_count taken at the frame end that starts the pair |
+| 9223d87 | SRAM wrapper assertions take rst_n and skip the edges that a reset reaches |
+| 049b3d4 | the final stage reports spi_cs_n through the transfer clear with the clear arcs enabled; check-cs-clear, and check-clocks and check-bank-final on each corner's extraction, in `make signoff` |
+| 0745d25 | the clock tree stage removes strings of rebuffer cells before its setup repair |
+
+| Run | Command, commit | Verdict |
+|---|---|---|
+| flow-1.3 | `make gds views` at 8 threads in a fresh clone, 0745d25, 2 h 13 min from the clock tree stage (flow-1.3a, stopped after its clock tree stage at -0.535 ns, gave the stages before) | final stage: setup +0.065 ns, hold +0.033 ns on its own timer; every route clean |
+| function-1.3 | `signoff run ... --only lock,design,bench,coverage,mutants`, 84f54ed | SIGNOFF PARTIAL: 5 of 5 passed |
+| own-1.3 | `make check check-views check-scan scan-flush check-clocks check-bank-final check-cs-clear check-xreset check-xreset-final check-bonding check-spares` on flow-1.3, cfd8980 | every check passes |
+| record-1.3 | `signoff run signoff/pipestone.toml -j 8 --record --only` over 29 checks, cfd8980 | SIGNOFF PARTIAL: 24 of 24 passed, rtl included (lock, frozen, levels, faults, record not applicable); 17 figures written to runs/signoff.csv |
+| rest-1.3 | `signoff run signoff/pipestone.toml -j 8 --only ir,lvs --out build/signoff/rest13`, 2e45875, about 65 min, beside a CI rehearsal | SIGNOFF PARTIAL: 2 of 2 passed, LVS 27 of 27, IR drop 0.38% on each rail |
+
+The committed views are those of flow-1.3 (cfd8980): the Liberty views
+moved with the new layout, and the LEF, func and bist SDC equal those of
+1.2. The metal-only ECO stage, flow/eco_metal.tcl, is outside the build
+and ran on flow-1.2's routed database at commit 60b1406; its tests run in
+CI on their own small design.
+
+Closed in 1.3: the seven faults at the pins and in the checks, with a test
+for each that fails on 1.2, and every target that record-1.3 and the own
+checks judge. Open: DRC of flow-1.3, the release bars and a clean-clone
+rebuild compared with flow-1.3, SIGNOFF PASS (the comparison with the RTL
+inside a whole run, signoff/pending), the thin hold figure (3.9 ps of
+removal in shift mode at the fast corner), the order of the spare cells'
+global_connect in the placement stage, and the bench weaknesses of
+runs/release_1_2.rst, section 10, of which the assertions across the
+reset are now on in the `+strict` run.
+
 ## Use
 
 The project needs the tools of its machine: Yosys (with read_slang),
@@ -294,7 +338,8 @@ point is `.ci/run`, which calls the test command `make ci`.
 | `make stitch`, `cts`, `route`, `eco`, `recheck`, `spares`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk); recheck judges drive and slew again on the extraction of the ECO's final wires and repairs them, in rounds until one changes nothing; spares adds spare clusters for the cells placed after the placement stage's spares |
 | `make views-commit` | copies the LEF, Liberty and SDC views into views/, where sign-off compares them with the built ones |
 | `make check-views` | reads every hand-off view back in OpenROAD |
-| `make check-bank-final`, `check-clocks`, `check-scan`, `scan-flush` | the frame-bank read paths, clock insertion and the scan chains on the final database |
+| `make check-bank-final`, `check-clocks`, `check-scan`, `scan-flush` | the frame-bank read paths on the slow-corner extraction, clock insertion on each corner's own extraction (`make corner-spef` links them), and the scan chains, on the final database |
+| `make check-cs-clear` | the hold of spi_cs_n through the asynchronous clear of the SPI counter and shift register into the held registers, with the timer's clear arcs enabled, at every corner on its own extraction; fails on negative slack or no path |
 | `make check-xreset`, `check-xreset-final` | a four-state Icarus run of the synthesized or final netlist through reset, which fails on an unknown control output |
 | `make spare-map`, `check-spares` | the spare clusters of the final DEF against the 150 um reach, with decap and fill counts, and runs/spares.png from spare-map only |
 | `make decap-capacitance` | the decap cells' capacitance at each corner from ngspice, the values that the routing stage uses |
