@@ -23,30 +23,39 @@ changes and their tests, the build flow-1.3 and the runs that judged it.
 
 The table lists the runs of this record.
 
-============ ============================================================ ===============================================
-Run          Command, commit, time                                        Result
-============ ============================================================ ===============================================
-flow-1.3a    ``make gds views`` at 8 threads in a fresh clone of main     stopped in the routing stage: setup -0.535 ns
-             (049b3d4), 05:29 to 06:00; place 05:36 to 05:41, clock tree  after the clock tree (section 3)
-             05:41 to 05:45
-chain-trial  the clock tree database of flow-1.3a in a session of its     -0.53 ns, +0.23 ns once 52 chained rebuffer
-             own at 2 threads, 05:52                                      cells are removed, +0.35 ns after repair
-flow-1.3     ``make gds views`` at 8 threads in the same clone at         final stage: setup +0.065 ns, TNS 0, hold
-             0745d25, clock tree stage onward, 05:57 to 08:10             +0.033 ns on its own timer; every route clean
-function-1.3 ``signoff run ... -j 4 --only                                SIGNOFF PARTIAL, 5 of 5 passed: coverage
-             lock,design,bench,coverage,mutants``, 84f54ed (RTL of        99.375% of lines, 98.657% of branches, mutants
-             9223d87), h7_function                                        28 of 30 and 18 of 20
-own-1.3      ``make check check-views check-scan scan-flush check-clocks  every check passes (section 5)
-             check-bank-final check-cs-clear check-xreset
-             check-xreset-final check-bonding check-spares`` at 8
-             threads in the clone at cfd8980, no stage rebuilt
-record-1.3   ``signoff run signoff/pipestone.toml -j 8 --record --only``  SIGNOFF PARTIAL, 24 of 24 passed, rtl included;
-             over 29 checks (all but coverage, mutants, ir, drc, lvs),    17 figures written to runs/signoff.csv
-             cfd8980, 08:33 to 08:45, beside own-1.3
-rest-1.3     ``signoff run signoff/pipestone.toml -j 8 --only ir,lvs      SIGNOFF PARTIAL, 2 of 2 passed: LVS 27 of 27
-             --out build/signoff/rest13``, 2e45875 (same database), about (345,656 instances, 59,632 nets, 48 ports), IR
-             65 min from 08:50, beside a CI rehearsal                     drop VDD 0.379%, VSS 0.380%
-============ ============================================================ ===============================================
+==================== ============================================================ ===============================================
+Run                  Command, commit, time                                        Result
+==================== ============================================================ ===============================================
+flow-1.3a            ``make gds views`` at 8 threads in a fresh clone of main     stopped in the routing stage: setup -0.535 ns
+                     (049b3d4), 05:29 to 06:00; place 05:36 to 05:41, clock tree  after the clock tree (section 3)
+                     05:41 to 05:45
+chain-trial          the clock tree database of flow-1.3a in a session of its     -0.53 ns, +0.23 ns once 52 chained rebuffer
+                     own at 2 threads, 05:52                                      cells are removed, +0.35 ns after repair
+flow-1.3             ``make gds views`` at 8 threads in the same clone at         final stage: setup +0.065 ns, TNS 0, hold
+                     0745d25, clock tree stage onward, 05:57 to 08:10             +0.033 ns on its own timer; every route clean
+function-1.3         ``signoff run ... -j 4 --only                                SIGNOFF PARTIAL, 5 of 5 passed: coverage
+                     lock,design,bench,coverage,mutants``, 84f54ed (RTL of        99.375% of lines, 98.657% of branches, mutants
+                     9223d87), h7_function                                        28 of 30 and 18 of 20
+own-1.3              ``make check check-views check-scan scan-flush check-clocks  every check passes (section 5)
+                     check-bank-final check-cs-clear check-xreset
+                     check-xreset-final check-bonding check-spares`` at 8
+                     threads in the clone at cfd8980, no stage rebuilt
+record-1.3           ``signoff run signoff/pipestone.toml -j 8 --record --only``  SIGNOFF PARTIAL, 24 of 24 passed, rtl included;
+                     over 29 checks (all but coverage, mutants, ir, drc, lvs),    17 figures written to runs/signoff.csv
+                     cfd8980, 08:33 to 08:45, beside own-1.3
+rest-1.3             ``signoff run signoff/pipestone.toml -j 8 --only ir,lvs      SIGNOFF PARTIAL, 2 of 2 passed: LVS 27 of 27
+                     --out build/signoff/rest13``, 2e45875 (same database), about (345,656 instances, 59,632 nets, 48 ports), IR
+                     65 min from 08:50, beside a CI rehearsal                     drop VDD 0.379%, VSS 0.380%
+signoff-1.3-release  ``make signoff SIGNOFF_FLAGS=--release`` in the clone of     SIGNOFF FAIL: 29 passed, failed rtl (the tool:
+                     flow-1.3 at 80fed61, no stage rebuilt; own checks 10:22 to   row), not applicable lock, frozen, levels and
+                     10:26, the command 10:26 to 13:07, beside build-1.3          faults; DRC 0 (section 7)
+build-1.3            ``make gds views`` at 8 threads (nice 19) in a second fresh  every database, DEF, netlist and view equal to
+                     clone of main at 80fed61 with an empty build folder, 10:40   flow-1.3's; SPEF and GDS differ only in their
+                     to 13:19, beside signoff-1.3-release                         dates (section 8)
+rtl-alone-1.3r       ``signoff run signoff/pipestone.toml -j 8 --only rtl --out   SIGNOFF PARTIAL, 7 of 7 passed in 149 s
+                     build/signoff/rtl_alone_13r`` on the same database, 80fed61,
+                     after signoff-1.3-release
+==================== ============================================================ ===============================================
 
 flow-1.3 took 2 h 13 min from the clock tree stage to the views, against
 about 3 h 50 min for the same stages of flow-1.2: the routing stage took
@@ -181,13 +190,79 @@ checks with the mutant and passes on the RTL; it is not in the project.
 tb/README.rst, a locked file, still lists three survivors and gives the
 ``+strict`` bistreset run as a miss, which now passes.
 
-7 Not run and open
+7 Release bars
+==============
+
+signoff-1.3-release is ``make signoff SIGNOFF_FLAGS=--release`` in the
+clone that holds flow-1.3, fast-forwarded to 80fed61. make rebuilt no
+stage, and every own check passed again with the figures of section 5.
+The command judged 33 checks and ended as follows.
+
+::
+
+    PASS  drc          3 of 3 items passed, 9633 s
+    PASS  lvs          27 of 27 items passed, 4678 s
+    PASS  record       19 of 19 items passed, 0 s
+    FAIL  rtl          4 of 6 items passed, 2410 s
+    SIGNOFF FAIL pipestone (not signed off): 29 passed; failed: rtl;
+        not applicable: lock, frozen, levels, faults
+
+DRC ran the 591 rules of the main deck and the density deck on the filled
+GDS with no counted marker. The 989 markers where a bond pad meets its
+I/O cell lie inside the kit's cells, which the deck does not count, as in
+1.2. The record check found the 17 figures of runs/signoff.csv equal, and
+setup (+0.1461 ns), hold (+0.0039 ns) and power (52.05 mW) equal those of
+record-1.3. The lock check had nothing to compare in this clone, which
+has no copy of the specification's limits beside it. The lock is
+compared in function-1.3 and in every CI run.
+
+The comparison with the RTL read the RTL as written by 10:28:47, wrote
+nothing until its optimised reading began at 11:04:50, and failed at
+11:06:48 with 807 of 7,947 registers and 742 of 2,852 macro inputs
+differing, the pattern of every whole run that failed it since 1.0. Run
+alone on the same database right after (rtl-alone-1.3r), it passed 7 of 7
+in 149 s, with 8,041 of 8,042 registers proved and the last one,
+remainder_q[28] of the peak fit, on 20,000 random cycles. The tool: row
+in signoff/pending holds this evidence.
+
+build-1.3 ran beside the command at nice 19 on the remaining cores, so
+this run did not have the machine to itself, unlike signoff-1.2-release.
+
+8 Clean-clone rebuild
+=====================
+
+build-1.3 is ``make gds views`` at 8 threads in a second fresh clone of
+main at 80fed61 with an empty build folder. It took 2 h 39 min at nice 19
+beside signoff-1.3-release. Its files were compared with flow-1.3's as
+shown in the following table.
+
+========================================== =====================================================
+Files                                      Result
+========================================== =====================================================
+stage keys (inputs.sha256) and databases   equal byte for byte, every stage from synthesis to
+                                           views
+DEF, netlists, LEF, Liberty, SDC           equal byte for byte
+SPEF (ECO, recheck, final, slow and fast)  equal but for the ``*DATE`` line
+GDS (final, streamed, sealed, fill layers) equal in size; the 3,198 differing bytes of the final
+                                           GDS all lie in its 533 BGNLIB and BGNSTR date records
+========================================== =====================================================
+
+9 Not run and open
 ==================
 
-- DRC of flow-1.3's GDS and the release bars have not been run, nor a
-  second clean-clone build compared with flow-1.3. Release 1.2 (6cfd1f0)
-  is the last database with them. LVS and IR drop pass (rest-1.3).
+- SIGNOFF PASS waits on the comparison with the RTL inside a whole run, a
+  fault of the command (signoff/pending).
 - The hold figure of 3.9 ps (removal of rst_n in shift mode at the fast
   corner) is thin.
-- The comparison with the RTL passed inside record-1.3 (632 s); it has
-  failed inside every whole run but one since 1.0 (signoff/pending).
+- Two weaknesses of pix_capture are known by reasoning, and no test fails
+  on them. A pixel at the rising edge of pix_frame_valid is lost, and
+  its line starts at the next pixel, when the previous frame's line valid
+  never fell and the frame blanking was a single pix_clk edge, because
+  the spare word is then still full. pix_capture_tb checks this as the
+  present behavior. Frames a few pix_clk edges long, one after the
+  other, can meet a full pixel FIFO, whose reader pauses after
+  every frame end, and lose words as in 1.2. The interface states no
+  minimum frame blanking.
+- The spare cells' own global_connect in the placement stage runs after
+  their dont_touch flags, so the fill stage connects their supply pins.
+  Moving it changes the placement key, which waits for a new layout.

@@ -60,6 +60,9 @@ flow-1.3a           cts, stopped   -0.535    -0.858    +0.100    \-         \-  
 flow-1.3            final          +0.065    0.000     +0.033    0 grt      0     5.156
 record-1.3          final, signoff +0.146    0.000     +0.004    \-         \-    5.156
 rest-1.3            gds, signoff   \-        \-        \-        \-         \-    5.156
+signoff-1.3-release gds, signoff   +0.146    0.000     +0.004    \-         0     5.156
+build-1.3           gds, views     +0.065    0.000     +0.033    0 grt      0     5.156
+rtl-alone-1.3r      signoff rtl    \-        \-        \-        \-         \-    \-
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -196,4 +199,12 @@ Its figures are the final stage's own timer on the nominal extraction.
 record-1.3 is the sign-off command's run of 24 checks on flow-1.3, whose
 hold figure is the removal of rst_n in shift mode at the fast corner (the
 worst data hold is +0.063 ns). rest-1.3 passed LVS (27 of 27) and IR drop
-(0.38% on each rail) on its GDS. DRC has not been run on flow-1.3.
+(0.38% on each rail) on its GDS. signoff-1.3-release is the run of the
+release bars on flow-1.3, ``make signoff SIGNOFF_FLAGS=--release`` at
+80fed61, beside build-1.3. It ended in SIGNOFF FAIL on rtl alone, and its
+DRC count is 0 on the 591 rules of the main deck and the density deck.
+rtl-alone-1.3r is the comparison with the RTL alone on the same database
+right after it, 7 of 7 in 149 s. build-1.3 is the build of the same flow
+files from a second fresh clone with an empty build folder. Its databases,
+DEF, netlists and views equal those of flow-1.3 byte for byte (SPEF and
+GDS but for their dates), so its figures are flow-1.3's.

@@ -12,7 +12,7 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. Release 1.3 is the current candidate. Its
+The design is not signed off. Release 1.3 is the current release. Its
 RTL mends five faults found at the pins of 1.2: a frame now starts when
 pix_frame_valid rises, with or without a line; a row counts only when its
 bin's last line brought every pixel; a drop counts only while a pair, a
@@ -26,11 +26,13 @@ Release 1.3). The recorded run record-1.3 passed all 24 checks that it
 ran, the comparison with the RTL included, with setup +0.1461 ns at the
 slow corner in func and bist and hold +0.0039 ns, and the project's own
 checks all pass on it. LVS (27 of 27) and IR drop (0.38% on each rail)
-pass on its filled GDS (rest-1.3). DRC and the release bars have not been
-run on flow-1.3, so release 1.2 (commit 6cfd1f0) remains the last database judged under the release bars, on the
-RTL before these mends. Its run signoff-1.2-release ended in SIGNOFF FAIL
-with 30 checks passed and rtl failed, a fault of the command listed in
-signoff/pending.
+pass on its filled GDS (rest-1.3). Under the release bars
+(signoff-1.3-release, commit 80fed61) it ended in SIGNOFF FAIL with 29
+checks passed, DRC included, and rtl failed. That is the fault of the
+command listed in signoff/pending, and alone on the same database the
+comparison passed 7 of 7 (rtl-alone-1.3r). A second fresh clone with an
+empty build folder rebuilt the same databases and views byte for byte
+(build-1.3).
 
 Release 1.1 is the database of flow commit fab2717 with the views and
 picture of commit 3267cc8, built at 8 threads and judged from commit
@@ -84,9 +86,10 @@ synthesis in a fresh clone with the flow files of 0745d25 and the RTL of
 9223d87. It wrote runs/signoff.csv. function-1.3 ran the bench, coverage
 and mutants on the same RTL, and the project's own checks ran on flow-1.3
 (own-1.3), and rest-1.3 ran LVS and IR drop. All are in
-runs/release_1_3.rst. DRC and the release bars have not been run on
-flow-1.3, so those rows name release 1.2, whose RTL lacks the mends of
-1.3.
+runs/release_1_3.rst. signoff-1.3-release ran the release bars on the
+same database from commit 80fed61, DRC included, and rtl-alone-1.3r the
+comparison with the RTL alone after it. build-1.3 rebuilt the database in
+a second fresh clone.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -107,7 +110,7 @@ flow-1.3, so those rows name release 1.2, whose RTL lacks the mends of
 | Hold, every mode and corner | 0 ns | +0.0039 ns (removal of rst_n at the core reset synchronizer, shift, fast corner); data hold +0.0627 ns (1.2: +0.0411 ns) | record-1.3, cfd8980 | closed, thin |
 | spi_cs_n rising after edge 40, through the transfer clear | hold not negative at every corner, clear arcs enabled | +0.069 ns fast (+0.109 ns on a functional pin), +0.152 typ, +0.314 slow | check-cs-clear on flow-1.3 | closed by the project's check |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.3, cfd8980 | closed |
-| Final netlist against the RTL | proved or random runs | 7 of 7 in 632 s inside record-1.3; it has failed inside whole runs of 1.0 to 1.2 (signoff/pending) | record-1.3, cfd8980 | closed in this run; the tool: row stays |
+| Final netlist against the RTL | proved or random runs | failed inside the whole run signoff-1.3-release (807 registers and 742 macro inputs differing after 36 silent minutes); 7 of 7 alone on the same database in 149 s (rtl-alone-1.3r) and 7 of 7 inside record-1.3 | signoff-1.3-release and rtl-alone-1.3r, 80fed61 | pending (tool: row in signoff/pending); the run alone stands in |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0%; survivors 21, 31, 95 and 99 reach no pad in allowed use (runs/release_1_3.rst, section 6) | function-1.3, 84f54ed | closed |
 | Crossings | every crossing has its scheme | 15 of 15 | record-1.3, cfd8980 | closed |
 | Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.3, cfd8980 | closed |
@@ -116,7 +119,7 @@ flow-1.3, so those rows name release 1.2, whose RTL lacks the mends of
 | Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.3 | closed by the project's check |
 | Scan chains | 8, lengths within 5% | 996 to 997 flops, flush passes in 1,061 cycles; the 108 spare flops are in no chain | check-scan and scan-flush on flow-1.3 | closed |
 | Spare cells | every logic cell within 150 um of a spare of each of nine types | 108 clusters (90 from placement, 18 from the spares stage); every one of the 42,360 logic cells within 149.4 um of each type | check-spares on flow-1.3 | closed by the project's check |
-| Decap | several times the charge switched per cycle, 0.42 nF | 36,880 cells, 1,250 pF at the typical corner, 3.0 times | flow-1.3 routing stage; check-spares | closed; M1.b not judged on 1.3 (no DRC run) |
+| Decap | several times the charge switched per cycle, 0.42 nF | 36,880 cells, 1,250 pF at the typical corner, 3.0 times | flow-1.3 routing stage; check-spares | closed; no M1.b marker in signoff-1.3-release |
 | Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.3, cfd8980 | closed |
 | Parasitics on every net | full | 3 of 3 items | record-1.3, cfd8980 | closed |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.3, cfd8980 | closed |
@@ -124,15 +127,15 @@ flow-1.3, so those rows name release 1.2, whose RTL lacks the mends of
 | Power | measured on the workload | 52.05 mW, func workload, typical corner (1.2: 51.96 mW) | record-1.3, cfd8980 | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.379%, VSS 0.380% (1.2: 0.391%, 0.355%) | rest-1.3, 2e45875 | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27, 345,656 instances, 59,632 nets and 48 ports compared | rest-1.3, 2e45875 | closed |
-| DRC of the filled GDS | no marker | not run on flow-1.3; release 1.2: 863 rules and the density deck, no counted marker | rest-1.2b, c7ef3fd | open on 1.3 |
+| DRC of the filled GDS | no marker | 591 rules of the main deck and the density deck, no counted marker (989 inside the kit's pad cells, not counted) | signoff-1.3-release, 80fed61 | closed |
 | Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.3; record-1.3, cfd8980 | closed |
 | Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.3 | closed by the project's check |
 | Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.3 | closed by the project's check (design review P-1); the package maker must confirm the package |
 | Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.3 | record-1.3, cfd8980 | closed |
-| Build from a clean checkout | the same database and views | flow-1.3 is itself built in a fresh clone with an empty build folder; no second build compared | flow-1.3, 0745d25 | open on 1.3 |
-| Sign-off, release bars | SIGNOFF PASS | not run on flow-1.3; release 1.2: SIGNOFF FAIL, 30 passed, failed rtl | signoff-1.2-release, 6cfd1f0 | open |
+| Build from a clean checkout | the same database and views | build-1.3, a second fresh clone with an empty build folder: every database, DEF, netlist and view equal to flow-1.3's byte for byte, SPEF and GDS but for their dates | build-1.3, 80fed61 | closed |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, failed rtl; lock not applicable in that clone (compared in function-1.3 and CI), frozen, levels and faults not applicable; record 19 of 19 | signoff-1.3-release, 80fed61 | open, only on the tool: row |
 
-signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It holds one row, the comparison with the RTL (pipestone:rtl:*), whose reason starts with 'tool:' because the check fails only inside a whole run of the command and passes alone on the same files. It passed inside record-1.3, a run of 29 checks, which is not a whole run, so the row stays. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
+signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It holds one row, the comparison with the RTL (pipestone:rtl:*), whose reason starts with 'tool:' because the check fails only inside a whole run of the command and passes alone on the same files. It passed inside record-1.3, a run of 29 checks, and failed inside signoff-1.3-release, the whole run of the release bars, so the row stays. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
 
 ## Release 1.0
 
@@ -306,6 +309,9 @@ design or the build.
 | own-1.3 | `make check check-views check-scan scan-flush check-clocks check-bank-final check-cs-clear check-xreset check-xreset-final check-bonding check-spares` on flow-1.3, cfd8980 | every check passes |
 | record-1.3 | `signoff run signoff/pipestone.toml -j 8 --record --only` over 29 checks, cfd8980 | SIGNOFF PARTIAL: 24 of 24 passed, rtl included (lock, frozen, levels, faults, record not applicable); 17 figures written to runs/signoff.csv |
 | rest-1.3 | `signoff run signoff/pipestone.toml -j 8 --only ir,lvs --out build/signoff/rest13`, 2e45875, about 65 min, beside a CI rehearsal | SIGNOFF PARTIAL: 2 of 2 passed, LVS 27 of 27, IR drop 0.38% on each rail |
+| signoff-1.3-release | `make signoff SIGNOFF_FLAGS=--release` in the clone of flow-1.3, 80fed61, no stage rebuilt, 2 h 45 min, beside build-1.3 | SIGNOFF FAIL: 29 passed, DRC 0, record 19 of 19; failed rtl (tool: row); lock, frozen, levels and faults not applicable |
+| rtl-alone-1.3r | `signoff run signoff/pipestone.toml -j 8 --only rtl --out build/signoff/rtl_alone_13r`, 80fed61, same database | SIGNOFF PARTIAL: 7 of 7 in 149 s |
+| build-1.3 | `make gds views` at 8 threads in a second fresh clone, 80fed61, 2 h 39 min at nice 19 | every database, DEF, netlist and view equal to flow-1.3's; SPEF and GDS differ only in their dates |
 
 The committed views are those of flow-1.3 (cfd8980): the Liberty views
 moved with the new layout, and the LEF, func and bist SDC equal those of
@@ -315,9 +321,9 @@ CI on their own small design.
 
 Closed in 1.3: the seven faults at the pins and in the checks, with a test
 for each that fails on 1.2, and every target that record-1.3 and the own
-checks judge. Open: DRC of flow-1.3, the release bars and a clean-clone
-rebuild compared with flow-1.3, SIGNOFF PASS (the comparison with the RTL
-inside a whole run, signoff/pending), the thin hold figure (3.9 ps of
+checks judge, DRC, the rebuild from a clean clone, and every release bar
+but rtl. Open: SIGNOFF PASS (the comparison with the RTL inside a whole
+run, signoff/pending), the thin hold figure (3.9 ps of
 removal in shift mode at the fast corner), the order of the spare cells'
 global_connect in the placement stage, and the bench weaknesses of
 runs/release_1_2.rst, section 10, of which the assertions across the
