@@ -11,9 +11,10 @@ SIGNOFF    := signoff run signoff/pipestone.toml
 ci: ci-tests ci-function ci-early-synth ci-place
 
 # Model, check scripts and unit benches
+# The metal-only ECO stage is outside the build, so its tests (tests/eco_metal) run only in make test.
 ci-tests:
 	signoff lock
-	python3 -m pytest -q -p no:cacheprovider tests
+	python3 -m pytest -q -p no:cacheprovider tests --ignore=tests/eco_metal
 	bash tests/unit/run.sh
 
 # Chip bench, coverage and mutants on the RTL

@@ -316,8 +316,9 @@ design or the build.
 The committed views are those of flow-1.3 (cfd8980): the Liberty views
 moved with the new layout, and the LEF, func and bist SDC equal those of
 1.2. The metal-only ECO stage, flow/eco_metal.tcl, is outside the build
-and ran on flow-1.2's routed database at commit 60b1406; its tests run in
-CI on their own small design.
+and CI, because release 1.3 needs no ECO of that kind. It ran on flow-1.2's
+routed database at commit 60b1406. Its tests (tests/eco_metal) run on
+their own small design in `make test` and are left out of `make ci`.
 
 Closed in 1.3: the seven faults at the pins and in the checks, with a test
 for each that fails on 1.2, and every target that record-1.3 and the own
@@ -353,6 +354,7 @@ point is `.ci/run`, which calls the test command `make ci`.
 | `make signoff` | every stage to GDS and views at 8 threads (any other THREADS is refused), the project's own checks, then `signoff run signoff/pipestone.toml --record`; `SIGNOFF_FLAGS=--release` runs the release bars instead |
 | `bash tb/run.sh` | the chip bench outside sign-off |
 | `bash tests/unit/run.sh` | the unit benches |
+| `make test` | every Python test, the metal-only ECO stage's among them |
 
 Every stage reruns only when the content of its inputs changes. THREADS
 sets the thread count of every tool run and is 8 by default. The flow
