@@ -44,16 +44,16 @@ module front_end
     output logic        bist_fail
 );
 
-    // Cycles without FIFO reads after a frame end, so that the sequencer has answered frame_done
-    // (store roles, pair_busy) before the next frame start is judged.
-    localparam logic [3:0] END_HOLD = 4'd10;
-
     // ------------------------------------------------------------------------
     // Declarations
     // ------------------------------------------------------------------------
     logic [1:0]  head_kind;
+    logic        head_pixel;
     logic        line_write_next;
-    logic [3:0]  hold_q;
+    logic        done_pending;
+    logic        head_read;
+    logic        start_from_pixel;
+    logic        read_in_frame_q;
 
     logic        word_valid_q;
     logic [1:0]  word_kind_q;
@@ -119,18 +119,27 @@ module front_end
     // FIFO reads
     // ------------------------------------------------------------------------
     // No word is taken in the cycle before a line buffer write, so that the write never meets
-    // the read of a new bin column.
+    // the read of a new bin column. No word is taken while the end of a captured frame is on its
+    // way to frame_done either, so that the sequencer has answered it (store roles, pair_busy)
+    // before the next frame start is judged.
     assign head_kind       = fifo_rd_data[11:10];
+    assign head_pixel      = (head_kind == PIX_PIXEL) | (head_kind == PIX_LINE_START);
     assign line_write_next = sum_valid_q[1] & ~sum_last_q[1];
-    assign fifo_rd_en      = ~fifo_empty & (hold_q == 4'd0) & ~line_write_next;
+    assign done_pending    = (is_frame_end & capturing) | sum_end_q[0] | sum_end_q[1] | sum_end_q[2];
+    assign head_read       = ~fifo_empty & ~done_pending & ~line_write_next;
+
+    // A pixel word outside a frame carries the frame start. The start is decoded first, and the
+    // word stays in the FIFO to be taken as the line start in a later cycle.
+    assign start_from_pixel = head_read & head_pixel & ~read_in_frame_q;
+    assign fifo_rd_en       = head_read & ~start_from_pixel;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_q <= 4'd0;
+            read_in_frame_q <= 1'b0;
+        end else if (start_from_pixel || (fifo_rd_en && head_kind == PIX_FRAME_START)) begin
+            read_in_frame_q <= 1'b1;
         end else if (fifo_rd_en && head_kind == PIX_FRAME_END) begin
-            hold_q <= END_HOLD;
-        end else if (hold_q != 4'd0) begin
-            hold_q <= hold_q - 4'd1;
+            read_in_frame_q <= 1'b0;
         end
     end
 
@@ -139,8 +148,8 @@ module front_end
             word_valid_q <= 1'b0;
             word_kind_q  <= PIX_PIXEL;
         end else begin
-            word_valid_q <= fifo_rd_en;
-            word_kind_q  <= head_kind;
+            word_valid_q <= head_read;
+            word_kind_q  <= start_from_pixel ? PIX_FRAME_START : head_kind;
         end
     end
 

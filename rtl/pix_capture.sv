@@ -28,14 +28,8 @@ module pix_capture
     logic        pixel;
     logic        frame_end;
     logic [11:0] pixel_word;
-    logic        first_valid;
-    logic [11:0] first_word;
-    logic        second_valid;
-    logic        pixel_lost;
     logic        word_valid_q;
     logic [11:0] word_q;
-    logic        spare_valid_q;
-    logic [11:0] spare_q;
 
     // ------------------------------------------------------------------------
     // Pad registers
@@ -75,64 +69,38 @@ module pix_capture
                 in_frame_q <= 1'b0;
             end
 
-            line_open_q <= pixel & ~pixel_lost;
+            line_open_q <= pixel;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Words of this edge
+    // Word of this edge
     // ------------------------------------------------------------------------
-    // Frame words carry no pixel. A pixel at the rising edge of frame valid follows the frame
-    // start as a second word.
+    // Every edge gives one word at most. A rise that carries a pixel writes only the line start
+    // word, because the reader takes a pixel word outside a frame as the frame start as well.
     assign pixel_word = {line_open_q ? PIX_PIXEL : PIX_LINE_START, data_q};
-
-    always_comb begin
-        first_valid = frame_rise | frame_end | pixel;
-        if (frame_rise) begin
-            first_word = {PIX_FRAME_START, 10'd0};
-        end else if (frame_end) begin
-            first_word = {PIX_FRAME_END, 10'd0};
-        end else begin
-            first_word = pixel_word;
-        end
-    end
-
-    assign second_valid = frame_rise & pixel;
-
-    // ------------------------------------------------------------------------
-    // FIFO word and spare word
-    // ------------------------------------------------------------------------
-    // The spare holds the second word until an edge without a word. It can still be full at the
-    // next frame start only after a frame whose line valid never fell and a single edge of frame
-    // blanking. A pixel at that rise is then lost, and the line starts at the following pixel.
-    assign pixel_lost = spare_valid_q & second_valid;
 
     always_ff @(posedge pix_clk or negedge pix_rst_n) begin
         if (!pix_rst_n) begin
-            word_valid_q  <= 1'b0;
-            spare_valid_q <= 1'b0;
-        end else if (spare_valid_q) begin
-            word_valid_q  <= 1'b1;
-            spare_valid_q <= first_valid;
+            word_valid_q <= 1'b0;
         end else begin
-            word_valid_q  <= first_valid;
-            spare_valid_q <= second_valid;
+            word_valid_q <= frame_rise | frame_end | pixel;
         end
     end
 
     always_ff @(posedge pix_clk) begin
-        if (spare_valid_q) begin
-            word_q  <= spare_q;
-            spare_q <= first_word;
+        if (pixel) begin
+            word_q <= pixel_word;
+        end else if (frame_rise) begin
+            word_q <= {PIX_FRAME_START, 10'd0};
         end else begin
-            word_q  <= first_word;
-            spare_q <= pixel_word;
+            word_q <= {PIX_FRAME_END, 10'd0};
         end
     end
 
-    // A word that meets a full FIFO is dropped. At the specified clock ratio that takes a single
-    // pix_clk cycle of frame blanking, or a run of frames a few cycles long, because the reader
-    // pauses after every frame end.
+    // A word that meets a full FIFO is dropped. At the specified clock ratio the FIFO does not
+    // fill, because an edge gives one word at most and the reader takes one word per core cycle,
+    // pausing only for four cycles after a captured frame and before line buffer writes.
     assign fifo_wr_en   = word_valid_q & ~fifo_full;
     assign fifo_wr_data = word_q;
 

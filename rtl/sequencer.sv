@@ -83,6 +83,7 @@ module sequencer
 
     state_t       state_q;
     logic [2:0]   clear_stretch_q;
+    logic         bist_clear_q;
     logic         frame_seen_q;
     logic [8:0]   cur_rows_q;
 
@@ -109,16 +110,20 @@ module sequencer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_stretch_q <= '0;
+            bist_clear_q    <= 1'b0;
             pipe_clear      <= 1'b0;
         end else begin
             clear_stretch_q <= {clear_stretch_q[1:0], soft_reset};
+            bist_clear_q    <= bist_active;
             pipe_clear      <= soft_reset | (|clear_stretch_q) | bist_active;
         end
     end
 
     // A frame that starts while busy is dropped and counted. One that starts in the clear stretch
-    // of a soft reset is neither captured nor counted: it meets the reset, which discards it.
-    assign capture_busy  = pair_busy | packet_busy | bist_active;
+    // of a soft reset is neither captured nor counted: it meets the reset, which discards it. The
+    // clear that BIST leaves for one cycle after its end counts as busy, so that only a soft reset
+    // gives that outcome.
+    assign capture_busy  = pair_busy | packet_busy | bist_active | bist_clear_q;
     assign capture_allow = capture_enable & ~capture_busy & ~pipe_clear;
     assign capture_store = (store_valid != 2'b00) & ~newest_store;
     assign prev_store    = ~newest_store;

@@ -23,7 +23,6 @@ module front_end_tb;
     logic        allow_block = 1'b0;
     logic        pair_busy = 1'b0;
     logic        pair_model = 1'b0;
-    int          pair_delay = 0;
     logic        capture_store = 1'b0;
     logic        capturing;
     logic        frame_start;
@@ -46,18 +45,13 @@ module front_end_tb;
 
     always #5.787 clk = ~clk;
 
-    // Sequencer stand-in: a pair starts three cycles after a frame is done
+    // Sequencer stand-in: a pair starts with the register that frame_done sets, as in the sequencer
     assign capture_busy  = busy_base | pair_busy;
     assign capture_allow = capture_enable & ~capture_busy & ~clear & ~allow_block;
 
     always_ff @(posedge clk) begin
         if (pair_model && frame_done) begin
-            pair_delay <= 3;
-        end else if (pair_delay > 1) begin
-            pair_delay <= pair_delay - 1;
-        end else if (pair_delay == 1) begin
-            pair_delay <= 0;
-            pair_busy  <= 1'b1;
+            pair_busy <= 1'b1;
         end
     end
 
@@ -525,6 +519,16 @@ module front_end_tb;
         check(last_rows == 1, "binning 4, third line of a bin cut: 1 row");
         check_frame(4, 1, 1'b0, "binning 4, third line of a bin cut");
         binning = 2'd0;
+
+        // Frame whose start rides on its first line start word
+        clear_log();
+        mark();
+        send_lines(3, 256, 0);
+        push(2'd3, 10'd0, 4);
+        run_until_drained();
+        check(starts == starts_before + 1 && drops == drops_before && dones == dones_before + 1 && last_rows == 3,
+              "frame start carried by the first line start word: done with 3 rows");
+        check_frame(1, 3, 1'b0, "frame start carried by the first line start word");
 
         // Line buffer BIST: ones written and read back, then a wrong background
         @(negedge clk);

@@ -83,6 +83,27 @@ module pix_capture_tb;
         expected.delete();
     endtask
 
+    // The reader takes a pixel word outside a frame as a frame start as well, so the log is
+    // compared with the start word put back in front of such a word.
+    task automatic compare_events(input string name);
+        logic [11:0] words [$];
+        bit          in_frame = 1'b0;
+        repeat (3) @(negedge pix_clk);
+        foreach (got[i]) begin
+            if (got[i][11:10] == 2'd2) begin
+                in_frame = 1'b1;
+            end else if (got[i][11:10] == 2'd3) begin
+                in_frame = 1'b0;
+            end else if (!in_frame) begin
+                words.push_back({2'd2, 10'h000});
+                in_frame = 1'b1;
+            end
+            words.push_back(got[i]);
+        end
+        got = words;
+        compare(name);
+    endtask
+
     // ------------------------------------------------------------------------
     // Pixel port driver, one pix_clk cycle per call
     // ------------------------------------------------------------------------
@@ -93,11 +114,12 @@ module pix_capture_tb;
         pix_data        = data;
     endtask
 
-    // A frame of lines with blanking; expected words follow the interface rules
+    // A frame of lines with blanking; expected words follow the interface rules. A pixel at the
+    // rise carries the frame start in its line start word.
     task automatic frame(input int lines, input int width, input bit line_valid_early, input bit capture);
         int value;
         drive(~line_valid_early, line_valid_early, 10'h155);
-        if (capture) begin
+        if (capture && !line_valid_early) begin
             expected.push_back({2'd2, 10'h000});
         end
         for (int i = 0; i < lines; i++) begin
@@ -118,6 +140,42 @@ module pix_capture_tb;
         drive(1'b0, 1'b1, 10'h3FF);
         drive(1'b0, 1'b0, 10'h000);
         repeat (4) drive(1'b0, 1'b0, 10'h000);
+    endtask
+
+    // Random frames and blanking down to one edge, with the words of the interface rules
+    task automatic random_frames(input int edges);
+        bit frame_valid;
+        bit line_valid;
+        bit frame_before = 1'b0;
+        bit pixel_before = 1'b0;
+        int run = 0;
+        logic [9:0] value;
+        for (int k = 0; k < edges; k++) begin
+            if (run == 0) begin
+                frame_valid = ~frame_before;
+                run = frame_valid ? $urandom_range(1, 12) : $urandom_range(1, 3);
+            end
+            run--;
+            line_valid = ($urandom_range(0, 3) != 0);
+            value = 10'($urandom_range(0, 1023));
+            drive(frame_valid, line_valid, value);
+            if (frame_valid && !frame_before) begin
+                expected.push_back({2'd2, 10'h000});
+            end
+            if (!frame_valid && frame_before) begin
+                expected.push_back({2'd3, 10'h000});
+            end
+            if (frame_valid && line_valid) begin
+                expected.push_back({pixel_before ? 2'd0 : 2'd1, value});
+            end
+            pixel_before = frame_valid & line_valid;
+            frame_before = frame_valid;
+        end
+        if (frame_before) begin
+            drive(1'b0, 1'b0, 10'h000);
+            expected.push_back({2'd3, 10'h000});
+        end
+        repeat (2) drive(1'b0, 1'b0, 10'h000);
     endtask
 
     // Reset whose release meets frame valid at a chosen edge: rise_edge = 0 raises frame valid
@@ -151,7 +209,7 @@ module pix_capture_tb;
 
         // Line valid ahead of frame valid, and ignored pixels outside the frame
         frame(2, 4, 1'b1, 1'b1);
-        compare("line valid high before frame valid: frame start, then the first pixel as a line start");
+        compare("line valid high before frame valid: the first pixel as a line start, no frame start word");
         repeat (3) drive(1'b0, 1'b1, 10'h0AA);
         compare("line valid without frame valid gives no words");
 
@@ -176,7 +234,7 @@ module pix_capture_tb;
         check(got_edge.size() > 0 && got_edge[0] == rise_edge + 2, "frame start word written at the rise, not at the first line");
         compare("late first line: start, line start, pixel, end");
 
-        // Pixel at the rising edge: the frame start word first, the pixel next
+        // Pixel at the rising edge: its line start word alone
         drive(1'b0, 1'b1, 10'h000);
         drive(1'b1, 1'b1, 10'h201);
         rise_edge = edge_count;
@@ -185,11 +243,10 @@ module pix_capture_tb;
         drive(1'b1, 1'b0, 10'h000);
         drive(1'b1, 1'b1, 10'h204);
         repeat (3) drive(1'b0, 1'b0, 10'h000);
-        expected = '{{2'd2, 10'h000}, {2'd1, 10'h201}, {2'd0, 10'h202}, {2'd0, 10'h203}, {2'd1, 10'h204},
-                     {2'd3, 10'h000}};
+        expected = '{{2'd1, 10'h201}, {2'd0, 10'h202}, {2'd0, 10'h203}, {2'd1, 10'h204}, {2'd3, 10'h000}};
         check(got_edge.size() > 1 && got_edge[0] == rise_edge + 2 && got_edge[1] == rise_edge + 3,
-              "pixel at the rise: frame start word at the rise, pixel one edge later");
-        compare("pixel at the rise: start, line start, pixels, end");
+              "pixel at the rise: line start word at the rise, next pixel one edge later");
+        compare("pixel at the rise: line start, pixels, end");
 
         // Frame end for a line that frame valid cuts, line valid staying high two more edges
         drive(1'b1, 1'b0, 10'h000);
@@ -200,7 +257,7 @@ module pix_capture_tb;
         expected = '{{2'd2, 10'h000}, {2'd1, 10'h301}, {2'd0, 10'h302}, {2'd3, 10'h000}};
         compare("line cut by the frame end: start, pixels, end");
 
-        // Frames one edge apart: every word kept while the second word drains between lines
+        // Frames one edge apart
         drive(1'b1, 1'b1, 10'h401);
         drive(1'b1, 1'b1, 10'h402);
         drive(1'b1, 1'b0, 10'h000);
@@ -211,13 +268,12 @@ module pix_capture_tb;
         drive(1'b0, 1'b0, 10'h000);
         drive(1'b1, 1'b0, 10'h000);
         repeat (3) drive(1'b0, 1'b0, 10'h000);
-        expected = '{{2'd2, 10'h000}, {2'd1, 10'h401}, {2'd0, 10'h402}, {2'd3, 10'h000},
-                     {2'd2, 10'h000}, {2'd1, 10'h411}, {2'd0, 10'h412}, {2'd3, 10'h000},
+        expected = '{{2'd1, 10'h401}, {2'd0, 10'h402}, {2'd3, 10'h000},
+                     {2'd1, 10'h411}, {2'd0, 10'h412}, {2'd3, 10'h000},
                      {2'd2, 10'h000}, {2'd3, 10'h000}};
         compare("frames one edge apart: every start and end");
 
-        // One-line frames one edge apart with line valid never low: the second frame loses the
-        // pixel at its rise and its line starts at the next pixel
+        // One-line frames one edge apart with line valid never low
         drive(1'b1, 1'b1, 10'h501);
         drive(1'b1, 1'b1, 10'h502);
         drive(1'b1, 1'b1, 10'h503);
@@ -226,9 +282,15 @@ module pix_capture_tb;
         drive(1'b1, 1'b1, 10'h512);
         drive(1'b1, 1'b1, 10'h513);
         repeat (4) drive(1'b0, 1'b0, 10'h000);
-        expected = '{{2'd2, 10'h000}, {2'd1, 10'h501}, {2'd0, 10'h502}, {2'd0, 10'h503}, {2'd3, 10'h000},
-                     {2'd2, 10'h000}, {2'd1, 10'h512}, {2'd0, 10'h513}, {2'd3, 10'h000}};
-        compare("one-line frames one edge apart: the pixel at the second rise lost, starts and ends kept");
+        expected = '{{2'd1, 10'h501}, {2'd0, 10'h502}, {2'd0, 10'h503}, {2'd3, 10'h000},
+                     {2'd1, 10'h511}, {2'd0, 10'h512}, {2'd0, 10'h513}, {2'd3, 10'h000}};
+        compare("one-line frames one edge apart: every pixel, start and end kept");
+
+        // Random frames, one word per edge at most
+        for (int seed = 0; seed < 4; seed++) begin
+            random_frames(5000);
+            compare_events($sformatf("random frames %0d: every start, pixel and end kept", seed));
+        end
 
         // A full FIFO drops words
         fifo_full = 1'b1;
@@ -244,7 +306,6 @@ module pix_capture_tb;
 
         // Frame valid rising after the second edge after reset: taken
         reset_with_frame(1);
-        expected.push_back({2'd2, 10'h000});
         expected.push_back({2'd1, 10'h111});
         drive(1'b1, 1'b1, 10'h222);
         expected.push_back({2'd0, 10'h222});

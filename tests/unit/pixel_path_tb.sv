@@ -85,8 +85,26 @@ module pixel_path_tb;
         .rd_empty (fifo_empty)
     );
 
-    // Sequencer stand-in: no capture while busy or in a clear stretch
-    assign capture_allow = ~busy & ~clear;
+    // Sequencer stand-in: no capture while busy or in a clear stretch. With pair_model set, the
+    // second frame done since stores_clear starts a pair, which stays busy until stores_clear.
+    logic        pair_model = 1'b0;
+    logic        stores_clear = 1'b0;
+    logic        store_valid = 1'b0;
+    logic        pair_busy = 1'b0;
+    logic        capture_busy;
+
+    assign capture_busy  = busy | pair_busy;
+    assign capture_allow = ~capture_busy & ~clear;
+
+    always_ff @(posedge core_clk) begin
+        if (stores_clear) begin
+            store_valid <= 1'b0;
+            pair_busy   <= 1'b0;
+        end else if (pair_model && frame_done) begin
+            store_valid <= 1'b1;
+            pair_busy   <= store_valid;
+        end
+    end
 
     front_end u_front_end (
         .clk            (core_clk),
@@ -98,7 +116,7 @@ module pixel_path_tb;
         .binning        (binning),
         .capture_enable (1'b1),
         .capture_allow  (capture_allow),
-        .capture_busy   (busy),
+        .capture_busy   (capture_busy),
         .capture_store  (1'b0),
         .capturing      (capturing),
         .frame_start    (frame_start),
@@ -125,6 +143,7 @@ module pixel_path_tb;
     // ------------------------------------------------------------------------
     logic [9:0]  image [1024][1024];
     int          full_cycles = 0;
+    int          lost_words = 0;
     int          starts = 0;
     int          drops = 0;
     int          dones = 0;
@@ -136,6 +155,9 @@ module pixel_path_tb;
     always_ff @(posedge pix_clk) begin
         if (pix_rst_n && fifo_full) begin
             full_cycles <= full_cycles + 1;
+        end
+        if (u_pix_capture.word_valid_q && fifo_full) begin
+            lost_words <= lost_words + 1;
         end
     end
 
@@ -224,6 +246,8 @@ module pixel_path_tb;
         end
         repeat (2) drive(1'b0, 1'b0, 10'd0);
     endtask
+
+    string kind;
 
     // Counts before a case and the checks after it
     int starts_before;
@@ -331,7 +355,59 @@ module pixel_path_tb;
         check_cut(4, 7, 600, 1'b0, 1, 18, "binning 4, last line of a bin cut");
         check_cut(4, 6, 600, 1'b1, 1, 0, "binning 4, third line of a bin cut");
 
+        // A frame of one line and one edge of frame blanking, then a frame with a pixel at its rise
+        for (int b = 1; b <= 4; b *= 2) begin
+            binning = (b == 1) ? 2'd0 : ((b == 2) ? 2'd1 : 2'd2);
+            frame_b = b;
+            mark();
+            for (int j = 0; j < 256 * b; j++) begin
+                image[0][j] = 10'($urandom());
+                drive(1'b1, 1'b1, image[0][j]);
+            end
+            drive(1'b0, 1'b0, 10'd0);
+            for (int i = 0; i < 2 * b; i++) begin
+                for (int j = 0; j < 256 * b; j++) begin
+                    image[i][j] = 10'($urandom());
+                    drive(1'b1, 1'b1, image[i][j]);
+                end
+                drive(1'b1, 1'b0, 10'd0);
+            end
+            drive(1'b0, 1'b0, 10'd0);
+            settle();
+            check(starts == starts_before + 2 && dones == dones_before + 2 && last_rows == 2,
+                  $sformatf("binning %0d, one edge of frame blanking: second frame done with 2 rows", b));
+            check(writes == writes_before + 32 * (2 + ((b == 1) ? 1 : 0)) && mismatches == mismatches_before,
+                  $sformatf("binning %0d, one edge of frame blanking: every row written", b));
+        end
+
+        // Frames a few edges long, one edge apart: the first two captured, the pair drops the rest
+        pair_model = 1'b1;
+        for (int b = 1; b <= 4; b *= 2) begin
+            for (int pixels = 0; pixels <= 1; pixels++) begin
+                binning = (b == 1) ? 2'd0 : ((b == 2) ? 2'd1 : 2'd2);
+                frame_b = b;
+                stores_clear = 1'b1;
+                settle();
+                stores_clear = 1'b0;
+                mark();
+                for (int k = 0; k < 29; k++) begin
+                    repeat (1 + k % 3) drive(1'b1, 1'(pixels), 10'(k));
+                    drive(1'b0, 1'b0, 10'd0);
+                end
+                settle();
+                kind = (pixels == 1) ? "with pixels" : "without pixels";
+                check(starts == starts_before + 29 && dones == dones_before + 2 && drops == drops_before + 27,
+                      $sformatf("binning %0d, 29 frames of 1 to 3 edges %s one edge apart: 2 done, 27 dropped", b,
+                                kind));
+            end
+        end
+        pair_model = 1'b0;
+        stores_clear = 1'b1;
+        settle();
+        stores_clear = 1'b0;
+
         check(full_cycles == 0, "pixel FIFO never full at the pixel rate");
+        check(lost_words == 0, "no pixel FIFO word lost");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

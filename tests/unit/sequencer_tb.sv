@@ -357,14 +357,25 @@ module sequencer_tb;
     // ------------------------------------------------------------------------
     // capture_busy against its sources
     // ------------------------------------------------------------------------
-    bit skip_capture_busy;
-    int busy_mismatches = 0;
-    int busy_alone [3] = '{0, 0, 0};
+    // The cycle of pipe_clear that BIST leaves after its end counts as busy, so a clear without
+    // busy comes from a soft reset alone
+    bit   skip_capture_busy;
+    int   busy_mismatches = 0;
+    int   busy_alone [3] = '{0, 0, 0};
+    int   quiet_clears = 0;
+    logic bist_before = 1'b0;
+    logic [3:0] soft_before = '0;
 
-    always @(negedge clk) begin
+    // Sampled at the clock edge, as the front end samples them
+    always @(posedge clk) begin
+        bist_before <= bist_active;
+        soft_before <= {soft_before[2:0], soft_reset};
         if (rst_n && !skip_capture_busy) begin
-            if (capture_busy !== (pair_busy | packet_busy | bist_active)) begin
+            if (capture_busy !== (pair_busy | packet_busy | bist_active | bist_before)) begin
                 busy_mismatches++;
+            end
+            if (pipe_clear && !capture_busy && soft_before == 4'd0) begin
+                quiet_clears++;
             end
             case ({pair_busy, packet_busy, bist_active})
                 3'b100:  busy_alone[0]++;
@@ -495,8 +506,12 @@ module sequencer_tb;
         check("BIST blocks capture", longint'(capture_allow), 0);
         check("BIST invalidates stores", longint'(store_valid), 0);
         bist_active = 1'b0;
+        #1;
+        check("last BIST clear", longint'(pipe_clear), 1);
+        check("last BIST clear busy", longint'(capture_busy), 1);
         repeat (2) @(negedge clk);
         check("BIST released", longint'(pipe_clear), 0);
+        check("busy after BIST", longint'(capture_busy), 0);
         check("commits", longint'(commits), 8);
 
         // A pair that a clear stops in SETTLE or OPEN keeps its number, and a
@@ -541,7 +556,9 @@ module sequencer_tb;
             check("capture_busy in a pair", longint'(capture_busy), 1);
             clear_stretch("pair", 1);
 
-            check("capture_busy = pair_busy | packet_busy | bist_active", longint'(busy_mismatches), 0);
+            check("capture_busy = pair_busy | packet_busy | bist_active, one cycle longer for BIST",
+                  longint'(busy_mismatches), 0);
+            check("pipe_clear without capture_busy only in a soft reset", longint'(quiet_clears), 0);
             check("capture_busy by pair_busy seen", longint'(busy_alone[0] > 0), 1);
             check("capture_busy by packet_busy seen", longint'(busy_alone[1] > 0), 1);
             check("capture_busy by bist_active seen", longint'(busy_alone[2] > 0), 1);
