@@ -888,6 +888,219 @@ module pin_cases_tb;
     endtask
 
     // ========================================================================
+    // Case 8: frame start at the end of BIST
+    // ========================================================================
+
+    realtime bist_done_time = 0.0;
+
+    always @(posedge bist_done)
+        bist_done_time = $realtime;
+
+    task automatic hold_bist_go(input int cycles);
+        bist_go = 1'b1;
+        #(real'(cycles) * 2.0 * CORE_HALF_NS);
+        bist_go = 1'b0;
+    endtask
+
+    int bist_end_offsets [4] = '{80, 83, 86, 89};
+
+    // The first run measures bist_go to bist_done with bist_go placed where a
+    // frame would rise. The later runs place bist_go so that bist_done comes
+    // offset ns after pix_frame_valid rises. bist_done can only rise at a
+    // core_clk edge, so the offset that is reached is noted for every run.
+    task automatic case_bist_end_frame_start();
+        logic [31:0] drops;
+        logic [31:0] irq_bits;
+        logic [31:0] status;
+        realtime     go_time;
+        realtime     rise_time;
+        real         bist_time;
+        int          edges;
+        bit          done;
+        string       what;
+        string       outcome;
+        begin_case("bist_end_frame_start");
+
+        // BIST time
+        chip_reset();
+        reg_write(ADDR_CONTROL, 32'h1);
+        @(posedge pix_clk);
+        #(PIX_DRIVE_NS);
+        go_time = $realtime;
+        hold_bist_go(20);
+        wait_bist_done(1000.0, done);
+        check(done, "bist_done rose in the timing run");
+        bist_time = bist_done_time - go_time;
+        note($sformatf("bist_go to bist_done %0.3f ns", bist_time));
+        edges = int'(bist_time / PIX_PERIOD_NS) + 100;
+
+        foreach (bist_end_offsets[i]) begin
+            chip_reset();
+            reg_write(ADDR_CONTROL, 32'h1);
+            @(posedge pix_clk);
+            rise_time = $realtime + real'(edges) * PIX_PERIOD_NS + PIX_DRIVE_NS;
+            go_time = rise_time + real'(bist_end_offsets[i]) - bist_time;
+            fork
+                begin
+                    #(go_time - $realtime);
+                    hold_bist_go(20);
+                end
+                begin
+                    repeat (edges - 1) @(posedge pix_clk);
+                    frame_open(1);
+                    frame_lines(2, 256);
+                    frame_close();
+                end
+            join
+            wait_bist_done(1000.0, done);
+            what = $sformatf("frame %0d ns before bist_done (%0.3f ns reached)", bist_end_offsets[i],
+                             bist_done_time - rise_time);
+            check(done, {what, ": bist_done rose"});
+
+            #2us;
+            reg_read(ADDR_DROP_COUNT, drops);
+            reg_read(ADDR_IRQ_STATUS, irq_bits);
+            reg_read(ADDR_STATUS, status);
+            outcome = "lost";
+            if (drops === 32'd1 && irq_bits[1] === 1'b1 && status[4:3] === 2'b00)
+                outcome = "dropped";
+            else if (status[3] === 1'b1 && drops === 32'd0)
+                outcome = "captured";
+            check(outcome != "lost",
+                  $sformatf("%s: neither dropped nor captured (DROP_COUNT %0d, IRQ_STATUS 0x%08h, STATUS 0x%08h)",
+                            what, drops, irq_bits, status));
+            note({what, ": ", outcome});
+        end
+        end_case();
+    endtask
+
+    // ========================================================================
+    // Case 9: frame blanking of a single pix_clk edge
+    // ========================================================================
+
+    typedef struct {
+        int corner_x;
+        int corner_y;
+        int shift;
+    } blank_site_t;
+
+    blank_site_t blank_sites [3] = '{
+        '{20,  10,  0},
+        '{100, 60,  7},
+        '{200, 150, 13}
+    };
+
+    // Frame a is one line of 256 pixels with both valids high from its first
+    // edge. Frame b follows after blank edges with both valids low, opens with
+    // its first line and has one edge between lines.
+    task automatic send_abutted_frames(input int blank, input int lines);
+        @(posedge pix_clk);
+        frame_valid_drive = 1'b1;
+        drive_line(0, 256);
+        frame_valid_drive = 1'b0;
+        line_valid_drive = 1'b0;
+        repeat (blank) @(posedge pix_clk);
+        frame_valid_drive = 1'b1;
+        for (int line = 0; line < lines; line++) begin
+            if (line > 0) begin
+                line_valid_drive = 1'b0;
+                @(posedge pix_clk);
+            end
+            drive_line(line, 256);
+        end
+        frame_close();
+    endtask
+
+    // Frame b holds just the rows that site 0 reads from the previous frame,
+    // so a first line one pixel short flags the site in pair (b, c)
+    task automatic blank_edges_run(input int blank, input blank_site_t site, input int lines_c);
+        logic [31:0] h [9] = '{default: 32'd0};
+        logic [63:0] record;
+        bit          arrived;
+        string       what;
+        what = $sformatf("%0d blank edges, corner (%0d, %0d), H2 %0d, frame c %0d lines", blank, site.corner_x,
+                         site.corner_y, site.shift, lines_c);
+        h[0] = 32'd16;
+        h[2] = 32'(site.shift);
+        h[4] = 32'd16;
+        h[8] = 32'd16;
+        chip_reset();
+        reg_write(ADDR_THRESHOLD, 32'd0);
+        configure(h, grid(site.corner_x, site.corner_y, 16, 16), 64'h1, 32'h1);
+        reg_write(ADDR_COMMAND, COMMAND_SOFT);
+        reg_expect(ADDR_STATUS, 32'h0000_0018, 32'h0, {what, ": no store valid after the soft reset"});
+
+        send_abutted_frames(blank, site.corner_y + 17);
+        expect_packet(1, 0, 1, 16'h0001, 1'b1, 400.0, {what, ": pair (a, b)"});
+
+        send_frame(lines_c, 256);
+        wait_words(PACKET_WORDS, 400.0, arrived);
+        if (arrived)
+            check_value({what, ": pair (b, c) packet word 4"}, 32'(report_words[4]), 32'h0100);
+        expect_packet(2, 1, 2, 16'h0100, 1'b0, 400.0, {what, ": pair (b, c)"});
+        read_record(0, record);
+        check(record[63:53] === {3'd0, 8'd2},
+              $sformatf("%s: record 0 is 0x%016h, expected accepted in pair 2", what, record));
+    endtask
+
+    task automatic case_one_edge_blanking();
+        begin_case("one_edge_blanking");
+        foreach (blank_sites[i]) begin
+            blank_edges_run(1, blank_sites[i], blank_sites[i].corner_y + 23 + 4 * i);
+            blank_edges_run(2, blank_sites[i], blank_sites[i].corner_y + 23 + 4 * i);
+        end
+        end_case();
+    endtask
+
+    // ========================================================================
+    // Case 10: run of short frames
+    // ========================================================================
+
+    int short_counts [3] = '{24, 29, 34};
+
+    // Frames without lines, with pix_frame_valid high for 1, 2 and 3 edges in
+    // turn and then low for a single edge
+    task automatic send_short_frames(input int count);
+        @(posedge pix_clk);
+        for (int i = 0; i < count; i++) begin
+            frame_valid_drive = 1'b1;
+            repeat (1 + i % 3) @(posedge pix_clk);
+            frame_valid_drive = 1'b0;
+            @(posedge pix_clk);
+        end
+        repeat (FRAME_PORCH) @(posedge pix_clk);
+    endtask
+
+    // Frames 0 and 1 are captured and start pair 1, which is still busy when
+    // the last frame ends, so every later frame is dropped and counted
+    task automatic case_short_frames();
+        logic [31:0] h [9] = '{default: 32'd0};
+        int          count;
+        string       what;
+        begin_case("short_frames");
+        foreach (short_counts[i]) begin
+            count = short_counts[i];
+            what = $sformatf("%0d short frames", count);
+            chip_reset();
+            configure(h, grid(8, 8, 30, 30), 64'hFFFF_FFFF_FFFF_FFFF, 32'h1);
+            reg_write(ADDR_COMMAND, COMMAND_SOFT);
+            reg_expect(ADDR_STATUS, 32'h0000_0018, 32'h0, {what, ": no store valid after the soft reset"});
+
+            send_short_frames(count);
+            check_value({what, ": report words at the last frame end"}, report_words.size(), 0);
+            #2us;
+            reg_expect(ADDR_FRAME_NUMBERS, 32'hFFFF_FFFF, (32'(count - 1) << 16) | 32'h1,
+                       {what, ": FRAME_NUMBERS"});
+            reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'(count - 2), {what, ": DROP_COUNT"});
+            expect_packet(1, 0, 1, 16'h0040, 1'b1, 100.0, what);
+            expect_record(0, flagged_record(STATUS_ROWS, 1, 0), what);
+            expect_record(63, flagged_record(STATUS_ROWS, 1, 63), what);
+            reg_expect(ADDR_PAIR_COUNT, 32'hFFFF_FFFF, 32'd1, {what, ": PAIR_COUNT"});
+        end
+        end_case();
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -909,6 +1122,12 @@ module pin_cases_tb;
             case_camera_through_reset();
         if (case_wanted("frame_start_after_reset"))
             case_frame_start_after_reset();
+        if (case_wanted("bist_end_frame_start"))
+            case_bist_end_frame_start();
+        if (case_wanted("one_edge_blanking"))
+            case_one_edge_blanking();
+        if (case_wanted("short_frames"))
+            case_short_frames();
         if (case_wanted("reset_during_bist"))
             case_reset_during_bist();
         if (total_passed + total_failed == 0)
