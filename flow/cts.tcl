@@ -379,6 +379,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         break
     }
 }
+
+# The second repair can build new strings too (164 cells, 4.3 ns on a fit
+# accumulator path). Any that remain are removed and the repair runs once
+# more without buffering, so it cannot build another.
+set chain_names [rebuffer_chains]
+if {[llength $chain_names] > 0} {
+    puts "cts: [llength $chain_names] rebuffer cells in chains, repair without buffering"
+    remove_buffers {*}$chain_names
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -max_utilization 75 -skip_buffering
+}
 puts "cts: [llength [rebuffer_chains]] rebuffer cells in chains after setup repair"
 # Setup repair removes buffers, which can leave a register over the fanout
 # limit of 8: slew, capacitance and fanout are repaired again before hold
