@@ -252,19 +252,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
@@ -5921,10 +5908,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_front_end.column_q[7]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[8]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[9]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[0]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[1]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[2]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[3]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[1]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[2]_reg/D}]\
@@ -6048,6 +6031,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_front_end.partial_q[9]_reg/D}]\
            [get_pins {u_core.u_front_end.read_2_q_reg/D}]\
            [get_pins {u_core.u_front_end.read_3_q_reg/D}]\
+           [get_pins {u_core.u_front_end.read_in_frame_q_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[10]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[11]_reg/D}]\
@@ -7675,6 +7659,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[1]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[2]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[3]_reg/D}]\
+           [get_pins {u_core.u_sequencer.bist_clear_q_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[0]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[1]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[2]_reg/D}]\
@@ -8317,19 +8302,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
@@ -13863,10 +13835,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_front_end.column_q[7]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[8]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[9]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[0]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[1]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[2]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[3]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[1]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[2]_reg/D}]\
@@ -13990,6 +13958,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_front_end.partial_q[9]_reg/D}]\
            [get_pins {u_core.u_front_end.read_2_q_reg/D}]\
            [get_pins {u_core.u_front_end.read_3_q_reg/D}]\
+           [get_pins {u_core.u_front_end.read_in_frame_q_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[10]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[11]_reg/D}]\
@@ -15617,6 +15586,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[1]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[2]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[3]_reg/D}]\
+           [get_pins {u_core.u_sequencer.bist_clear_q_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[0]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[1]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[2]_reg/D}]\
@@ -16216,19 +16186,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
@@ -21762,10 +21719,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_front_end.column_q[7]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[8]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[9]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[0]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[1]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[2]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[3]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[1]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[2]_reg/D}]\
@@ -21889,6 +21842,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_front_end.partial_q[9]_reg/D}]\
            [get_pins {u_core.u_front_end.read_2_q_reg/D}]\
            [get_pins {u_core.u_front_end.read_3_q_reg/D}]\
+           [get_pins {u_core.u_front_end.read_in_frame_q_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[10]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[11]_reg/D}]\
@@ -23516,6 +23470,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[1]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[2]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[3]_reg/D}]\
+           [get_pins {u_core.u_sequencer.bist_clear_q_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[0]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[1]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[2]_reg/D}]\
@@ -24204,19 +24159,6 @@ set_false_path -hold\
            [get_pins {u_core.u_pix_capture.in_frame_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_open_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.line_valid_q_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[0]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[10]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[11]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[1]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[2]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[3]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[4]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[5]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[6]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[7]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[8]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_q[9]_reg/D}]\
-           [get_pins {u_core.u_pix_capture.spare_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_capture.word_valid_q_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][0]_reg/D}]\
            [get_pins {u_core.u_pix_fifo.mem_q[0][10]_reg/D}]\
@@ -29752,10 +29694,6 @@ set_false_path -hold\
            [get_pins {u_core.u_front_end.column_q[7]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[8]_reg/D}]\
            [get_pins {u_core.u_front_end.column_q[9]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[0]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[1]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[2]_reg/D}]\
-           [get_pins {u_core.u_front_end.hold_q[3]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[1]_reg/D}]\
            [get_pins {u_core.u_front_end.line_addr_q[2]_reg/D}]\
@@ -29879,6 +29817,7 @@ set_false_path -hold\
            [get_pins {u_core.u_front_end.partial_q[9]_reg/D}]\
            [get_pins {u_core.u_front_end.read_2_q_reg/D}]\
            [get_pins {u_core.u_front_end.read_3_q_reg/D}]\
+           [get_pins {u_core.u_front_end.read_in_frame_q_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[0]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[10]_reg/D}]\
            [get_pins {u_core.u_front_end.row_sum_q[11]_reg/D}]\
@@ -31506,6 +31445,7 @@ set_false_path -hold\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[1]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[2]_reg/D}]\
            [get_pins {u_core.u_report_port.u_fifo.wr_bin_q[3]_reg/D}]\
+           [get_pins {u_core.u_sequencer.bist_clear_q_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[0]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[1]_reg/D}]\
            [get_pins {u_core.u_sequencer.clear_stretch_q[2]_reg/D}]\
