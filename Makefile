@@ -22,7 +22,7 @@ YOSYS        := yosys -q
 export FLOW_DIR BUILD_DIR THREADS CORR_COLUMNS RTL_FILES SDC_FILES
 export TMPDIR := /tmp
 
-STAGES       := synth floorplan scan pdn place trunk cts route eco recheck spares fill gds
+STAGES       := synth floorplan scan pdn place trunk cts route eco recheck mend spares fill gds
 .PHONY: image-final all clean check check-trunk check-xreset test image $(STAGES) synth-units \
         pad-table bonding-diagram check-bonding decap-capacitance spare-map check-spares
 
@@ -175,4 +175,4 @@ include ci.mk
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/pdn \
 	    $(BUILD_DIR)/place $(BUILD_DIR)/trunk $(BUILD_DIR)/cts $(BUILD_DIR)/route \
-	    $(BUILD_DIR)/eco $(BUILD_DIR)/recheck $(BUILD_DIR)/spares $(BUILD_DIR)/fill $(BUILD_DIR)/gds
+	    $(BUILD_DIR)/eco $(BUILD_DIR)/recheck $(BUILD_DIR)/mend $(BUILD_DIR)/spares $(BUILD_DIR)/fill $(BUILD_DIR)/gds

@@ -10,7 +10,7 @@ VIEW_MODES   := func shift bist
 SHIFT_SDC    := constraints/shift.sdc
 export SHIFT_SDC
 
-BACKEND_STAGES := stitch cts route eco recheck spares fill final gds views
+BACKEND_STAGES := stitch cts route eco recheck mend spares fill final gds views
 .PHONY: $(BACKEND_STAGES) check-scan scan-flush corner-spef check-clocks check-bank-final check-cs-clear \
         check-xreset-final views-commit check-views signoff clean-backend
 
@@ -24,7 +24,8 @@ CTS_KEY    := $(call key,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/capture_skew.tcl $(
 ROUTE_KEY  := $(call key,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(CTS_KEY))
 ECO_KEY    := $(call key,eco,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco_drive.tcl $(FLOW_DIR)/drive_rules.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(ROUTE_KEY))
 RECHECK_KEY := $(call key,recheck,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_recheck.tcl $(FLOW_DIR)/drive_rules.tcl $(FLOW_DIR)/hold_mend.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES),$(ECO_KEY))
-SPARES_KEY := $(call key,spares,$(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(RECHECK_KEY))
+MEND_KEY   := $(call key,mend,$(FLOW_DIR)/extract_fast.tcl $(FLOW_DIR)/eco_mend.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON) $(SDC_FILES) $(SHIFT_SDC),$(RECHECK_KEY))
+SPARES_KEY := $(call key,spares,$(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/detail_route.tcl $(COMMON),$(MEND_KEY))
 FILL_KEY   := $(call key,fill,$(FLOW_DIR)/fill.tcl $(COMMON),$(SPARES_KEY))
 FINAL_KEY  := $(call key,final,$(FLOW_DIR)/final.tcl $(COMMON),$(FILL_KEY))
 GDS_KEY    := $(call key,gds,$(FLOW_DIR)/gds.py,$(FINAL_KEY))
@@ -81,9 +82,24 @@ $(BUILD_DIR)/recheck/done: $(BUILD_DIR)/recheck/inputs.sha256 $(BUILD_DIR)/eco/d
 	done; \
 	echo "recheck: the last of $(words $(RECHECK_ROUNDS)) rounds still changed the database"; exit 1
 
+# Hold and removal judged at the fast corner on the fast extraction, one
+# session for each mode, each reading the database that the last one wrote
+MEND_MODES := func shift
+$(BUILD_DIR)/mend/done: $(BUILD_DIR)/mend/inputs.sha256 $(BUILD_DIR)/recheck/done
+	rm -f $(@D)/*.odb $(@D)/*.spef $(@D)/*.log $(@D)/*.out $(@D)/*.rpt
+	cp $(BUILD_DIR)/recheck/$(TOP).odb $(@D)/$(TOP).odb
+	for mode in $(MEND_MODES); do \
+	    STAGE_DIR=$(@D) EXTRACT_ODB=$(@D)/$(TOP).odb EXTRACT_SPEF=$(@D)/fast_$$mode.spef \
+	        $(OPENROAD) -log $(@D)/extract_$$mode.log $(FLOW_DIR)/extract_fast.tcl > /dev/null || exit 1; \
+	    STAGE_DIR=$(@D) MEND_MODE=$$mode ECO_ROUTER_OUT=$(@D)/mend_$$mode.out \
+	        $(OPENROAD) -log $(@D)/mend_$$mode.log $(FLOW_DIR)/eco_mend.tcl \
+	        > $(@D)/mend_$$mode.out 2>&1 || { tail -20 $(@D)/mend_$$mode.out; exit 1; }; \
+	done
+	cp $< $@
+
 # Spare clusters for the cells that the tree, routing and ECO placed beyond
 # the reach of the placement stage's spares, with their tie nets routed
-$(BUILD_DIR)/spares/done: $(BUILD_DIR)/spares/inputs.sha256 $(BUILD_DIR)/recheck/done
+$(BUILD_DIR)/spares/done: $(BUILD_DIR)/spares/inputs.sha256 $(BUILD_DIR)/mend/done
 	STAGE_DIR=$(@D) ECO_ROUTER_OUT=$(@D)/spares.out $(OPENROAD) -log $(@D)/spares.log $(FLOW_DIR)/eco_spares.tcl \
 	    > $(@D)/spares.out 2>&1 || { tail -20 $(@D)/spares.out; exit 1; }
 	cp $< $@
@@ -125,6 +141,7 @@ cts:    $(BUILD_DIR)/cts/done
 route:  $(BUILD_DIR)/route/done
 eco:    $(BUILD_DIR)/eco/done
 recheck: $(BUILD_DIR)/recheck/done
+mend:   $(BUILD_DIR)/mend/done
 spares: $(BUILD_DIR)/spares/done
 fill:   $(BUILD_DIR)/fill/done
 final:  $(BUILD_DIR)/final/done

@@ -38,7 +38,7 @@ foreach cells $spare_rows {
     }
 }
 
-load_checkpoint recheck
+load_checkpoint mend
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
