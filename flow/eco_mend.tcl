@@ -7,7 +7,10 @@
 # makes data arrive earlier: in flow-1.4 the removal of rst_n at the core
 # reset synchronizer in shift mode read -0.034 ns at sign-off. This session
 # judges one mode (MEND_MODE) at the fast corner on that extraction and puts
-# a delay cell before every hold or removal endpoint below the margin.
+# a delay cell before every hold or removal endpoint below the margin. The
+# margin covers the spare ties and fill that later stages add. A frame-bank
+# read path takes no cell between the macro pin and its capture flop, so an
+# endpoint that a macro drives stops the stage.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
@@ -25,7 +28,11 @@ read_layer_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_spef -corner fast $stage_dir/fast_$mode.spef
 
-set mend_margin 0.02
+# MEND_MARGIN replaces the margin only to show the macro check failing
+set mend_margin 0.01
+if {[info exists ::env(MEND_MARGIN)]} {
+    set mend_margin $::env(MEND_MARGIN)
+}
 set ends {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $mend_margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
@@ -41,6 +48,14 @@ if {[llength $ends] == 0} {
 }
 if {[llength $ends] > 40} {
     error "eco_mend: $mode, [llength $ends] endpoints below $mend_margin ns, more than 40 to mend by hand"
+}
+
+foreach name $ends {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] getType] eq "BLOCK"} {
+            error "eco_mend: $name is driven by the macro pin [get_full_name $driver]"
+        }
+    }
 }
 
 eco_begin
