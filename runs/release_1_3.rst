@@ -254,15 +254,13 @@ GDS (final, streamed, sealed, fill layers) equal in size; the 3,198 differing by
   fault of the command (signoff/pending).
 - The hold figure of 3.9 ps (removal of rst_n in shift mode at the fast
   corner) is thin.
-- Two weaknesses of pix_capture are known by reasoning, and no test fails
-  on them. A pixel at the rising edge of pix_frame_valid is lost, and
-  its line starts at the next pixel, when the previous frame's line valid
-  never fell and the frame blanking was a single pix_clk edge, because
-  the spare word is then still full. pix_capture_tb checks this as the
-  present behavior. Frames a few pix_clk edges long, one after the
-  other, can meet a full pixel FIFO, whose reader pauses after
-  every frame end, and lose words as in 1.2. The interface states no
-  minimum frame blanking.
+- Two weaknesses of pix_capture in 1.3 were known by reasoning. A pixel
+  at the rising edge of pix_frame_valid was lost when the previous frame
+  wrote a word on every edge and the frame blanking was a single pix_clk
+  edge, because the spare word was then still full. Frames a few pix_clk
+  edges long, one after the other, could meet a full pixel FIFO, whose
+  reader paused after every frame end, and lose words. Release 1.4 mends
+  both (runs/release_1_4.rst, section 2).
 - The spare cells' own global_connect in the placement stage runs after
   their dont_touch flags, so the fill stage connects their supply pins.
   Moving it changes the placement key, which waits for a new layout.

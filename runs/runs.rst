@@ -63,6 +63,10 @@ rest-1.3            gds, signoff   \-        \-        \-        \-         \-  
 signoff-1.3-release gds, signoff   +0.146    0.000     +0.004    \-         0     5.156
 build-1.3           gds, views     +0.065    0.000     +0.033    0 grt      0     5.156
 rtl-alone-1.3r      signoff rtl    \-        \-        \-        \-         \-    \-
+flow-1.4a           cts, stopped   -0.366    -0.922    +0.100    \-         \-    \-
+flow-1.4            final          +0.133    0.000     +0.014    0 grt      0     5.160
+signoff-1.4         gds, stopped   \-        \-        -0.034    \-         \-    5.160
+flow-1.4m           final          +0.133    0.000     +0.014    0 grt      0     5.160
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -208,3 +212,15 @@ right after it, 7 of 7 in 149 s. build-1.3 is the build of the same flow
 files from a second fresh clone with an empty build folder. Its databases,
 DEF, netlists and views equal those of flow-1.3 byte for byte (SPEF and
 GDS but for their dates), so its figures are flow-1.3's.
+
+flow-1.4a and flow-1.4 build the RTL of release 1.4 (305a850) from
+synthesis in a fresh clone at 8 threads (``release_1_4.rst``). flow-1.4a
+was stopped in the routing stage after its clock tree stage read setup
+-0.366 ns on a string of 42 rebuffer cells that its second setup repair
+built; flow-1.4 is the same build from the clock tree stage on, with the
+stage that removes such strings and repairs once more without buffering.
+Its figures are the final stage's own timer on the nominal extraction.
+signoff-1.4 is the whole run on flow-1.4, which the out-of-memory killer
+ended after 27 checks; its hold figure is the removal of rst_n in shift
+mode at the fast corner, the one failed item. flow-1.4m is flow-1.4 from
+the mend stage on, which puts a delay cell on that path.

@@ -1,0 +1,299 @@
+.. ============================================================================
+.. release_1_4.rst  Frame words and the end of BIST, release 1.4
+.. ============================================================================
+
+==============================================
+Release 1.4: frame words and the end of BIST
+==============================================
+
+Release 1.4 mends three faults of the RTL of release 1.3 and lays the chip
+out again from synthesis. Two lost pixels or frame starts on input that the
+pixel port allows: a frame whose first pixel came at its rise, one edge
+after the previous frame ended, lost that pixel, and runs of frames a few
+edges long, one edge apart, filled the pixel FIFO and lost frame start and
+end words. The third let a frame that started in the cycle after BIST
+ended go neither captured nor counted. This record holds the RTL changes
+and their tests, the build flow-1.4 and the runs that judged it.
+
+1 Runs
+======
+
+The table lists the runs of this record.
+
+==================== ============================================================ ===============================================
+Run                  Command, commit, time                                        Result
+==================== ============================================================ ===============================================
+function-1.4         ``signoff run signoff/pipestone.toml -j 4 --only             SIGNOFF PARTIAL, 5 of 5 passed: coverage
+                     lock,design,bench,coverage,mutants --out                     99.37% of lines, 98.66% of branches, mutants
+                     build/signoff/function14``, 305a850, 18:00 to 18:10          28 of 30 and 18 of 20
+flow-1.4a            ``make gds views`` at 8 threads in a fresh clone of main     stopped in the routing stage: setup -0.366 ns
+                     (305a850), 18:00 to 18:14; place 18:01 to 18:06, clock tree  after the clock tree (section 3)
+                     to 18:11
+trial-1.4a           the clock tree database of flow-1.4a in sessions of their    +0.132 ns once the 164 chained rebuffer cells
+                     own at 2 threads, 18:12                                      are removed and setup is repaired without
+                                                                                  buffering; -0.271 ns with buffering
+flow-1.4             ``make gds views`` at 8 threads in the same clone at         final stage: setup +0.133 ns, TNS 0, hold
+                     a52cb30, clock tree stage onward, 18:14 to 20:11             +0.014 ns on its own timer; every route clean
+ci-1.4               ``.ci/run`` in a fresh clone with an empty HOME, a52cb30,    ci exit 0
+                     18:20 to 18:37, beside flow-1.4
+signoff-1.4          ``make signoff`` (``--record``) in a clone of main at        ended by the kernel's out-of-memory killer at
+                     eb3b852 with flow-1.4's build folder, no stage rebuilt; own  21:06: 26 checks passed, rtl among them, and
+                     checks 20:16 to 20:25, the command 20:25 to 21:06           slack failed (removal -0.0335 ns, section 4)
+flow-1.4m            ``make gds views`` at 8 threads in a copy of flow-1.4's      final stage: setup +0.133 ns, TNS 0, hold
+                     build folder at b0288b2, mend stage onward, 20:55 to 21:24   +0.014 ns on its own timer; one delay cell
+                     (a first attempt at 7ec681d was stopped in the mend stage)   before the core reset synchronizer
+mend-margin          ``eco_mend.tcl`` with MEND_MARGIN=0.02 in func mode on       picks the two func endpoints of section 3;
+                     flow-1.4m's recheck database, in a folder of its own         the macro check does not fire (section 9)
+signoff-1.4m         ``make signoff`` (``--record``) in a clone of main at        running: by 22:14 it had passed 27
+                     9ccc751 with flow-1.4m's build folder, no stage rebuilt,     checks, slack (63 of 63) and rtl (7 of 7)
+                     from 21:26, nothing else running                             among them, with DRC and LVS still to come
+==================== ============================================================ ===============================================
+
+flow-1.4 took 1 h 57 min from the clock tree stage to the views: the
+routing stage 20 minutes, the ECO stage 68 minutes for its func, shift and
+drive sessions, and the recheck stage two rounds in 8 minutes. Synthesis
+gives 32,453 cells, 7,959 of them flops (1.3: 32,093 and 7,974). The
+fifteen flops fewer are the spare word and the hold counter, less the two
+new state bits.
+
+2 RTL changes and their tests
+=============================
+
+pix_capture wrote a frame start word at the rise of pix_frame_valid and,
+when the rise carried a pixel, the pixel through a one-word spare that
+emptied only on an edge without a word. A frame whose words filled every
+edge up to its frame end word, followed by a single edge of frame
+blanking, left the spare full, and the next frame lost the pixel at its
+rise. A rise that carries a pixel now writes only the line start word, so
+every edge gives one word at most. The front end takes a pixel word that
+arrives outside a frame as the frame start as well: it decodes the start
+first and takes the word as the line start in a later cycle.
+
+The front end read nothing for ten core cycles after every frame end, so
+that the sequencer had answered frame_done before the next frame start
+was judged. With a start and an end word for every frame, frames a few
+edges long filled the 8-word pixel FIFO. Reads now pause only while the
+end of a captured frame is on its way to frame_done, four cycles, after
+which frame_done has set the store roles and pair_busy that the next
+start needs. At most two captured frames follow each other before a pair
+makes the sequencer busy, so the FIFO holds their pauses. An edge gives
+one word at most and the reader takes up to two words per pix_clk period,
+pausing for one cycle when a start rides on a pixel word and before each
+line buffer write, so the FIFO drains between them. pixel_path_tb, with a
+pixel clock 0.2% faster than half the core clock, never sees it full.
+
+The sequencer registers pipe_clear from the soft reset, its clear stretch
+and bist_active, so pipe_clear stayed high for one cycle after bist_active
+fell, while capture_busy was already low. A frame start in that cycle was
+treated as one that meets a soft reset. capture_busy now holds that cycle
+too, so such a frame is dropped and counted, and only a soft reset gives
+neither outcome.
+
+Each change has tests that fail on the RTL of release 1.3 (b5b8b5f) and
+pass on 305a850, as listed in the following table.
+
+============================== ================================================================
+Change                         Tests (checks failing on b5b8b5f, of the total)
+============================== ================================================================
+One word per edge, start       pix_capture_tb: 9 of 23, among them one-line frames one edge
+carried by a pixel word        apart (every pixel kept) and four runs of 5,000 random edges
+                               against the interface rules, frame blanking down to one edge;
+                               front_end_tb: 3 of 59 (a start carried by its line start word);
+                               pixel_path_tb: one edge of frame blanking at b = 1, 2 and 4;
+                               pin_cases_tb one_edge_blanking: 6 of 264 (site 0 flagged rows
+                               in pair (b, c), word 4 0x0001 for 0x0100)
+Reads pause only for a         pixel_path_tb: 29 frames of 1 to 3 edges one edge apart, with
+captured frame's end           and without pixels, at b = 1, 2 and 4 (2 done, 27 dropped), and
+                               no pixel FIFO word lost (12 of 37 with the line above);
+                               front_end_tb: the next start judged in the cycle after
+                               frame_done, with the pair stand-in timed as the sequencer;
+                               pin_cases_tb short_frames: 6 of 126 (24, 29 and 34 frames,
+                               FRAME_NUMBERS and DROP_COUNT short)
+Busy in the last BIST clear    sequencer_tb: 3 of 5,827 (busy in that cycle, and no pipe_clear
+cycle                          without busy outside a soft reset); pin_cases_tb
+                               bist_end_frame_start: 3 of 9 (a frame rising 84.6 ns before
+                               bist_done neither dropped nor captured)
+============================== ================================================================
+
+pin_cases_tb passes 1,158 of 1,158 checks in eleven cases on 305a850, and
+every unit bench passes.
+
+3 Rebuffer strings at the clock tree stage
+==========================================
+
+flow-1.4a ended its clock tree stage at setup -0.366 ns. The stage's first
+setup repair left 30 rebuffer cells in strings, and its second pass
+removed them and repaired again, reaching +0.383 ns with 190 new buffers,
+164 of them in strings. After the hold repair and legalization the worst
+path ran through 42 of them in series::
+
+    0.255    8.595 ^ _41538_/Y (sg13g2_o21ai_1)
+    0.187    8.781 ^ rebuffer22386/X (sg13g2_buf_1)
+    ...      (40 more sg13g2_buf_1)
+    0.102   13.028 ^ rebuffer22347/X (sg13g2_buf_1)
+           13.740   data arrival time
+           -0.366   slack (VIOLATED)   u_fit_accumulator.product_q[39]_reg/D
+
+On that database (trial-1.4a), removing the 164 chained cells alone gave
++0.035 ns, and a setup repair without buffering then gave +0.132 ns with
+no string left. A repair with buffering, as the ECO stage runs it, stopped
+at -0.271 ns with 167 chained cells, so the run was stopped before
+detailed routing. The clock tree stage (a52cb30) now removes any string
+that its second pass leaves and repairs once more without buffering.
+
+========================== ============== ==============
+Clock tree stage           flow-1.4a      flow-1.4
+========================== ============== ==============
+Setup WNS (own timer)      -0.366 ns      +0.385 ns
+Setup TNS                  -0.922 ns      0
+Hold WNS                   +0.100 ns      +0.100 ns
+Rebuffers in strings left  164            0
+========================== ============== ==============
+
+4 Removal at the fast corner
+============================
+
+signoff-1.4 failed one item of the slack check, the removal of rst_n at
+the first stage of the core reset synchronizer in shift mode at the fast
+corner (1 of 2,088 endpoints). In shift mode the synchronizers are
+bypassed, so rst_n is timed against core_clk. Release 1.3 passed the same
+check by 3.9 ps::
+
+    0.2891    0.9257 ^ fanout23953/X (sg13g2_buf_1)
+    0.0127    0.9385 ^ u_core.u_core_reset.meta_q_reg/RESET_B (sg13g2_sdfrbp_1)
+              0.9385   data arrival time
+    ...
+             -0.1307    0.9720   library removal time
+                       -0.0335   slack (VIOLATED)
+
+The ECO sessions read one nominal extraction at every corner, and they
+mend the removal checks that repair_timing leaves only below zero.
+Sign-off times the fast corner on 0.88 times the nominal capacitance,
+which brings rst_n to the pin earlier than the ECO's timer sees it. The
+mend stage (7ec681d, b0288b2) runs between the recheck and spares stages.
+It extracts the recheck database at the fast corner, judges func and
+shift in sessions of their own, and puts a delay cell before every hold or
+removal endpoint below +0.01 ns there. In flow-1.4m it found nothing in
+func and one endpoint in shift, meta_q RESET_B at -0.0646 ns. With a
+margin of +0.02 ns (the first attempt, and mend-margin) the func session
+also picked u_channel_3.warp_rd_data[60] at +0.0118 ns and
+u_pix_capture.data_q[6] at +0.0162 ns, which sign-off passes. The first
+lies on a frame-bank read path, which must take no delay cell, so the
+margin was set to +0.01 ns.
+
+5 Timing of flow-1.4m
+====================
+
+The table compares the worst paths of signoff-1.4m's timing reports with
+the figures of release 1.3 (record-1.3).
+
+==================================== ======================= =======================
+Figure                               signoff-1.4m            record-1.3
+==================================== ======================= =======================
+Setup, func and bist, slow corner    +0.1077 ns              +0.1461 ns
+Hold, every mode and corner          +0.0259 ns (pix_data[6] +0.0039 ns (removal of
+                                     to data_q[6], func and  rst_n, shift, fast)
+                                     bist, fast)
+Removal of rst_n at the core reset   +0.1933 ns              +0.0039 ns
+synchronizer, shift, fast
+==================================== ======================= =======================
+
+The worst setup path runs inside the fit accumulator (op_q[0] to
+product_q[50]), as in 1.3. The worst removal check in shift mode is now
+that of the pixel reset synchronizer (+0.1028 ns).
+
+6 The project's own checks
+==========================
+
+``make signoff`` ran every own check before the command, on flow-1.4 in
+signoff-1.4 and on flow-1.4m in signoff-1.4m. Each passed both times, with
+the figures of flow-1.4m listed in the following table. They equal those
+of flow-1.4 but for the frame-bank paths (1.961 ns) and the one logic cell
+more.
+
+========================== ======================================================================
+Check                      Result
+========================== ======================================================================
+check-clocks               core_clk 3.274 ns at the slow corner on the slow extraction (func and
+                           bist; 1.3: 3.174 ns), pix_clk 1.422, rpt_clk 1.026, spi_sclk 1.081
+                           ns; limit 3.5 ns, PASS
+check-bank-final           512 of 512 paths, worst 1.960 ns on the slow extraction (1.3: 1.704
+                           ns); 1.418 ns at placement, PASS
+check-cs-clear             46 held data pins at each corner; worst +0.101 ns fast, +0.200 typ,
+                           +0.410 slow (spi_req_write through shift[6] of the SPI slave), PASS
+check-scan, scan-flush     8 chains of 994 to 996 flops, flush in 1,060 cycles, PASS
+check-xreset, -final       5 of 5 control outputs known in 29 samples during reset and 798
+                           after, on both netlists, PASS
+check-views                11 views read back, PASS
+check-spares               116 clusters, each of the 43,155 logic cells within 149.4 um of every
+                           type, PASS
+check-bonding              72 pads, 72 wires of 1.60 to 1.96 mm, PASS
+check (floorplan)          PASS
+========================== ======================================================================
+
+7 Function checks
+=================
+
+function-1.4 ran the chip bench and the pin bench with coverage and
+mutants on the RTL of 305a850. Lines are 99.37% covered (1,578 of 1,588)
+and branches 98.66% (660 of 669). Mutants 28 of 30 and 18 of 20 are
+caught, and the survivors are 21, 31, 95 and 99, the same draw as in
+1.3 (runs/release_1_3.rst, section 6). tb/README.rst, a locked file,
+still lists three survivors and gives the ``+strict`` bistreset run as a
+miss, which passes.
+
+8 Whole runs
+============
+
+signoff-1.4 is ``make signoff`` in a clone of main at eb3b852 whose build
+folder is flow-1.4's, so make rebuilt no stage, and the own checks of
+section 6 passed before the command. The command ran from 20:25 until
+21:06, when the kernel's out-of-memory killer ended its main process at
+25 GB, while flow-1.4m and the mend-margin session ran beside it. It had
+judged 27 checks::
+
+    FAIL  slack        62 of 63 items passed, 359 s
+            fail removal/shift/fast_1p32V_m40C: -0.033526 ns (at least 0),
+            rst_n to u_core.u_core_reset.meta_q_reg/RESET_B
+    PASS  rtl          7 of 7 items passed, 2337 s
+            note: not a full proof: 1 of 26888 compare points rest on 20000
+            random cycles (u_core.u_peak_fit.remainder_q[28])
+            note: nothing fails under the pending row pipestone:rtl:* in
+            signoff 1.6d: remove the row if its fault is mended
+
+The other 25 passed: lock, rebuilt, design, size, structure, bench,
+equiv, antenna, placement, crossings, parasitics, electrical, corners,
+coverage, grid, exceptions, constrained, clocks, sdc, gatesim, macros,
+power, routing, mutants and ir. DRC, LVS and the record had not ended. The
+comparison with the RTL passed inside this run, beside 26 other checks.
+It had passed inside record-1.3 (a run of 29 checks) and failed in every
+whole run before (signoff/pending). After the out-of-memory end, every
+later sign-off run ran alone on the machine.
+
+signoff-1.4m is ``make signoff`` in a clone of main at 9ccc751 whose build
+folder is flow-1.4m's, with nothing else on the machine. make rebuilt no
+stage, the own checks passed, and the command started at 21:33. By 22:14
+it had passed 27 checks, among them slack with 63 of 63 items and the
+comparison with the RTL with 7 of 7, again not a full proof on
+remainder_q[28] of the peak fit. DRC, LVS, goals and the record were still
+running when this record was written, so its verdict is not part of it.
+
+9 Not run and open
+==================
+
+- SIGNOFF PASS waits on the comparison with the RTL inside a whole run, a
+  fault of the command (signoff/pending).
+- The worst hold figure is +0.0259 ns, pix_data[6] into its pad register
+  at the fast corner. The removal of rst_n into the core reset
+  synchronizer in shift mode has +0.1933 ns after the mend stage.
+- The mend stage's check for an endpoint driven by a macro pin has not
+  been seen to fail: no such endpoint fell below the margin in the trials.
+- No weakness of pix_capture is known. Every edge gives one word at most,
+  and the random runs of pix_capture_tb compare its words with the
+  interface rules for frame and line blanking down to a single edge. The
+  pixel FIFO is judged not to fill by the rate argument of section 2 and
+  by pixel_path_tb, not by a proof over every input.
+- The spare cells' own global_connect in the placement stage runs after
+  their dont_touch flags, so the fill stage connects their supply pins.
+  Moving it changes the placement key. It was left as it is in this
+  release, which changes only what the faults above need.

@@ -7,13 +7,31 @@ the host's predicted homography, finds each in the current frame by
 normalized cross-correlation over 16 x 16 offsets, fits the peaks to a
 sixteenth of a pixel, and streams weighted least-squares sums of ground-plane
 displacement to the flight computer. The chip is one flat level,
-`pipestone`: a 72-pad ring, 32,036 standard cells at eight correlator
+`pipestone`: a 72-pad ring, 32,453 standard cells at eight correlator
 columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. Release 1.3 is the current release. Its
-RTL mends five faults found at the pins of 1.2: a frame now starts when
+The design is not signed off. Release 1.4 is the current release. Its
+RTL mends three faults of 1.3 on input that the pixel port and BIST
+allow. A rise of pix_frame_valid that carries a pixel now writes a single
+word, so a frame that starts one edge after the last keeps its first
+pixel. The front end pauses its pixel FIFO reads only while a captured
+frame's end reaches the sequencer, so runs of frames a few edges long no
+longer fill the FIFO and lose frame starts. A frame that starts in the
+cycle after BIST ends is dropped and counted. The chip was laid out again
+from synthesis in a fresh clone (flow-1.4m, flow files of b0288b2, section
+Release 1.4). The project's own checks all pass on it. The whole run
+signoff-1.4 on the layout before the mend stage failed only the removal
+of rst_n in shift mode at the fast corner (-0.0335 ns) among the 27
+checks that it finished, the comparison with the RTL included, before the
+out-of-memory killer ended it. The mend stage puts a delay cell on that
+path. signoff-1.4m, the whole run on flow-1.4m with nothing
+else on the machine, had passed 27 checks by 22:14, slack (63 of 63) and
+the comparison with the RTL (7 of 7) among them, and was still running
+DRC and LVS when this was written.
+
+Release 1.3 mends five faults found at the pins of 1.2: a frame now starts when
 pix_frame_valid rises, with or without a line; a row counts only when its
 bin's last line brought every pixel; a drop counts only while a pair, a
 packet or BIST is busy; a pair takes its number at the frame end that
@@ -69,8 +87,8 @@ at least 1.704 ns of setup slack in func mode at the slow corner on the
 slow-corner extraction (1.2: 1.688 ns on the nominal one), with no cell
 between the A_DOUT pin and its capture flop.
 
-RTL freeze: the RTL is frozen at commit 9223d87, the last change to rtl/,
-which holds the mends of release 1.3 with a failing-then-passing test for
+RTL freeze: the RTL is frozen at commit 305a850, the last change to rtl/,
+which holds the mends of release 1.4 with a failing-then-passing test for
 each. Review row R3-1 (rst_n during a BIST run drops A_BIST_EN
 mid-access) is settled by the interface specification, which leaves the
 memories undefined after such a reset, and the wrapper assertions skip
@@ -93,33 +111,33 @@ a second fresh clone.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,093 cells | flow-1.3 synthesis, 0745d25 | closed |
+| Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,453 cells | flow-1.4 synthesis, a52cb30 | closed |
 | Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.3, cfd8980 bench | closed |
 | Pair time, W + 64 max(W, K) + T | within 64 x 73,600 / columns at 8 to 16 columns | tail T = 353 cycles measured; 286,353 of 294,400 at 16 columns, 312,465 of 314,027 at 15 | chip bench with a tail monitor, 9223d87; model/cycles.py | closed |
 | Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.3, cfd8980 gatesim (20 of 20) | closed |
 | BIST fault report | a failing macro is reported | bist_fail high with the failing macros in BIST_RESULT, on RTL and both netlists | record-1.3, cfd8980 bench and gatesim (test=bistfault) | closed |
 | BIST mode timing | closed at both corners | setup +0.1461 ns at the slow corner, hold +0.0627 ns at the fast corner | record-1.3, cfd8980 slack | closed |
-| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.704 ns on the slow-corner extraction, no cell between pin and capture flop | check-bank-final on flow-1.3 | closed by the project's check |
+| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.960 ns on the slow-corner extraction, no cell between pin and capture flop | check-bank-final on flow-1.4m | closed by the project's check |
 | Frame-bank read latency | four cycles, address register to warp and correlator input | asserted on every read of the frame_store unit bench (7 of 7 pass) | tests/unit/run.sh frame_store_tb, 66b722b | closed at unit level |
-| Faults at the pins mended in 1.3 | the specification's behaviour | pin_cases_tb 759 of 759 checks in eight cases, each failing on 7c2b13c; unit benches 16 of 16 | tests/unit/run.sh, 84f54ed | closed |
-| Coverage | 90% of lines and branches | 99.375% of lines, 98.657% of branches (chip bench alone: 99.0% and 98.4%) | function-1.3, 84f54ed | closed |
+| Faults at the pins mended in 1.3 and 1.4 | the specification's behaviour | pin_cases_tb 1,158 of 1,158 checks in eleven cases, the eight of 1.3 failing on 7c2b13c and the three of 1.4 on b5b8b5f; unit benches 16 of 16 | tests/unit/run.sh, 074d8b2 | closed |
+| Coverage | 90% of lines and branches | 99.37% of lines, 98.66% of branches (chip bench alone: 99.4% and 98.5%) | function-1.4, 305a850 | closed |
 | Chip bench | every run passes | 16 of 16 items; `+test=bistreset +strict` with assertions on across the reset passes too | record-1.3, cfd8980; tb/run.sh | closed |
 | Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.3, cfd8980 | closed |
 | Setup, every mode and corner | 0 ns | +0.1461 ns (func and bist, slow corner) | record-1.3, cfd8980 | closed |
 | Setup margin | at least +0.10 ns, slow corner, func and bist | +0.1461 ns (1.2: +0.2569 ns) | record-1.3, cfd8980 | closed |
 | Hold, every mode and corner | 0 ns | +0.0039 ns (removal of rst_n at the core reset synchronizer, shift, fast corner); data hold +0.0627 ns (1.2: +0.0411 ns) | record-1.3, cfd8980 | closed, thin |
-| spi_cs_n rising after edge 40, through the transfer clear | hold not negative at every corner, clear arcs enabled | +0.069 ns fast (+0.109 ns on a functional pin), +0.152 typ, +0.314 slow | check-cs-clear on flow-1.3 | closed by the project's check |
+| spi_cs_n rising after edge 40, through the transfer clear | hold not negative at every corner, clear arcs enabled | +0.101 ns fast, +0.200 typ, +0.410 slow | check-cs-clear on flow-1.4m | closed by the project's check |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.3, cfd8980 | closed |
 | Final netlist against the RTL | proved or random runs | failed inside the whole run signoff-1.3-release (807 registers and 742 macro inputs differing after 36 silent minutes); 7 of 7 alone on the same database in 149 s (rtl-alone-1.3r) and 7 of 7 inside record-1.3 | signoff-1.3-release and rtl-alone-1.3r, 80fed61 | pending (tool: row in signoff/pending); the run alone stands in |
-| Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0%; survivors 21, 31, 95 and 99 reach no pad in allowed use (runs/release_1_3.rst, section 6) | function-1.3, 84f54ed | closed |
+| Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0%; survivors 21, 31, 95 and 99 reach no pad in allowed use (runs/release_1_3.rst, section 6) | function-1.4, 305a850 | closed |
 | Crossings | every crossing has its scheme | 15 of 15 | record-1.3, cfd8980 | closed |
 | Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.3, cfd8980 | closed |
 | Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.3, cfd8980 | closed |
-| Clock insertion, every tree and pin | at most 3.5 ns | 3.174 ns (core_clk, slow corner on the slow extraction, func and bist); pix_clk 1.290, rpt_clk 1.113, spi_sclk 1.064 ns | check-clocks on flow-1.3 | closed by the project's check |
-| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.3 | closed by the project's check |
-| Scan chains | 8, lengths within 5% | 996 to 997 flops, flush passes in 1,061 cycles; the 108 spare flops are in no chain | check-scan and scan-flush on flow-1.3 | closed |
-| Spare cells | every logic cell within 150 um of a spare of each of nine types | 108 clusters (90 from placement, 18 from the spares stage); every one of the 42,360 logic cells within 149.4 um of each type | check-spares on flow-1.3 | closed by the project's check |
-| Decap | several times the charge switched per cycle, 0.42 nF | 36,880 cells, 1,250 pF at the typical corner, 3.0 times | flow-1.3 routing stage; check-spares | closed; no M1.b marker in signoff-1.3-release |
+| Clock insertion, every tree and pin | at most 3.5 ns | 3.274 ns (core_clk, slow corner on the slow extraction, func and bist); pix_clk 1.422, rpt_clk 1.026, spi_sclk 1.081 ns | check-clocks on flow-1.4m | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.4m | closed by the project's check |
+| Scan chains | 8, lengths within 5% | 994 to 996 flops, flush passes in 1,060 cycles; the 116 spare flops are in no chain | check-scan and scan-flush on flow-1.4m | closed |
+| Spare cells | every logic cell within 150 um of a spare of each of nine types | 116 clusters; every one of the 43,155 logic cells within 149.4 um of each type | check-spares on flow-1.4m | closed by the project's check |
+| Decap | several times the charge switched per cycle, 0.42 nF | 36,902 cells, 1,250 pF at the typical corner, 3.0 times | flow-1.4m routing stage; check-spares | closed in 1.3 (no M1.b marker in signoff-1.3-release); DRC of flow-1.4m still running |
 | Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.3, cfd8980 | closed |
 | Parasitics on every net | full | 3 of 3 items | record-1.3, cfd8980 | closed |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.3, cfd8980 | closed |
@@ -129,8 +147,8 @@ a second fresh clone.
 | LVS of the filled GDS | every pin on its net | 27 of 27, 345,656 instances, 59,632 nets and 48 ports compared | rest-1.3, 2e45875 | closed |
 | DRC of the filled GDS | no marker | 591 rules of the main deck and the density deck, no counted marker (989 inside the kit's pad cells, not counted) | signoff-1.3-release, 80fed61 | closed |
 | Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.3; record-1.3, cfd8980 | closed |
-| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.3 | closed by the project's check |
-| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.3 | closed by the project's check (design review P-1); the package maker must confirm the package |
+| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.4m | closed by the project's check |
+| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.4m | closed by the project's check (design review P-1); the package maker must confirm the package |
 | Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.3 | record-1.3, cfd8980 | closed |
 | Build from a clean checkout | the same database and views | build-1.3, a second fresh clone with an empty build folder: every database, DEF, netlist and view equal to flow-1.3's byte for byte, SPEF and GDS but for their dates | build-1.3, 80fed61 | closed |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, failed rtl; lock not applicable in that clone (compared in function-1.3 and CI), frozen, levels and faults not applicable; record 19 of 19 | signoff-1.3-release, 80fed61 | open, only on the tool: row |
@@ -285,6 +303,48 @@ placement stage (the fill stage connects them, and a change moves the
 placement key) and two weaknesses of the bench (runs/release_1_2.rst,
 section 10).
 
+## Release 1.4
+
+Release 1.4 mends three faults of the RTL of 1.3 and lays the chip out
+again from synthesis (runs/release_1_4.rst). Its database, flow-1.4m, is
+the one that the flow files of commit b0288b2 build at 8 threads from an
+empty build folder: flow-1.4 was built to the views in a fresh clone of
+main at a52cb30, and flow-1.4m is the same build from the new mend stage
+on. Later commits change views, records and documents, none of which
+enters a stage key. The table lists the commits after release 1.3 that
+change the design or the build.
+
+| Commit | Change |
+|---|---|
+| 305a850 | a rise of pix_frame_valid that carries a pixel writes only its line start word, and the front end takes a pixel word outside a frame as the frame start; FIFO reads pause only while a captured frame's end reaches frame_done, four cycles instead of ten after every frame end; capture_busy holds the cycle of pipe_clear that BIST leaves after its end |
+| 074d8b2 | pin bench cases bist_end_frame_start, one_edge_blanking and short_frames |
+| a52cb30 | the clock tree stage removes rebuffer strings that its second setup repair leaves and repairs once more without buffering |
+| 7ec681d, b0288b2 | the mend stage, after the recheck: hold and removal of func and shift at the fast corner on the fast extraction, with a delay cell before every endpoint below +0.01 ns |
+
+| Run | Command, commit | Verdict |
+|---|---|---|
+| function-1.4 | `signoff run ... --only lock,design,bench,coverage,mutants`, 305a850 | SIGNOFF PARTIAL: 5 of 5 passed |
+| flow-1.4 | `make gds views` at 8 threads in a fresh clone, a52cb30, 1 h 57 min from the clock tree stage (flow-1.4a, stopped after its clock tree stage at -0.366 ns, gave the stages before) | final stage: setup +0.133 ns, hold +0.014 ns on its own timer; every route clean |
+| ci-1.4 | `.ci/run` in a fresh clone with an empty HOME, a52cb30 | passed |
+| signoff-1.4 | `make signoff` in a clone of main at eb3b852 with flow-1.4's build folder, no stage rebuilt; the project's own checks, then `signoff run signoff/pipestone.toml -j 12 --record` | ended by the out-of-memory killer after 41 minutes, with flow-1.4m built beside it: 26 checks passed, rtl among them; slack failed on the removal of rst_n in shift mode at the fast corner (-0.0335 ns) |
+| flow-1.4m | `make gds views` at 8 threads in a copy of flow-1.4's build folder, b0288b2, mend stage onward, 29 min | final stage: setup +0.133 ns, hold +0.014 ns on its own timer; one delay cell before the core reset synchronizer |
+| signoff-1.4m | `make signoff` in a clone of main at 9ccc751 with flow-1.4m's build folder, no stage rebuilt, nothing else running | running: 27 checks passed by 22:14, slack 63 of 63 and rtl 7 of 7 among them; DRC, LVS and the record still to come |
+
+The committed views are those of flow-1.4m (9ccc751): the Liberty views
+and the shift SDC moved with the new netlist, and the LEF and the func
+and bist SDC equal those of 1.3. The metal-only ECO stage,
+flow/eco_metal.tcl, stays outside the build and CI, because release 1.4
+needs no ECO of that kind. It ran on flow-1.2's routed database at commit
+60b1406. Its tests (tests/eco_metal) run on their own small design in
+`make test` and are left out of `make ci`.
+
+Closed in 1.4: the three faults, each with tests that fail on 1.3, the
+rebuffer strings of the clock tree stage, the removal miss at the fast
+corner, and every own check on flow-1.4m. Open: the verdict of signoff-1.4m with DRC, LVS and
+the record of its figures, SIGNOFF PASS, the order of the spare cells'
+global_connect in the placement stage, and the bench weaknesses of
+runs/release_1_2.rst, section 10.
+
 ## Release 1.3
 
 Release 1.3 mends the RTL, strengthens two of the project's checks and lays
@@ -342,7 +402,7 @@ point is `.ci/run`, which calls the test command `make ci`.
 |---|---|
 | `make ci` | lock, model and check tests, unit benches, chip bench with coverage and mutants, synthesis and early sign-off in every mode, placement with the floorplan checks |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the front stages, each from the previous checkpoint in build/flow |
-| `make stitch`, `cts`, `route`, `eco`, `recheck`, `spares`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk); recheck judges drive and slew again on the extraction of the ECO's final wires and repairs them, in rounds until one changes nothing; spares adds spare clusters for the cells placed after the placement stage's spares |
+| `make stitch`, `cts`, `route`, `eco`, `recheck`, `mend`, `spares`, `fill`, `final`, `gds`, `views` | the back stages (flow/backend.mk); recheck judges drive and slew again on the extraction of the ECO's final wires and repairs them, in rounds until one changes nothing; mend judges hold and removal of func and shift at the fast corner on the fast extraction and puts a delay cell before each endpoint below +0.01 ns; spares adds spare clusters for the cells placed after the placement stage's spares |
 | `make views-commit` | copies the LEF, Liberty and SDC views into views/, where sign-off compares them with the built ones |
 | `make check-views` | reads every hand-off view back in OpenROAD |
 | `make check-bank-final`, `check-clocks`, `check-scan`, `scan-flush` | the frame-bank read paths on the slow-corner extraction, clock insertion on each corner's own extraction (`make corner-spef` links them), and the scan chains, on the final database |
