@@ -628,7 +628,7 @@ class EcoSpares(unittest.TestCase):
     # eco_spares.tcl on a routed case: one cluster at the left end, u_near
     # within its reach, u_far 330 um away
     def run_stage(self, case, folder):
-        checkpoint = os.path.join(folder, "flow", "recheck")
+        checkpoint = os.path.join(folder, "flow", "mend")
         stage = os.path.join(folder, "flow", "spares")
         os.makedirs(checkpoint)
         os.makedirs(stage)
