@@ -153,7 +153,7 @@ a second fresh clone.
 | Build from a clean checkout | the same database and views | build-1.3, a second fresh clone with an empty build folder: every database, DEF, netlist and view equal to flow-1.3's byte for byte, SPEF and GDS but for their dates | build-1.3, 80fed61 | closed |
 | Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, failed rtl; lock not applicable in that clone (compared in function-1.3 and CI), frozen, levels and faults not applicable; record 19 of 19 | signoff-1.3-release, 80fed61 | open, only on the tool: row |
 
-signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It holds one row, the comparison with the RTL (pipestone:rtl:*), whose reason starts with 'tool:' because the check fails only inside a whole run of the command and passes alone on the same files. It passed inside record-1.3, a run of 29 checks, and failed inside signoff-1.3-release, the whole run of the release bars, so the row stays. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
+signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty. The comparison with the RTL (rtl) failed inside several whole runs of the command and passed alone on the same files, so it was listed there with a reason starting 'tool:'. It passed 7 of 7 inside the whole runs signoff-1.4 and signoff-1.4m, and the command asks that a row under which nothing fails be removed, so the row is gone; it comes back, with the run's evidence, if a whole run fails the comparison again. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 and 1.4 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
 
 ## Release 1.0
 
