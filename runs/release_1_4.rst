@@ -38,15 +38,28 @@ ci-1.4               ``.ci/run`` in a fresh clone with an empty HOME, a52cb30,  
                      18:20 to 18:37, beside flow-1.4
 signoff-1.4          ``make signoff`` (``--record``) in a clone of main at        ended by the kernel's out-of-memory killer at
                      eb3b852 with flow-1.4's build folder, no stage rebuilt; own  21:06: 26 checks passed, rtl among them, and
-                     checks 20:16 to 20:25, the command 20:25 to 21:06           slack failed (removal -0.0335 ns, section 4)
+                     checks 20:16 to 20:25, the command 20:25 to 21:06            slack failed (removal -0.0335 ns, section 4)
 flow-1.4m            ``make gds views`` at 8 threads in a copy of flow-1.4's      final stage: setup +0.133 ns, TNS 0, hold
                      build folder at b0288b2, mend stage onward, 20:55 to 21:24   +0.014 ns on its own timer; one delay cell
                      (a first attempt at 7ec681d was stopped in the mend stage)   before the core reset synchronizer
 mend-margin          ``eco_mend.tcl`` with MEND_MARGIN=0.02 in func mode on       picks the two func endpoints of section 3;
                      flow-1.4m's recheck database, in a folder of its own         the macro check does not fire (section 9)
-signoff-1.4m         ``make signoff`` (``--record``) in a clone of main at        running: by 22:14 it had passed 27
-                     9ccc751 with flow-1.4m's build folder, no stage rebuilt,     checks, slack (63 of 63) and rtl (7 of 7)
-                     from 21:26, nothing else running                             among them, with DRC and LVS still to come
+signoff-1.4m         ``make signoff`` (``--record``) in a clone of main at        ended with the machine during DRC: 28 checks
+                     9ccc751 with flow-1.4m's build folder, no stage rebuilt,     passed, slack (63 of 63), rtl (7 of 7) and
+                     21:26 to after 22:46, nothing else running                   LVS (27 of 27) among them; no verdict
+build-1.4            ``make gds views`` and every own check of ``make signoff``   own checks all pass; final stage setup
+                     at 8 threads in a fresh clone of main (e904da9) with an      +0.133 ns, hold +0.014 ns, one mend cell,
+                     empty build folder, on a new machine, 03:04 to 07:42         as flow-1.4m; views equal the committed ones
+record-1.4           ``signoff run signoff/pipestone.toml -j 8 --record --only``  SIGNOFF PARTIAL, 24 of 24 passed (frozen,
+                     over 28 checks (all but coverage, mutants, rtl, ir, drc,     levels, faults, record not applicable); 17
+                     lvs), build-1.4 at 41d2021, 07:24 to 07:44, beside drc-1.4   figures written to runs/signoff.csv
+rtl-1.4              ``signoff run ... -j 8 --only rtl --out                      SIGNOFF PARTIAL, 7 of 7 passed
+                     build/signoff/rtl14``, 41d2021, 07:44 to 07:49
+rest-1.4             ``signoff run ... -j 8 --only lvs,ir``, 41d2021, from 07:49  ended by the out-of-memory killer at 08:22
+                     beside drc-1.4                                               (30 GB); no result
+drc-1.4              ``signoff run ... -j 6 --only drc --out                      running since 07:13
+                     build/signoff/drc14``, 41d2021, on build-1.4's GDS
+ir-1.4               ``signoff run ... -j 4 --only ir``, 41d2021, from 08:57      running
 ==================== ============================================================ ===============================================
 
 flow-1.4 took 1 h 57 min from the clock tree stage to the views: the
@@ -181,11 +194,12 @@ u_pix_capture.data_q[6] at +0.0162 ns, which sign-off passes. The first
 lies on a frame-bank read path, which must take no delay cell, so the
 margin was set to +0.01 ns.
 
-5 Timing of flow-1.4m
-====================
+5 Timing of release 1.4
+=======================
 
 The table compares the worst paths of signoff-1.4m's timing reports with
-the figures of release 1.3 (record-1.3).
+the figures of release 1.3 (record-1.3). record-1.4 on build-1.4 gives
+the same setup and hold figures (+0.10773 and +0.025913 ns).
 
 ==================================== ======================= =======================
 Figure                               signoff-1.4m            record-1.3
@@ -272,17 +286,55 @@ later sign-off run ran alone on the machine.
 
 signoff-1.4m is ``make signoff`` in a clone of main at 9ccc751 whose build
 folder is flow-1.4m's, with nothing else on the machine. make rebuilt no
-stage, the own checks passed, and the command started at 21:33. By 22:14
-it had passed 27 checks, among them slack with 63 of 63 items and the
-comparison with the RTL with 7 of 7, again not a full proof on
-remainder_q[28] of the peak fit. DRC, LVS, goals and the record were still
-running when this record was written, so its verdict is not part of it.
+stage, the own checks passed, and the command started at 21:33. By 22:46
+it had passed 28 checks: lock, rebuilt, design, size, structure, antenna,
+equiv, placement, bench, crossings, parasitics, electrical, slack (63 of
+63), corners, coverage, grid, constrained, exceptions, clocks, sdc,
+gatesim, power, macros, routing, ir (VDD 0.38%, VSS 0.40%), mutants, rtl
+(7 of 7 in 1,962 s, again not a full proof on remainder_q[28] of the peak
+fit) and LVS (27 of 27 in 3,583 s). DRC was still running when the
+machine was replaced. That ended the run and took its report folder and
+flow-1.4m's database with it, so signoff-1.4m gave no verdict and wrote
+no record. The figures of section 5 were read from its timing reports
+while it ran.
+
+build-1.4 builds the same flow files again on the new machine, in a fresh
+clone of main at e904da9 with an empty build folder, at 8 threads: every
+stage from synthesis to the views, and then every own check that ``make
+signoff`` runs before the command. It took 4 h 38 min, about twice
+flow-1.4's time for each stage (routing 38 minutes, the ECO stage 2 h 14
+min). Every stage repeated flow-1.4m's figures: the clock tree stage
++0.385 ns with no rebuffer string, two recheck rounds, the mend stage
+nothing in func and the same endpoint in shift (meta_q RESET_B at
+-0.0646 ns), and the final stage setup +0.133 ns and hold +0.014 ns on
+its own timer. Each own check passed with the figures of section 6. The
+sign-off command's rebuilt check finds the committed views of flow-1.4m
+equal to build-1.4's (7 of 7).
+
+A whole run of the command takes about 2 h 45 min on the machine of
+flow-1.4, and about twice that on the new one, which did not fit the time
+left. The checks were therefore judged on build-1.4 in runs of a few
+checks each, from 41d2021, which empties signoff/pending (section 9).
+record-1.4 passed 24 checks and wrote the 17 figures of runs/signoff.csv:
+setup +0.10773 ns, hold +0.025913 ns, power 51.609 mW, 32,499 synthesis
+cells, die area 14.168 mm2. rtl-1.4 passed the comparison with the RTL,
+7 of 7 in about five minutes, again not a full proof on remainder_q[28].
+rest-1.4, LVS and IR drop, was ended by the out-of-memory killer at 30 GB
+beside drc-1.4, so it gave no result. drc-1.4 and ir-1.4 were running
+when this was written; LVS waits for drc-1.4 to end.
 
 9 Not run and open
 ==================
 
-- SIGNOFF PASS waits on the comparison with the RTL inside a whole run, a
-  fault of the command (signoff/pending).
+- No whole run of the command has ended on release 1.4, so it is not
+  signed off, and the release bars have not run. DRC and LVS of build-1.4
+  have no result yet (section 8). The comparison with the RTL passed
+  inside signoff-1.4 and signoff-1.4m and alone on build-1.4; it has
+  failed inside earlier whole runs (release 1.3), so a whole run must show
+  it again.
+- A sign-off run beside another large run can be ended by the
+  out-of-memory killer (signoff-1.4, rest-1.4): runs of LVS or of the
+  comparison with the RTL go alone or beside small runs only.
 - The worst hold figure is +0.0259 ns, pix_data[6] into its pad register
   at the fast corner. The removal of rst_n into the core reset
   synchronizer in shift mode has +0.1933 ns after the mend stage.

@@ -67,6 +67,9 @@ flow-1.4a           cts, stopped   -0.366    -0.922    +0.100    \-         \-  
 flow-1.4            final          +0.133    0.000     +0.014    0 grt      0     5.160
 signoff-1.4         gds, stopped   \-        \-        -0.034    \-         \-    5.160
 flow-1.4m           final          +0.133    0.000     +0.014    0 grt      0     5.160
+signoff-1.4m        gds, stopped   +0.108    0.000     +0.026    \-         \-    5.160
+build-1.4           final          +0.133    0.000     +0.014    0 grt      0     5.160
+record-1.4          gds, signoff   +0.108    0.000     +0.026    \-         \-    5.160
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -224,3 +227,11 @@ signoff-1.4 is the whole run on flow-1.4, which the out-of-memory killer
 ended after 27 checks; its hold figure is the removal of rst_n in shift
 mode at the fast corner, the one failed item. flow-1.4m is flow-1.4 from
 the mend stage on, which puts a delay cell on that path.
+
+signoff-1.4m is the whole run on flow-1.4m, which ended with the machine
+during DRC after 28 checks had passed; its figures are those of its
+timing reports. build-1.4 is the same flow files built again from an
+empty build folder in a fresh clone on a new machine, with the same
+figures at every stage and the same views. record-1.4 is the sign-off
+command's recorded run of 28 checks on build-1.4; DRC, LVS and IR drop of
+build-1.4 were still to end when it was written.

@@ -20,16 +20,16 @@ pixel. The front end pauses its pixel FIFO reads only while a captured
 frame's end reaches the sequencer, so runs of frames a few edges long no
 longer fill the FIFO and lose frame starts. A frame that starts in the
 cycle after BIST ends is dropped and counted. The chip was laid out again
-from synthesis in a fresh clone (flow-1.4m, flow files of b0288b2, section
-Release 1.4). The project's own checks all pass on it. The whole run
-signoff-1.4 on the layout before the mend stage failed only the removal
-of rst_n in shift mode at the fast corner (-0.0335 ns) among the 27
-checks that it finished, the comparison with the RTL included, before the
-out-of-memory killer ended it. The mend stage puts a delay cell on that
-path. signoff-1.4m, the whole run on flow-1.4m with nothing
-else on the machine, had passed 27 checks by 22:14, slack (63 of 63) and
-the comparison with the RTL (7 of 7) among them, and was still running
-DRC and LVS when this was written.
+from synthesis with the flow files of b0288b2 (section Release 1.4). The
+database was built twice, as flow-1.4m and as build-1.4 from an empty
+build folder in a fresh clone, with the same figures at every stage and
+the same views. The project's own checks all pass on build-1.4. No whole
+run of the sign-off command has ended on release 1.4: signoff-1.4m had
+passed 28 checks, slack, LVS and the comparison with the RTL among them,
+when a change of machine ended it during DRC. On build-1.4, record-1.4
+passed 24 checks with setup +0.1077 ns and hold +0.0259 ns, and the
+comparison with the RTL passed alone (rtl-1.4). DRC, LVS and IR drop of
+build-1.4 have no result yet.
 
 Release 1.3 mends five faults found at the pins of 1.2: a frame now starts when
 pix_frame_valid rises, with or without a line; a row counts only when its
@@ -79,12 +79,12 @@ and gatesim standing in. The row was taken out when both sign-off runs of
 flow-1.2b passed the comparison (in rest-1.2b after 42 silent minutes), and
 put back when signoff-1.2-release failed it on the same database.
 
-Both results of the chip hold on flow-1.3. All eleven macros pass one
+Both results of the chip hold on build-1.4. All eleven macros pass one
 March run of 20,503 cycles at 86.4 MHz in the gate-level run of the final
 netlist, BIST mode closes at both corners, and a fault run shows failing
 macros in BIST_RESULT (runs/results.rst). Every frame-bank read path keeps
-at least 1.704 ns of setup slack in func mode at the slow corner on the
-slow-corner extraction (1.2: 1.688 ns on the nominal one), with no cell
+at least 1.960 ns of setup slack in func mode at the slow corner on the
+slow-corner extraction (1.3: 1.704 ns), with no cell
 between the A_DOUT pin and its capture flop.
 
 RTL freeze: the RTL is frozen at commit 305a850, the last change to rtl/,
@@ -97,61 +97,59 @@ from a report, a review row or a failing test.
 
 ## Targets and results
 
-The run record-1.3 is `signoff run signoff/pipestone.toml -j 8 --record`
-over 29 checks (every check but coverage, mutants, IR drop, DRC and LVS)
-from commit cfd8980 on the database of flow-1.3, built at 8 threads from
-synthesis in a fresh clone with the flow files of 0745d25 and the RTL of
-9223d87. It wrote runs/signoff.csv. function-1.3 ran the bench, coverage
-and mutants on the same RTL, and the project's own checks ran on flow-1.3
-(own-1.3), and rest-1.3 ran LVS and IR drop. All are in
-runs/release_1_3.rst. signoff-1.3-release ran the release bars on the
-same database from commit 80fed61, DRC included, and rtl-alone-1.3r the
-comparison with the RTL alone after it. build-1.3 rebuilt the database in
-a second fresh clone.
+The run record-1.4 is `signoff run signoff/pipestone.toml -j 8 --record --only`
+over 28 checks (every check but coverage, mutants, rtl, IR drop, DRC and
+LVS) from commit 41d2021 on build-1.4, the database that the flow files
+of b0288b2 build at 8 threads from an empty build folder in a fresh
+clone. It wrote runs/signoff.csv. function-1.4 ran the bench, coverage
+and mutants on the same RTL, rtl-1.4 the comparison with the RTL, and
+the project's own checks ran on build-1.4. All are in
+runs/release_1_4.rst. Rows that name an older run were not judged again
+on release 1.4.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,453 cells | flow-1.4 synthesis, a52cb30 | closed |
-| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.3, cfd8980 bench | closed |
+| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.4, 41d2021 bench | closed |
 | Pair time, W + 64 max(W, K) + T | within 64 x 73,600 / columns at 8 to 16 columns | tail T = 353 cycles measured; 286,353 of 294,400 at 16 columns, 312,465 of 314,027 at 15 | chip bench with a tail monitor, 9223d87; model/cycles.py | closed |
-| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.3, cfd8980 gatesim (20 of 20) | closed |
-| BIST fault report | a failing macro is reported | bist_fail high with the failing macros in BIST_RESULT, on RTL and both netlists | record-1.3, cfd8980 bench and gatesim (test=bistfault) | closed |
-| BIST mode timing | closed at both corners | setup +0.1461 ns at the slow corner, hold +0.0627 ns at the fast corner | record-1.3, cfd8980 slack | closed |
+| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.4, 41d2021 gatesim (20 of 20) | closed |
+| BIST fault report | a failing macro is reported | bist_fail high with the failing macros in BIST_RESULT, on RTL and both netlists | record-1.4, 41d2021 bench and gatesim (test=bistfault) | closed |
+| BIST mode timing | closed at both corners | setup +0.1077 ns at the slow corner, hold +0.0259 ns at the fast corner | record-1.4, 41d2021 slack | closed |
 | Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.960 ns on the slow-corner extraction, no cell between pin and capture flop | check-bank-final on flow-1.4m | closed by the project's check |
 | Frame-bank read latency | four cycles, address register to warp and correlator input | asserted on every read of the frame_store unit bench (7 of 7 pass) | tests/unit/run.sh frame_store_tb, 66b722b | closed at unit level |
 | Faults at the pins mended in 1.3 and 1.4 | the specification's behaviour | pin_cases_tb 1,158 of 1,158 checks in eleven cases, the eight of 1.3 failing on 7c2b13c and the three of 1.4 on b5b8b5f; unit benches 16 of 16 | tests/unit/run.sh, 074d8b2 | closed |
 | Coverage | 90% of lines and branches | 99.37% of lines, 98.66% of branches (chip bench alone: 99.4% and 98.5%) | function-1.4, 305a850 | closed |
-| Chip bench | every run passes | 16 of 16 items; `+test=bistreset +strict` with assertions on across the reset passes too | record-1.3, cfd8980; tb/run.sh | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.3, cfd8980 | closed |
-| Setup, every mode and corner | 0 ns | +0.1461 ns (func and bist, slow corner) | record-1.3, cfd8980 | closed |
-| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.1461 ns (1.2: +0.2569 ns) | record-1.3, cfd8980 | closed |
-| Hold, every mode and corner | 0 ns | +0.0039 ns (removal of rst_n at the core reset synchronizer, shift, fast corner); data hold +0.0627 ns (1.2: +0.0411 ns) | record-1.3, cfd8980 | closed, thin |
+| Chip bench | every run passes | 16 of 16 items; `+test=bistreset +strict` with assertions on across the reset passes too | record-1.4, 41d2021; tb/run.sh | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.4, 41d2021 | closed |
+| Setup, every mode and corner | 0 ns | +0.1077 ns (func and bist, slow corner) | record-1.4, 41d2021 | closed |
+| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.1077 ns (1.3: +0.1461 ns) | record-1.4, 41d2021 | closed |
+| Hold, every mode and corner | 0 ns | +0.0259 ns (pix_data[6] to its pad register, fast corner); removal of rst_n at the core reset synchronizer, shift, fast, +0.1933 ns (1.3: +0.0039 ns) | record-1.4, 41d2021; signoff-1.4m reports | closed |
 | spi_cs_n rising after edge 40, through the transfer clear | hold not negative at every corner, clear arcs enabled | +0.101 ns fast, +0.200 typ, +0.410 slow | check-cs-clear on flow-1.4m | closed by the project's check |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.3, cfd8980 | closed |
-| Final netlist against the RTL | proved or random runs | failed inside the whole run signoff-1.3-release (807 registers and 742 macro inputs differing after 36 silent minutes); 7 of 7 alone on the same database in 149 s (rtl-alone-1.3r) and 7 of 7 inside record-1.3 | signoff-1.3-release and rtl-alone-1.3r, 80fed61 | pending (tool: row in signoff/pending); the run alone stands in |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.4, 41d2021 | closed |
+| Final netlist against the RTL | proved or random runs | 7 of 7 alone on build-1.4 (rtl-1.4) and inside the whole runs signoff-1.4 and signoff-1.4m; 1 of 26,888 compare points on 20,000 random cycles; it failed inside whole runs of release 1.3 | rtl-1.4, 41d2021 | closed alone; a whole run must show it again |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0%; survivors 21, 31, 95 and 99 reach no pad in allowed use (runs/release_1_3.rst, section 6) | function-1.4, 305a850 | closed |
-| Crossings | every crossing has its scheme | 15 of 15 | record-1.3, cfd8980 | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.3, cfd8980 | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.3, cfd8980 | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | record-1.4, 41d2021 | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.4, 41d2021 | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.4, 41d2021 | closed |
 | Clock insertion, every tree and pin | at most 3.5 ns | 3.274 ns (core_clk, slow corner on the slow extraction, func and bist); pix_clk 1.422, rpt_clk 1.026, spi_sclk 1.081 ns | check-clocks on flow-1.4m | closed by the project's check |
 | Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.4m | closed by the project's check |
 | Scan chains | 8, lengths within 5% | 994 to 996 flops, flush passes in 1,060 cycles; the 116 spare flops are in no chain | check-scan and scan-flush on flow-1.4m | closed |
 | Spare cells | every logic cell within 150 um of a spare of each of nine types | 116 clusters; every one of the 43,155 logic cells within 149.4 um of each type | check-spares on flow-1.4m | closed by the project's check |
-| Decap | several times the charge switched per cycle, 0.42 nF | 36,902 cells, 1,250 pF at the typical corner, 3.0 times | flow-1.4m routing stage; check-spares | closed in 1.3 (no M1.b marker in signoff-1.3-release); DRC of flow-1.4m still running |
-| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.3, cfd8980 | closed |
-| Parasitics on every net | full | 3 of 3 items | record-1.3, cfd8980 | closed |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.3, cfd8980 | closed |
-| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | record-1.3, cfd8980 goals | closed |
-| Power | measured on the workload | 52.05 mW, func workload, typical corner (1.2: 51.96 mW) | record-1.3, cfd8980 | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.379%, VSS 0.380% (1.2: 0.391%, 0.355%) | rest-1.3, 2e45875 | closed |
-| LVS of the filled GDS | every pin on its net | 27 of 27, 345,656 instances, 59,632 nets and 48 ports compared | rest-1.3, 2e45875 | closed |
-| DRC of the filled GDS | no marker | 591 rules of the main deck and the density deck, no counted marker (989 inside the kit's pad cells, not counted) | signoff-1.3-release, 80fed61 | closed |
-| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on flow-1.3; record-1.3, cfd8980 | closed |
+| Decap | several times the charge switched per cycle, 0.42 nF | 36,902 cells, 1,250 pF at the typical corner, 3.0 times | build-1.4 routing stage; check-spares | placed; DRC of build-1.4 running (M1.b clean in 1.3) |
+| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.4, 41d2021 | closed |
+| Parasitics on every net | full | 3 of 3 items | record-1.4, 41d2021 | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.4, 41d2021 | closed |
+| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | record-1.4, 41d2021 goals | closed |
+| Power | measured on the workload | 51.61 mW, func workload, typical corner (1.3: 52.05 mW) | record-1.4, 41d2021 | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.38%, VSS 0.40% in signoff-1.4m (1.3: 0.379%, 0.380%) | signoff-1.4m, 9ccc751 (ended with the machine); ir-1.4 running | open until a run on build-1.4 ends |
+| LVS of the filled GDS | every pin on its net | 27 of 27 in signoff-1.4m on flow-1.4m's GDS | signoff-1.4m, 9ccc751 (ended with the machine); rest-1.4 ended by the out-of-memory killer | open until a run on build-1.4 ends |
+| DRC of the filled GDS | no marker | no result on 1.4; 1.3: 591 rules and density, no counted marker (signoff-1.3-release) | drc-1.4 running since 07:13 | open |
+| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on build-1.4; record-1.4, 41d2021 | closed |
 | Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.4m | closed by the project's check |
 | Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.4m | closed by the project's check (design review P-1); the package maker must confirm the package |
-| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.3 | record-1.3, cfd8980 | closed |
-| Build from a clean checkout | the same database and views | build-1.3, a second fresh clone with an empty build folder: every database, DEF, netlist and view equal to flow-1.3's byte for byte, SPEF and GDS but for their dates | build-1.3, 80fed61 | closed |
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, failed rtl; lock not applicable in that clone (compared in function-1.3 and CI), frozen, levels and faults not applicable; record 19 of 19 | signoff-1.3-release, 80fed61 | open, only on the tool: row |
+| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.4 | record-1.4, 41d2021 | closed; not yet compared by a release run |
+| Build from a clean checkout | the same database and views | build-1.4, a fresh clone with an empty build folder on a new machine: every stage figure of flow-1.4m, and the committed views of flow-1.4m equal the built ones (rebuilt 7 of 7) | build-1.4 and record-1.4, 41d2021 | closed |
+| Sign-off, release bars | SIGNOFF PASS | not run on 1.4; no whole run has ended on 1.4 (1.3: SIGNOFF FAIL on rtl alone) | \- | open |
 
 signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty. The comparison with the RTL (rtl) failed inside several whole runs of the command and passed alone on the same files, so it was listed there with a reason starting 'tool:'. It passed 7 of 7 inside the whole runs signoff-1.4 and signoff-1.4m, and the command asks that a row under which nothing fails be removed, so the row is gone; it comes back, with the run's evidence, if a whole run fails the comparison again. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 and 1.4 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
 
@@ -306,11 +304,12 @@ section 10).
 ## Release 1.4
 
 Release 1.4 mends three faults of the RTL of 1.3 and lays the chip out
-again from synthesis (runs/release_1_4.rst). Its database, flow-1.4m, is
-the one that the flow files of commit b0288b2 build at 8 threads from an
-empty build folder: flow-1.4 was built to the views in a fresh clone of
-main at a52cb30, and flow-1.4m is the same build from the new mend stage
-on. Later commits change views, records and documents, none of which
+again from synthesis (runs/release_1_4.rst). Its database is the one
+that the flow files of commit b0288b2 build at 8 threads from an empty
+build folder. flow-1.4 was built to the views in a fresh clone of main at
+a52cb30, and flow-1.4m is the same build from the new mend stage on;
+build-1.4 built it all again from an empty folder in a fresh clone at
+e904da9, with the same figures and views. Later commits change views, records and documents, none of which
 enters a stage key. The table lists the commits after release 1.3 that
 change the design or the build.
 
@@ -328,7 +327,12 @@ change the design or the build.
 | ci-1.4 | `.ci/run` in a fresh clone with an empty HOME, a52cb30 | passed |
 | signoff-1.4 | `make signoff` in a clone of main at eb3b852 with flow-1.4's build folder, no stage rebuilt; the project's own checks, then `signoff run signoff/pipestone.toml -j 12 --record` | ended by the out-of-memory killer after 41 minutes, with flow-1.4m built beside it: 26 checks passed, rtl among them; slack failed on the removal of rst_n in shift mode at the fast corner (-0.0335 ns) |
 | flow-1.4m | `make gds views` at 8 threads in a copy of flow-1.4's build folder, b0288b2, mend stage onward, 29 min | final stage: setup +0.133 ns, hold +0.014 ns on its own timer; one delay cell before the core reset synchronizer |
-| signoff-1.4m | `make signoff` in a clone of main at 9ccc751 with flow-1.4m's build folder, no stage rebuilt, nothing else running | running: 27 checks passed by 22:14, slack 63 of 63 and rtl 7 of 7 among them; DRC, LVS and the record still to come |
+| signoff-1.4m | `make signoff` in a clone of main at 9ccc751 with flow-1.4m's build folder, no stage rebuilt, nothing else running | ended with the machine during DRC: 28 checks passed, slack 63 of 63, rtl 7 of 7 and LVS 27 of 27 among them; no verdict, no record |
+| build-1.4 | `make gds views` and the own checks of `make signoff` at 8 threads in a fresh clone at e904da9 with an empty build folder, on a new machine, 4 h 38 min | every stage figure of flow-1.4m; own checks all pass; views equal the committed ones |
+| record-1.4 | `signoff run signoff/pipestone.toml -j 8 --record --only` over 28 checks, 41d2021 | SIGNOFF PARTIAL: 24 of 24 passed; 17 figures written to runs/signoff.csv |
+| rtl-1.4 | `signoff run ... -j 8 --only rtl`, 41d2021 | 7 of 7 |
+| rest-1.4 | `signoff run ... -j 8 --only lvs,ir`, 41d2021, beside drc-1.4 | ended by the out-of-memory killer (30 GB), no result |
+| drc-1.4, ir-1.4 | `signoff run ... --only drc` and `--only ir`, 41d2021 | running |
 
 The committed views are those of flow-1.4m (9ccc751): the Liberty views
 and the shift SDC moved with the new netlist, and the LEF and the func
@@ -340,10 +344,11 @@ needs no ECO of that kind. It ran on flow-1.2's routed database at commit
 
 Closed in 1.4: the three faults, each with tests that fail on 1.3, the
 rebuffer strings of the clock tree stage, the removal miss at the fast
-corner, and every own check on flow-1.4m. Open: the verdict of signoff-1.4m with DRC, LVS and
-the record of its figures, SIGNOFF PASS, the order of the spare cells'
-global_connect in the placement stage, and the bench weaknesses of
-runs/release_1_2.rst, section 10.
+corner, the rebuild from a clean checkout, every own check and every
+check of record-1.4 and rtl-1.4 on build-1.4. Open: DRC, LVS and IR drop
+of build-1.4, a whole run and the release bars (SIGNOFF PASS), the order
+of the spare cells' global_connect in the placement stage, and the bench
+weaknesses of runs/release_1_2.rst, section 10.
 
 ## Release 1.3
 
