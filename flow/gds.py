@@ -210,7 +210,7 @@ def fill(holder, name, number, width, height, space, region):
     return parts + untouched
 
 
-# Metal1, Metal4 and Metal5: 3.5 um squares, then 1.0 um squares in what is
+# Metal1 and Metal5: 3.5 um squares, then 1.0 um squares in what is
 # left. Each square keeps half its spacing as a margin, on top of a
 # keep-out around the drawn metal that brings the small squares 0.45 um
 # from metal (0.42 in the rules). TRANS keeps 1.0 um. Metal5 is filled over
@@ -236,16 +236,17 @@ def fill_metal(holder, name, number, space, small_space, region=None):
     fill(holder, name + "_FILL_SMALL", number, 1.0, 1.0, small_space, remaining)
 
 
-# Metal2 and Metal3 take tiles cut from the free area of the core instead.
+# Metal2 to Metal4 take tiles cut from the free area of the core instead.
 # Squares cover at most half of a free area, and none fits a gap under
-# 1.9 um, so over the routed middle band five 800 um windows held only
-# 21.2% to 24.3% of Metal2 and two 22.9% to 24.4% of Metal3, against the
-# 25% of MnFil.h. There the area 0.45 um clear of metal is opened by 1.0 um
-# (the filler's minimum width) and cut on a grid into tiles, and each piece
-# narrower than 1.0 um is dropped again. Metal3 takes smaller tiles: the
-# pads' own Metal3 already brings the windows at the east edge near the
-# 75% of MnFil.k. Outside the core rows the squares stay, 0.3 um clear of
-# the core's edge, so that they keep 0.6 um from the tiles.
+# 1.9 um, so over the routed middle band 800 um windows held only 21.2% to
+# 24.3% of Metal2, 22.9% to 24.4% of Metal3 and 24.9% of Metal4, against
+# the 25% of MnFil.h. There the area 0.45 um clear of metal is opened by
+# 1.0 um (the filler's minimum width) and cut on a grid into tiles, and each
+# piece narrower than 1.0 um is dropped again. Metal3 and Metal4 take
+# smaller tiles: the pads' own Metal3 already brings the windows at the
+# east edge near the 75% of MnFil.k, and larger Metal4 tiles take the die
+# to 56% of the 60% global maximum. Outside the core rows the squares stay,
+# 0.3 um clear of the core's edge, so that they keep 0.6 um from the tiles.
 core = pya.Region(pya.Box(*core_box))
 
 
@@ -336,7 +337,7 @@ def fill_activ(holder):
 jobs = [("Metal1", lambda holder: fill_metal(holder, "Metal1", 8, 1.5, 0.6)),
         ("Metal2", lambda holder: fill_metal_tiles(holder, "Metal2", 10, 3.0, 0.6)),
         ("Metal3", lambda holder: fill_metal_tiles(holder, "Metal3", 30, 2.0, 0.6)),
-        ("Metal4", lambda holder: fill_metal(holder, "Metal4", 50, 2.0, 0.6)),
+        ("Metal4", lambda holder: fill_metal_tiles(holder, "Metal4", 50, 2.0, 0.6)),
         ("Metal5", lambda holder: fill_metal(holder, "Metal5", 67, 2.0, 0.6)),
         ("TopMetal1", lambda holder: fill_top_metal(holder, "TopMetal1", 126)),
         ("TopMetal2", lambda holder: fill_top_metal(holder, "TopMetal2", 134)),
