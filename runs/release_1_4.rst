@@ -43,7 +43,7 @@ flow-1.4m            ``make gds views`` at 8 threads in a copy of flow-1.4's    
                      build folder at b0288b2, mend stage onward, 20:55 to 21:24   +0.014 ns on its own timer; one delay cell
                      (a first attempt at 7ec681d was stopped in the mend stage)   before the core reset synchronizer
 mend-margin          ``eco_mend.tcl`` with MEND_MARGIN=0.02 in func mode on       picks the two func endpoints of section 3;
-                     flow-1.4m's recheck database, in a folder of its own         the macro check does not fire (section 9)
+                     flow-1.4m's recheck database, in a folder of its own         the macro check does not fire (section 10)
 signoff-1.4m         ``make signoff`` (``--record``) in a clone of main at        ended with the machine during DRC: 28 checks
                      9ccc751 with flow-1.4m's build folder, no stage rebuilt,     passed, slack (63 of 63), rtl (7 of 7) and
                      21:26 to after 22:46, nothing else running                   LVS (27 of 27) among them; no verdict
@@ -57,9 +57,20 @@ rtl-1.4              ``signoff run ... -j 8 --only rtl --out                    
                      build/signoff/rtl14``, 41d2021, 07:44 to 07:49
 rest-1.4             ``signoff run ... -j 8 --only lvs,ir``, 41d2021, from 07:49  ended by the out-of-memory killer at 08:22
                      beside drc-1.4                                               (30 GB); no result
-drc-1.4              ``signoff run ... -j 6 --only drc --out                      running since 07:13
-                     build/signoff/drc14``, 41d2021, on build-1.4's GDS
-ir-1.4               ``signoff run ... -j 4 --only ir``, 41d2021, from 08:57      running
+drc-1.4              ``signoff run ... -j 6 --only drc --out                      ended with the machine before DRC ended; no
+                     build/signoff/drc14``, 41d2021, on build-1.4's GDS           result
+ir-1.4               ``signoff run ... -j 4 --only ir``, 41d2021, 08:57 to 09:11  SIGNOFF PARTIAL, ir passed; its report
+                                                                                  went with the machine before its figures
+                                                                                  were read
+build-1.4b           ``make gds views`` and every own check of ``make signoff``   own checks all pass; every stage figure of
+                     at 8 threads in a fresh clone of main (facbfa6) with an      build-1.4; views equal the committed ones
+                     empty build folder, on a new machine, 00:05 to 02:17
+signoff-1.4-release  ``signoff run signoff/pipestone.toml -j 12 --release`` on    SIGNOFF FAIL, 30 passed, drc failed on
+                     build-1.4b right after its own checks, facbfa6, 02:17 to     M4Fil.h in two 800 um windows (section 9)
+                     04:05, nothing else running
+signoff-1.4c-release ``make signoff SIGNOFF_FLAGS=--release`` in build-1.4b's     running
+                     clone at e270777: the GDS stage, the own checks, then the
+                     command, from 04:30, nothing else running
 ==================== ============================================================ ===============================================
 
 flow-1.4 took 1 h 57 min from the clock tree stage to the views: the
@@ -314,24 +325,120 @@ equal to build-1.4's (7 of 7).
 A whole run of the command takes about 2 h 45 min on the machine of
 flow-1.4, and about twice that on the new one, which did not fit the time
 left. The checks were therefore judged on build-1.4 in runs of a few
-checks each, from 41d2021, which empties signoff/pending (section 9).
+checks each, from 41d2021, which empties signoff/pending (section 10).
 record-1.4 passed 24 checks and wrote the 17 figures of runs/signoff.csv:
 setup +0.10773 ns, hold +0.025913 ns, power 51.609 mW, 32,499 synthesis
 cells, die area 14.168 mm2. rtl-1.4 passed the comparison with the RTL,
 7 of 7 in about five minutes, again not a full proof on remainder_q[28].
 rest-1.4, LVS and IR drop, was ended by the out-of-memory killer at 30 GB
-beside drc-1.4, so it gave no result. drc-1.4 and ir-1.4 were running
-when this was written; LVS waits for drc-1.4 to end.
+beside drc-1.4, so it gave no result. The machine was replaced again
+while drc-1.4 ran. ir-1.4 had ended with ir passed, but its report folder
+went with the machine before its figures were read, and drc-1.4 gave no
+result.
 
-9 Not run and open
-==================
+build-1.4b builds the same flow files a third time, on a new machine, in
+a fresh clone of main at facbfa6 with an empty build folder, at 8 threads,
+with the make targets of build-1.4. It took 2 h 11 min, from 00:05 to
+02:17: routing 21 minutes, the ECO stage 62 minutes. Every stage repeated
+the figures of build-1.4: the clock tree stage +0.385 ns, the recheck
+stage one driver raised in its first round and nothing in its second, the
+mend stage nothing in func and one delay cell in shift (meta_q RESET_B at
+-0.0646 ns), and the final stage setup +0.133 ns, hold +0.014 ns and
+utilization 0.565. Each own check passed with the figures of section 6.
 
-- No whole run of the command has ended on release 1.4, so it is not
-  signed off, and the release bars have not run. DRC and LVS of build-1.4
-  have no result yet (section 8). The comparison with the RTL passed
-  inside signoff-1.4 and signoff-1.4m and alone on build-1.4; it has
-  failed inside earlier whole runs (release 1.3), so a whole run must show
-  it again.
+signoff-1.4-release is ``signoff run signoff/pipestone.toml -j 12
+--release`` on build-1.4b, the command that ``make signoff
+SIGNOFF_FLAGS=--release`` runs after the targets that build-1.4b had just
+built. A script started it when build-1.4b's make ended, and nothing else
+ran on the machine. The clone had the specification's limits beside it,
+so the lock check compared them (3 of 3). The used memory, sampled every
+two minutes, peaked at 36.2 GB of 47 GB. The run ended at 04:05 in::
+
+    FAIL  drc          3 of 4 items passed, 6485 s
+            fail rule/M4Fil.h: 2 of '5.18. M4Fil.h: Min. Metal4 and
+            Metal4:filler coverage ratio for any 800.0 x 800.0 um2 chip
+            area [%]: 25.00' at (2000.00, 1200.00) in pipestone,
+            (2000.00, 1600.00) in pipestone
+    SIGNOFF FAIL pipestone (not signed off): 30 passed; failed: drc;
+        not applicable: frozen, levels, faults
+
+The checks that matter most to this release, with the command's own time
+from its start, are listed in the following table.
+
+============ ================================================== ======
+Check        Result                                             Time
+============ ================================================== ======
+slack        63 of 63: setup +0.10773 ns, hold +0.025913 ns     174
+coverage     3 of 3: 99.37% of lines, 98.505% of branches       263
+gatesim      20 of 20                                           426
+mutants      2 of 2: 93.3% of 30 and 90% of 20                  1,834
+ir           2 of 2: VDD 0.378%, VSS 0.405%                     1,947
+rtl          7 of 7, 1 of 26,888 compare points on 20,000       1,996
+             random cycles (remainder_q[28] of the peak fit)
+lvs          27 of 27                                           3,217
+drc          3 of 4: the main deck's 591 rules pass, M4Fil.h    6,485
+             of the density deck fails
+record       19 of 19: the 17 figures of runs/signoff.csv       0
+             equal the measured ones
+============ ================================================== ======
+
+The other 22 checks passed with the figures of record-1.4. The
+comparison with the RTL passed inside a whole run under the release bars
+for the first time; it had failed in every such run from 1.0 to 1.3. DRC
+ran the main deck (front, back and wells, done by 02:59) and the density
+deck, which ran on one core from 02:48 to 04:05, and left out the kit's
+extra rules, as the command does for a release of over 10,000 cells. The
+989 markers where a bond pad meets its I/O cell lie inside the kit's
+cells and were not counted, as in 1.2 and 1.3.
+
+9 Metal4 density of build-1.4b
+==============================
+
+The two marked windows are the 800 um windows centred at (2000, 1200) and
+(2000, 1600), over the routed middle band beside the frame banks. The
+project measured Metal4 with its fill in every 800 um window on a 400 um
+step, clipped to the die as the kit's deck does, on the GDS of build-1.4b
+and on trial GDS files that the GDS stage streamed from the same final
+DEF. The same measure finds exactly the two marked windows under 25% on
+build-1.4b.
+
+Metal4 was the last routing layer still filled with squares inside the
+core. A 3.5 um square needs a free area of 5.5 um at 2.0 um spacing, and
+a 1.0 um square a gap of 1.9 um, so between the middle band's Metal4
+wires most of the free area took no fill. Metal2 and Metal3 had met the
+same rule in release 1.1 with tiles cut from the area 0.45 um clear of
+metal (``gds_fill_density.rst``). The table gives the measure for the
+fill of build-1.4b and for tiles of two sizes.
+
+==================== ============ ============ ============ ============
+Metal4 fill          Window       Window       Fullest      Die
+                     (1600-2400,  (1600-2400,  window       (35 to 60%)
+                     800-1600)    1200-2000)   (75% max)
+==================== ============ ============ ============ ============
+squares (build-1.4b) 24.91%       24.87%       58.41%       47.02%
+tiles of 3.0 um      40.58%       42.19%       68.39%       56.24%
+tiles of 2.0 um      35.62%       36.28%       63.24%       53.06%
+==================== ============ ============ ============ ============
+
+The lowest window of all, the die's north-east corner clipped to 164 um
+square, holds 25.83% in each case, outside the core where the fill is
+unchanged. Commit e270777 fills Metal4 in the core with tiles of up to
+2.0 um, 0.6 um apart, like Metal3, and keeps the squares outside the core
+rows. The 3.0 um tiles of Metal2 would bring the die within 4 points of
+the global maximum of 60%. The GDS stage is the only stage whose key the change
+moves. The kit's density deck has not yet run on the new GDS other than in
+signoff-1.4c-release.
+
+10 Not run and open
+===================
+
+- Release 1.4 is not signed off. Its one ended whole run,
+  signoff-1.4-release on build-1.4b, failed DRC on M4Fil.h alone
+  (section 9). The GDS of e270777 is judged by signoff-1.4c-release,
+  which was still running when this was written.
+- The fill is not modelled in the extraction that sign-off times, for the
+  Metal4 tiles as for the squares before them and the tiles of Metal2 and
+  Metal3.
 - A sign-off run beside another large run can be ended by the
   out-of-memory killer (signoff-1.4, rest-1.4): runs of LVS or of the
   comparison with the RTL go alone or beside small runs only.

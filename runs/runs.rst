@@ -70,6 +70,8 @@ flow-1.4m           final          +0.133    0.000     +0.014    0 grt      0   
 signoff-1.4m        gds, stopped   +0.108    0.000     +0.026    \-         \-    5.160
 build-1.4           final          +0.133    0.000     +0.014    0 grt      0     5.160
 record-1.4          gds, signoff   +0.108    0.000     +0.026    \-         \-    5.160
+build-1.4b          final          +0.133    0.000     +0.014    0 grt      0     5.160
+signoff-1.4-release gds, signoff   +0.108    0.000     +0.026    \-         2     5.160
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -233,5 +235,8 @@ during DRC after 28 checks had passed; its figures are those of its
 timing reports. build-1.4 is the same flow files built again from an
 empty build folder in a fresh clone on a new machine, with the same
 figures at every stage and the same views. record-1.4 is the sign-off
-command's recorded run of 28 checks on build-1.4; DRC, LVS and IR drop of
-build-1.4 were still to end when it was written.
+command's recorded run of 28 checks on build-1.4. build-1.4b is the same
+build once more, on another new machine, from facbfa6. signoff-1.4-release
+is the whole run of the release bars on it, which ended in SIGNOFF FAIL on
+DRC alone: two 800 um windows under the 25% Metal4 minimum of M4Fil.h, its
+DRC count. Commit e270777 fills Metal4 in the core with tiles.

@@ -20,16 +20,21 @@ pixel. The front end pauses its pixel FIFO reads only while a captured
 frame's end reaches the sequencer, so runs of frames a few edges long no
 longer fill the FIFO and lose frame starts. A frame that starts in the
 cycle after BIST ends is dropped and counted. The chip was laid out again
-from synthesis with the flow files of b0288b2 (section Release 1.4). The
-database was built twice, as flow-1.4m and as build-1.4 from an empty
-build folder in a fresh clone, with the same figures at every stage and
-the same views. The project's own checks all pass on build-1.4. No whole
-run of the sign-off command has ended on release 1.4: signoff-1.4m had
-passed 28 checks, slack, LVS and the comparison with the RTL among them,
-when a change of machine ended it during DRC. On build-1.4, record-1.4
-passed 24 checks with setup +0.1077 ns and hold +0.0259 ns, and the
-comparison with the RTL passed alone (rtl-1.4). DRC, LVS and IR drop of
-build-1.4 have no result yet.
+from synthesis with the flow files of b0288b2 (section Release 1.4), and
+built three times from them with the same figures at every stage and the
+same views, last as build-1.4b from an empty build folder in a fresh clone
+at facbfa6. The project's own checks all pass on it. Its whole run under
+the release bars, signoff-1.4-release, ended in SIGNOFF FAIL with 30
+checks passed, LVS (27 of 27), IR drop and the comparison with the RTL
+(7 of 7) among them, and one failed: DRC found two 800 um windows over the
+middle band under the 25% of Metal4 that rule M4Fil.h asks (24.87% and
+24.91% as measured on the same GDS by the project). Commit e270777 fills
+Metal4 in the core with tiles, as Metal2 and Metal3 already were, which
+gives 35.6% in the same windows of a trial GDS. The GDS stage was
+built again with it, and the whole run of the release bars on that GDS,
+signoff-1.4c-release, was still running when this was written. The last
+layout whose whole run ended is therefore build-1.4b (flow files of
+b0288b2, run from facbfa6), and release 1.4 is not signed off.
 
 Release 1.3 mends five faults found at the pins of 1.2: a frame now starts when
 pix_frame_valid rises, with or without a line; a row counts only when its
@@ -79,7 +84,7 @@ and gatesim standing in. The row was taken out when both sign-off runs of
 flow-1.2b passed the comparison (in rest-1.2b after 42 silent minutes), and
 put back when signoff-1.2-release failed it on the same database.
 
-Both results of the chip hold on build-1.4. All eleven macros pass one
+Both results of the chip hold on build-1.4b. All eleven macros pass one
 March run of 20,503 cycles at 86.4 MHz in the gate-level run of the final
 netlist, BIST mode closes at both corners, and a fault run shows failing
 macros in BIST_RESULT (runs/results.rst). Every frame-bank read path keeps
@@ -97,61 +102,61 @@ from a report, a review row or a failing test.
 
 ## Targets and results
 
-The run record-1.4 is `signoff run signoff/pipestone.toml -j 8 --record --only`
-over 28 checks (every check but coverage, mutants, rtl, IR drop, DRC and
-LVS) from commit 41d2021 on build-1.4, the database that the flow files
-of b0288b2 build at 8 threads from an empty build folder in a fresh
-clone. It wrote runs/signoff.csv. function-1.4 ran the bench, coverage
-and mutants on the same RTL, rtl-1.4 the comparison with the RTL, and
-the project's own checks ran on build-1.4. All are in
-runs/release_1_4.rst. Rows that name an older run were not judged again
-on release 1.4.
+The run signoff-1.4-release is `signoff run signoff/pipestone.toml -j 12
+--release`, the command of `make signoff SIGNOFF_FLAGS=--release`, on
+build-1.4b, the database that the flow files of b0288b2 build at 8
+threads from an empty build folder in a fresh clone, right after its own
+checks and from the same commit, facbfa6. It judged every check with
+nothing else on the machine. runs/signoff.csv was written by record-1.4
+on build-1.4, and signoff-1.4-release found its 17 figures equal. All runs
+are in runs/release_1_4.rst. Rows that name an older run were not judged
+again on release 1.4.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Correlator columns | 8 to 16, nearest 32,000 cells | 8 columns, 32,453 cells | flow-1.4 synthesis, a52cb30 | closed |
-| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | record-1.4, 41d2021 bench | closed |
+| Throughput, template_cycles x columns | at most 73,600 | 8,451 x 8 = 67,608 | signoff-1.4-release, facbfa6 bench | closed |
 | Pair time, W + 64 max(W, K) + T | within 64 x 73,600 / columns at 8 to 16 columns | tail T = 353 cycles measured; 286,353 of 294,400 at 16 columns, 312,465 of 314,027 at 15 | chip bench with a tail monitor, 9223d87; model/cycles.py | closed |
-| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | record-1.4, 41d2021 gatesim (20 of 20) | closed |
-| BIST fault report | a failing macro is reported | bist_fail high with the failing macros in BIST_RESULT, on RTL and both netlists | record-1.4, 41d2021 bench and gatesim (test=bistfault) | closed |
-| BIST mode timing | closed at both corners | setup +0.1077 ns at the slow corner, hold +0.0259 ns at the fast corner | record-1.4, 41d2021 slack | closed |
-| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.960 ns on the slow-corner extraction, no cell between pin and capture flop | check-bank-final on flow-1.4m | closed by the project's check |
+| Memory BIST, final netlist | all 11 macros pass one March at 86.4 MHz, under 50,000 cycles, done high, fail low | 20,503 cycles, bist_done high, bist_fail low | signoff-1.4-release, facbfa6 gatesim (20 of 20) | closed |
+| BIST fault report | a failing macro is reported | bist_fail high with the failing macros in BIST_RESULT, on RTL and both netlists | signoff-1.4-release, facbfa6 bench and gatesim (test=bistfault) | closed |
+| BIST mode timing | closed at both corners | setup +0.1077 ns at the slow corner, hold +0.0259 ns at the fast corner | signoff-1.4-release, facbfa6 slack | closed |
+| Frame-bank read paths, func, slow corner | at least 0.5 ns, buffers only | 512 of 512 paths, worst 1.960 ns on the slow-corner extraction, no cell between pin and capture flop | check-bank-final on build-1.4b | closed by the project's check |
 | Frame-bank read latency | four cycles, address register to warp and correlator input | asserted on every read of the frame_store unit bench (7 of 7 pass) | tests/unit/run.sh frame_store_tb, 66b722b | closed at unit level |
 | Faults at the pins mended in 1.3 and 1.4 | the specification's behaviour | pin_cases_tb 1,158 of 1,158 checks in eleven cases, the eight of 1.3 failing on 7c2b13c and the three of 1.4 on b5b8b5f; unit benches 16 of 16 | tests/unit/run.sh, 074d8b2 | closed |
-| Coverage | 90% of lines and branches | 99.37% of lines, 98.66% of branches (chip bench alone: 99.4% and 98.5%) | function-1.4, 305a850 | closed |
-| Chip bench | every run passes | 16 of 16 items; `+test=bistreset +strict` with assertions on across the reset passes too | record-1.4, 41d2021; tb/run.sh | closed |
-| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | record-1.4, 41d2021 | closed |
-| Setup, every mode and corner | 0 ns | +0.1077 ns (func and bist, slow corner) | record-1.4, 41d2021 | closed |
-| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.1077 ns (1.3: +0.1461 ns) | record-1.4, 41d2021 | closed |
-| Hold, every mode and corner | 0 ns | +0.0259 ns (pix_data[6] to its pad register, fast corner); removal of rst_n at the core reset synchronizer, shift, fast, +0.1933 ns (1.3: +0.0039 ns) | record-1.4, 41d2021; signoff-1.4m reports | closed |
-| spi_cs_n rising after edge 40, through the transfer clear | hold not negative at every corner, clear arcs enabled | +0.101 ns fast, +0.200 typ, +0.410 slow | check-cs-clear on flow-1.4m | closed by the project's check |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 items | record-1.4, 41d2021 | closed |
-| Final netlist against the RTL | proved or random runs | 7 of 7 alone on build-1.4 (rtl-1.4) and inside the whole runs signoff-1.4 and signoff-1.4m; 1 of 26,888 compare points on 20,000 random cycles; it failed inside whole runs of release 1.3 | rtl-1.4, 41d2021 | closed alone; a whole run must show it again |
-| Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0%; survivors 21, 31, 95 and 99 reach no pad in allowed use (runs/release_1_3.rst, section 6) | function-1.4, 305a850 | closed |
-| Crossings | every crossing has its scheme | 15 of 15 | record-1.4, 41d2021 | closed |
-| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | record-1.4, 41d2021 | closed |
-| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | record-1.4, 41d2021 | closed |
-| Clock insertion, every tree and pin | at most 3.5 ns | 3.274 ns (core_clk, slow corner on the slow extraction, func and bist); pix_clk 1.422, rpt_clk 1.026, spi_sclk 1.081 ns | check-clocks on flow-1.4m | closed by the project's check |
-| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on flow-1.4m | closed by the project's check |
-| Scan chains | 8, lengths within 5% | 994 to 996 flops, flush passes in 1,060 cycles; the 116 spare flops are in no chain | check-scan and scan-flush on flow-1.4m | closed |
-| Spare cells | every logic cell within 150 um of a spare of each of nine types | 116 clusters; every one of the 43,155 logic cells within 149.4 um of each type | check-spares on flow-1.4m | closed by the project's check |
-| Decap | several times the charge switched per cycle, 0.42 nF | 36,902 cells, 1,250 pF at the typical corner, 3.0 times | build-1.4 routing stage; check-spares | placed; DRC of build-1.4 running (M1.b clean in 1.3) |
-| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | record-1.4, 41d2021 | closed |
-| Parasitics on every net | full | 3 of 3 items | record-1.4, 41d2021 | closed |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | record-1.4, 41d2021 | closed |
-| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | record-1.4, 41d2021 goals | closed |
-| Power | measured on the workload | 51.61 mW, func workload, typical corner (1.3: 52.05 mW) | record-1.4, 41d2021 | closed |
-| Static IR drop per core rail | at most 3% | VDD 0.38%, VSS 0.40% in signoff-1.4m (1.3: 0.379%, 0.380%) | signoff-1.4m, 9ccc751 (ended with the machine); ir-1.4 running | open until a run on build-1.4 ends |
-| LVS of the filled GDS | every pin on its net | 27 of 27 in signoff-1.4m on flow-1.4m's GDS | signoff-1.4m, 9ccc751 (ended with the machine); rest-1.4 ended by the out-of-memory killer | open until a run on build-1.4 ends |
-| DRC of the filled GDS | no marker | no result on 1.4; 1.3: 591 rules and density, no counted marker (signoff-1.3-release) | drc-1.4 running since 07:13 | open |
-| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on build-1.4; record-1.4, 41d2021 | closed |
-| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on flow-1.4m | closed by the project's check |
-| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on flow-1.4m | closed by the project's check (design review P-1); the package maker must confirm the package |
-| Record of the figures | within 2% of runs/signoff.csv | 17 figures written by record-1.4 | record-1.4, 41d2021 | closed; not yet compared by a release run |
-| Build from a clean checkout | the same database and views | build-1.4, a fresh clone with an empty build folder on a new machine: every stage figure of flow-1.4m, and the committed views of flow-1.4m equal the built ones (rebuilt 7 of 7) | build-1.4 and record-1.4, 41d2021 | closed |
-| Sign-off, release bars | SIGNOFF PASS | not run on 1.4; no whole run has ended on 1.4 (1.3: SIGNOFF FAIL on rtl alone) | \- | open |
+| Coverage | 90% of lines and branches | 99.37% of lines (1,578 of 1,588), 98.51% of branches (659 of 669) | signoff-1.4-release, facbfa6 | closed |
+| Chip bench | every run passes | 16 of 16 items; `+test=bistreset +strict` with assertions on across the reset passes too | signoff-1.4-release, facbfa6; tb/run.sh | closed |
+| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 items | signoff-1.4-release, facbfa6 | closed |
+| Setup, every mode and corner | 0 ns | +0.1077 ns (func and bist, slow corner) | signoff-1.4-release, facbfa6 | closed |
+| Setup margin | at least +0.10 ns, slow corner, func and bist | +0.1077 ns (1.3: +0.1461 ns) | signoff-1.4-release, facbfa6 | closed |
+| Hold, every mode and corner | 0 ns | +0.0259 ns (pix_data[6] to its pad register, fast corner); removal of rst_n in shift mode at the fast corner +0.1028 ns (pix_clk reset synchronizer) | signoff-1.4-release, facbfa6 | closed |
+| spi_cs_n rising after edge 40, through the transfer clear | hold not negative at every corner, clear arcs enabled | +0.101 ns fast, +0.200 typ, +0.410 slow | check-cs-clear on build-1.4b | closed by the project's check |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 items | signoff-1.4-release, facbfa6 | closed |
+| Final netlist against the RTL | proved or random runs | 7 of 7 inside the whole run, 1 of 26,888 compare points (remainder_q[28] of the peak fit) on 20,000 random cycles; it failed inside every whole run of releases 1.0 to 1.3 | signoff-1.4-release, facbfa6 | closed |
+| Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0%; survivors 21, 31, 95 and 99 reach no pad in allowed use (runs/release_1_3.rst, section 6) | signoff-1.4-release, facbfa6 | closed |
+| Crossings | every crossing has its scheme | 15 of 15 | signoff-1.4-release, facbfa6 | closed |
+| Clocks, SDC, constraints, exceptions | sign-off's checks | 36 of 36, 35 of 35, 26 of 26, 3 of 3 | signoff-1.4-release, facbfa6 | closed |
+| Power grid and macros | every supply pin on the grid | grid 11 of 11, macros 19 of 19 | signoff-1.4-release, facbfa6 | closed |
+| Clock insertion, every tree and pin | at most 3.5 ns | 3.274 ns (core_clk, slow corner on the slow extraction, func and bist); pix_clk 1.422, rpt_clk 1.026, spi_sclk 1.081 ns | check-clocks on build-1.4b | closed by the project's check |
+| Control outputs through reset (irq, rpt_valid, bist_done, bist_fail, spi_miso) | never unknown while rst_n is low or after it rises | 5 of 5 known in 29 samples during reset and 798 after, on the synthesized and the final netlist; rpt_data is not checked | check-xreset and check-xreset-final on build-1.4b | closed by the project's check |
+| Scan chains | 8, lengths within 5% | 994 to 996 flops, flush passes in 1,060 cycles; the 116 spare flops are in no chain | check-scan and scan-flush on build-1.4b | closed |
+| Spare cells | every logic cell within 150 um of a spare of each of nine types | 116 clusters; every one of the 43,155 logic cells within 149.4 um of each type | check-spares on build-1.4b | closed by the project's check |
+| Decap | several times the charge switched per cycle, 0.42 nF | 36,902 cells, 1,250 pF at the typical corner, 3.0 times; no M1.b marker | build-1.4b routing stage; check-spares; signoff-1.4-release, facbfa6 drc | closed |
+| Routing: opens, router rules, antennas, layers | none; signals on Metal1 to TopMetal2 | 6 of 6, antenna 1 of 1 | signoff-1.4-release, facbfa6 | closed |
+| Parasitics on every net | full | 3 of 3 items | signoff-1.4-release, facbfa6 | closed |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 28 of 28 items | signoff-1.4-release, facbfa6 | closed |
+| Die area | 14.10 to 14.25 mm2 | 14.168 mm2 (3,764 um square) | signoff-1.4-release, facbfa6 goals | closed |
+| Power | measured on the workload | 51.61 mW, func workload, typical corner (1.3: 52.05 mW) | signoff-1.4-release, facbfa6 | closed |
+| Static IR drop per core rail | at most 3% | VDD 0.378%, VSS 0.405% (1.3: 0.379%, 0.380%) | signoff-1.4-release, facbfa6 | closed |
+| LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-1.4-release, facbfa6 | closed |
+| DRC of the filled GDS | no marker | the 591 rules of the main deck pass; the density deck marks two 800 um windows under the 25% of Metal4 (M4Fil.h) | signoff-1.4-release, facbfa6 | open: the GDS of e270777 is in signoff-1.4c-release, still running |
+| Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on build-1.4b; signoff-1.4-release, facbfa6 | closed |
+| Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on build-1.4b | closed by the project's check |
+| Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on build-1.4b | closed by the project's check (design review P-1); the package maker must confirm the package |
+| Record of the figures | within 2% of runs/signoff.csv | 17 of 17 figures equal those that record-1.4 wrote (19 of 19 items) | signoff-1.4-release, facbfa6 | closed |
+| Build from a clean checkout | the same database and views | build-1.4b, a fresh clone at facbfa6 with an empty build folder on a new machine: every stage figure of flow-1.4m and build-1.4, and the committed views equal the built ones (rebuilt 7 of 7) | build-1.4b and signoff-1.4-release, facbfa6 | closed |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: 30 checks passed, drc failed on M4Fil.h | signoff-1.4-release, facbfa6 | open: signoff-1.4c-release still running |
 
-signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty. The comparison with the RTL (rtl) failed inside several whole runs of the command and passed alone on the same files, so it was listed there with a reason starting 'tool:'. It passed 7 of 7 inside the whole runs signoff-1.4 and signoff-1.4m, and the command asks that a row under which nothing fails be removed, so the row is gone; it comes back, with the run's evidence, if a whole run fails the comparison again. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 and 1.4 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
+signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty. The comparison with the RTL (rtl) failed inside several whole runs of the command and passed alone on the same files, so it was listed there with a reason starting 'tool:'. It passed 7 of 7 inside the whole runs signoff-1.4, signoff-1.4m and signoff-1.4-release, and the command asks that a row under which nothing fails be removed, so the row is gone; it comes back, with the run's evidence, if a whole run fails the comparison again. The DRC miss of signoff-1.4-release has no row, because commit e270777 changes the GDS that it judged. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 and 1.4 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
 
 ## Release 1.0
 
@@ -306,11 +311,14 @@ section 10).
 Release 1.4 mends three faults of the RTL of 1.3 and lays the chip out
 again from synthesis (runs/release_1_4.rst). Its database is the one
 that the flow files of commit b0288b2 build at 8 threads from an empty
-build folder. flow-1.4 was built to the views in a fresh clone of main at
+build folder, and its GDS the one that the GDS stage of e270777 streams
+from it. flow-1.4 was built to the views in a fresh clone of main at
 a52cb30, and flow-1.4m is the same build from the new mend stage on;
-build-1.4 built it all again from an empty folder in a fresh clone at
-e904da9, with the same figures and views. Later commits change views, records and documents, none of which
-enters a stage key. The table lists the commits after release 1.3 that
+build-1.4 (at e904da9) and build-1.4b (at facbfa6) built it all again from
+an empty folder in a fresh clone, with the same figures and views. Of the
+later commits, only e270777 enters a stage key, that of the GDS stage; the
+others change views, records and documents. The table lists the commits
+after release 1.3 that
 change the design or the build.
 
 | Commit | Change |
@@ -319,6 +327,7 @@ change the design or the build.
 | 074d8b2 | pin bench cases bist_end_frame_start, one_edge_blanking and short_frames |
 | a52cb30 | the clock tree stage removes rebuffer strings that its second setup repair leaves and repairs once more without buffering |
 | 7ec681d, b0288b2 | the mend stage, after the recheck: hold and removal of func and shift at the fast corner on the fast extraction, with a delay cell before every endpoint below +0.01 ns |
+| e270777 | the GDS stage fills Metal4 in the core with 2.0 um tiles cut from the free area, as Metal3, instead of squares |
 
 | Run | Command, commit | Verdict |
 |---|---|---|
@@ -332,7 +341,10 @@ change the design or the build.
 | record-1.4 | `signoff run signoff/pipestone.toml -j 8 --record --only` over 28 checks, 41d2021 | SIGNOFF PARTIAL: 24 of 24 passed; 17 figures written to runs/signoff.csv |
 | rtl-1.4 | `signoff run ... -j 8 --only rtl`, 41d2021 | 7 of 7 |
 | rest-1.4 | `signoff run ... -j 8 --only lvs,ir`, 41d2021, beside drc-1.4 | ended by the out-of-memory killer (30 GB), no result |
-| drc-1.4, ir-1.4 | `signoff run ... --only drc` and `--only ir`, 41d2021 | running |
+| drc-1.4, ir-1.4 | `signoff run ... --only drc` and `--only ir`, 41d2021 | ended with the machine: DRC gave no result; ir passed, and its figures went with the machine |
+| build-1.4b | `make gds views` and the own checks of `make signoff` at 8 threads in a fresh clone at facbfa6 with an empty build folder, on a new machine, 2 h 11 min | every stage figure of build-1.4; own checks all pass; views equal the committed ones |
+| signoff-1.4-release | `signoff run signoff/pipestone.toml -j 12 --release` on build-1.4b right after its own checks, facbfa6, nothing else running, 1 h 48 min | SIGNOFF FAIL: 30 passed, drc failed (M4Fil.h, two windows); record 19 of 19 |
+| signoff-1.4c-release | `make signoff SIGNOFF_FLAGS=--release` in the same clone at e270777: the GDS stage and the own checks again, then the command | running |
 
 The committed views are those of flow-1.4m (9ccc751): the Liberty views
 and the shift SDC moved with the new netlist, and the LEF and the func
@@ -344,11 +356,11 @@ needs no ECO of that kind. It ran on flow-1.2's routed database at commit
 
 Closed in 1.4: the three faults, each with tests that fail on 1.3, the
 rebuffer strings of the clock tree stage, the removal miss at the fast
-corner, the rebuild from a clean checkout, every own check and every
-check of record-1.4 and rtl-1.4 on build-1.4. Open: DRC, LVS and IR drop
-of build-1.4, a whole run and the release bars (SIGNOFF PASS), the order
-of the spare cells' global_connect in the placement stage, and the bench
-weaknesses of runs/release_1_2.rst, section 10.
+corner, the rebuild from a clean checkout, every own check, and every
+check of signoff-1.4-release but DRC on build-1.4b. Open: DRC of the GDS
+of e270777 and a whole run under the release bars that ends in SIGNOFF
+PASS, the order of the spare cells' global_connect in the placement stage,
+and the bench weaknesses of runs/release_1_2.rst, section 10.
 
 ## Release 1.3
 
