@@ -68,9 +68,9 @@ build-1.4b           ``make gds views`` and every own check of ``make signoff`` 
 signoff-1.4-release  ``signoff run signoff/pipestone.toml -j 12 --release`` on    SIGNOFF FAIL, 30 passed, drc failed on
                      build-1.4b right after its own checks, facbfa6, 02:17 to     M4Fil.h in two 800 um windows (section 9)
                      04:05, nothing else running
-signoff-1.4c-release ``make signoff SIGNOFF_FLAGS=--release`` in build-1.4b's     running
-                     clone at e270777: the GDS stage, the own checks, then the
-                     command, from 04:30, nothing else running
+signoff-1.4c-release ``make signoff SIGNOFF_FLAGS=--release`` in build-1.4b's     SIGNOFF PASS, 31 passed; not applicable:
+                     clone at e270777: the GDS stage, the own checks, then the    frozen, levels, faults
+                     command, 04:30 to 06:33, nothing else running
 ==================== ============================================================ ===============================================
 
 flow-1.4 took 1 h 57 min from the clock tree stage to the views: the
@@ -426,16 +426,26 @@ unchanged. Commit e270777 fills Metal4 in the core with tiles of up to
 2.0 um, 0.6 um apart, like Metal3, and keeps the squares outside the core
 rows. The 3.0 um tiles of Metal2 would bring the die within 4 points of
 the global maximum of 60%. The GDS stage is the only stage whose key the change
-moves. The kit's density deck has not yet run on the new GDS other than in
-signoff-1.4c-release.
+moves. signoff-1.4c-release is ``make signoff SIGNOFF_FLAGS=--release``
+in build-1.4b's clone at e270777, with nothing else on the machine. make
+rebuilt the GDS stage alone, the own checks passed again, and the command
+ended at 06:33 in::
+
+    PASS  lvs          27 of 27 items passed, 3470 s
+    PASS  rtl          7 of 7 items passed, 2108 s
+    PASS  drc          3 of 3 items passed, 6916 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pipestone: 31 passed; not applicable: frozen, levels, faults
+
+The main deck counted no marker on the Metal4 tiles, and the density deck
+none in any rule. The 989 markers where a bond pad meets its I/O cell
+were again inside the kit's cells and not counted.
 
 10 Not run and open
 ===================
 
-- Release 1.4 is not signed off. Its one ended whole run,
-  signoff-1.4-release on build-1.4b, failed DRC on M4Fil.h alone
-  (section 9). The GDS of e270777 is judged by signoff-1.4c-release,
-  which was still running when this was written.
+- Release 1.4 is signed off by signoff-1.4c-release. Its GDS is the one
+  that the GDS stage of e270777 streams from build-1.4b's database.
 - The fill is not modelled in the extraction that sign-off times, for the
   Metal4 tiles as for the squares before them and the tiles of Metal2 and
   Metal3.

@@ -72,6 +72,7 @@ build-1.4           final          +0.133    0.000     +0.014    0 grt      0   
 record-1.4          gds, signoff   +0.108    0.000     +0.026    \-         \-    5.160
 build-1.4b          final          +0.133    0.000     +0.014    0 grt      0     5.160
 signoff-1.4-release gds, signoff   +0.108    0.000     +0.026    \-         2     5.160
+signoff-1.4c-rel    gds, signoff   +0.108    0.000     +0.026    \-         0     5.160
 =================== ============== ========= ========= ========= ========== ===== ===============
 
 The place-stub runs used a development core whose paths do not exist in the
@@ -239,4 +240,4 @@ command's recorded run of 28 checks on build-1.4. build-1.4b is the same
 build once more, on another new machine, from facbfa6. signoff-1.4-release
 is the whole run of the release bars on it, which ended in SIGNOFF FAIL on
 DRC alone: two 800 um windows under the 25% Metal4 minimum of M4Fil.h, its
-DRC count. Commit e270777 fills Metal4 in the core with tiles.
+DRC count. Commit e270777 fills Metal4 in the core with tiles, and signoff-1.4c-rel (signoff-1.4c-release) is the whole run of the release bars on that GDS, which ended in SIGNOFF PASS.

@@ -12,7 +12,7 @@ columns, eleven kit SRAMs, memory BIST and eight scan chains.
 
 ![Routed chip](runs/routed.png)
 
-The design is not signed off. Release 1.4 is the current release. Its
+Release 1.4 is the current release, and it is signed off. Its
 RTL mends three faults of 1.3 on input that the pixel port and BIST
 allow. A rise of pix_frame_valid that carries a pixel now writes a single
 word, so a frame that starts one edge after the last keeps its first
@@ -32,9 +32,10 @@ middle band under the 25% of Metal4 that rule M4Fil.h asks (24.87% and
 Metal4 in the core with tiles, as Metal2 and Metal3 already were, which
 gives 35.6% in the same windows of a trial GDS. The GDS stage was
 built again with it, and the whole run of the release bars on that GDS,
-signoff-1.4c-release, was still running when this was written. The last
-layout whose whole run ended is therefore build-1.4b (flow files of
-b0288b2, run from facbfa6), and release 1.4 is not signed off.
+signoff-1.4c-release (`make signoff SIGNOFF_FLAGS=--release` at e270777,
+nothing else on the machine), ended in SIGNOFF PASS: every check passed,
+DRC with no counted marker, LVS 27 of 27 and the comparison with the RTL
+7 of 7 among them, and the project's own checks passed before it.
 
 Release 1.3 mends five faults found at the pins of 1.2: a frame now starts when
 pix_frame_valid rises, with or without a line; a row counts only when its
@@ -107,7 +108,10 @@ The run signoff-1.4-release is `signoff run signoff/pipestone.toml -j 12
 build-1.4b, the database that the flow files of b0288b2 build at 8
 threads from an empty build folder in a fresh clone, right after its own
 checks and from the same commit, facbfa6. It judged every check with
-nothing else on the machine. runs/signoff.csv was written by record-1.4
+nothing else on the machine, and failed DRC alone. signoff-1.4c-release is
+`make signoff SIGNOFF_FLAGS=--release` in the same clone at e270777,
+whose GDS stage fills Metal4 with tiles. It rebuilt only the GDS stage,
+ran the own checks again and passed every check of the command. runs/signoff.csv was written by record-1.4
 on build-1.4, and signoff-1.4-release found its 17 figures equal. All runs
 are in runs/release_1_4.rst. Rows that name an older run were not judged
 again on release 1.4.
@@ -148,15 +152,15 @@ again on release 1.4.
 | Power | measured on the workload | 51.61 mW, func workload, typical corner (1.3: 52.05 mW) | signoff-1.4-release, facbfa6 | closed |
 | Static IR drop per core rail | at most 3% | VDD 0.378%, VSS 0.405% (1.3: 0.379%, 0.380%) | signoff-1.4-release, facbfa6 | closed |
 | LVS of the filled GDS | every pin on its net | 27 of 27 | signoff-1.4-release, facbfa6 | closed |
-| DRC of the filled GDS | no marker | the 591 rules of the main deck pass; the density deck marks two 800 um windows under the 25% of Metal4 (M4Fil.h) | signoff-1.4-release, facbfa6 | open: the GDS of e270777 is in signoff-1.4c-release, still running |
+| DRC of the filled GDS | no marker | the 591 rules of the main deck and the density deck, no counted marker (build-1.4b's GDS: two M4Fil.h windows under 25%, fixed by e270777) | signoff-1.4c-release, e270777 | closed |
 | Hand-off views | every view built and read back | 11 views read; committed views equal the built ones (rebuilt 7 of 7) | check-views on build-1.4b; signoff-1.4-release, facbfa6 | closed |
 | Pad ring | 72 pads, each once and on its side | PAD CHECK PASS, 72 pads | check-bonding on build-1.4b | closed by the project's check |
 | Bond wires | every pad bonded on its own package side | 72 wires of 1.60 to 1.96 mm, each to a finger of its own side, at most 35.0 degrees from the pad normal; BONDING CHECK PASS | check-bonding on build-1.4b | closed by the project's check (design review P-1); the package maker must confirm the package |
 | Record of the figures | within 2% of runs/signoff.csv | 17 of 17 figures equal those that record-1.4 wrote (19 of 19 items) | signoff-1.4-release, facbfa6 | closed |
 | Build from a clean checkout | the same database and views | build-1.4b, a fresh clone at facbfa6 with an empty build folder on a new machine: every stage figure of flow-1.4m and build-1.4, and the committed views equal the built ones (rebuilt 7 of 7) | build-1.4b and signoff-1.4-release, facbfa6 | closed |
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: 30 checks passed, drc failed on M4Fil.h | signoff-1.4-release, facbfa6 | open: signoff-1.4c-release still running |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS (build-1.4b's GDS: SIGNOFF FAIL on DRC alone in signoff-1.4-release) | signoff-1.4c-release, e270777 | closed |
 
-signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty. The comparison with the RTL (rtl) failed inside several whole runs of the command and passed alone on the same files, so it was listed there with a reason starting 'tool:'. It passed 7 of 7 inside the whole runs signoff-1.4, signoff-1.4m and signoff-1.4-release, and the command asks that a row under which nothing fails be removed, so the row is gone; it comes back, with the run's evidence, if a whole run fails the comparison again. The DRC miss of signoff-1.4-release has no row, because commit e270777 changes the GDS that it judged. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 and 1.4 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
+signoff/pending lists each open item of the sign-off command's checks with its figure and reason. It is empty. The comparison with the RTL (rtl) failed inside several whole runs of the command and passed alone on the same files, so it was listed there with a reason starting 'tool:'. It passed 7 of 7 inside the whole runs signoff-1.4, signoff-1.4m, signoff-1.4-release and signoff-1.4c-release, and the command asks that a row under which nothing fails be removed, so the row is gone; it comes back, with the run's evidence, if a whole run fails the comparison again. The DRC miss of signoff-1.4-release never had a row: the GDS of commit e270777 passes DRC in signoff-1.4c-release. tb/README.rst, a locked file, lists three mutant survivors and gives the `+strict` bistreset run as a miss; on the RTL of 1.3 and 1.4 that run passes and mutant 21 survives too, for the reason in runs/release_1_3.rst, section 6.
 
 ## Release 1.0
 
@@ -344,7 +348,7 @@ change the design or the build.
 | drc-1.4, ir-1.4 | `signoff run ... --only drc` and `--only ir`, 41d2021 | ended with the machine: DRC gave no result; ir passed, and its figures went with the machine |
 | build-1.4b | `make gds views` and the own checks of `make signoff` at 8 threads in a fresh clone at facbfa6 with an empty build folder, on a new machine, 2 h 11 min | every stage figure of build-1.4; own checks all pass; views equal the committed ones |
 | signoff-1.4-release | `signoff run signoff/pipestone.toml -j 12 --release` on build-1.4b right after its own checks, facbfa6, nothing else running, 1 h 48 min | SIGNOFF FAIL: 30 passed, drc failed (M4Fil.h, two windows); record 19 of 19 |
-| signoff-1.4c-release | `make signoff SIGNOFF_FLAGS=--release` in the same clone at e270777: the GDS stage and the own checks again, then the command | running |
+| signoff-1.4c-release | `make signoff SIGNOFF_FLAGS=--release` in the same clone at e270777: the GDS stage and the own checks again, then the command, nothing else running, 123 min | SIGNOFF PASS |
 
 The committed views are those of flow-1.4m (9ccc751): the Liberty views
 and the shift SDC moved with the new netlist, and the LEF and the func
@@ -356,11 +360,11 @@ needs no ECO of that kind. It ran on flow-1.2's routed database at commit
 
 Closed in 1.4: the three faults, each with tests that fail on 1.3, the
 rebuffer strings of the clock tree stage, the removal miss at the fast
-corner, the rebuild from a clean checkout, every own check, and every
-check of signoff-1.4-release but DRC on build-1.4b. Open: DRC of the GDS
-of e270777 and a whole run under the release bars that ends in SIGNOFF
-PASS, the order of the spare cells' global_connect in the placement stage,
-and the bench weaknesses of runs/release_1_2.rst, section 10.
+corner, the Metal4 density of the middle band, the rebuild from a clean
+checkout, every own check, and SIGNOFF PASS under the release bars
+(signoff-1.4c-release). Open: the order of the spare cells'
+global_connect in the placement stage, and the bench weaknesses of
+runs/release_1_2.rst, section 10.
 
 ## Release 1.3
 
